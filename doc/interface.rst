@@ -1,0 +1,292 @@
+Interface
+=========
+
+Negombo-MCG takes job descriptors from the fabric, runs each job on one of
+four path lanes, and adds the lanes' per-batch sensitivities into 256
+positions of eight Greek sums. Software reads the sums back with a drain
+descriptor. This page gives everything that can be seen at the ports and
+registers. The arithmetic behind the numbers is in :doc:`numerics`.
+
+Clocks and ports
+----------------
+
+The core runs on ``clk`` at 800 MHz. The AXI4-Lite port runs on
+``axi_clk``, which is ``clk`` gated by ``axi_clk_en``: the fabric drives
+``axi_clk_en`` high in every other core cycle, and ``axi_clk`` rises at
+the end of each core cycle in which ``axi_clk_en`` is high. The two clocks
+are synchronous. Scan shift runs from ``clk`` at 100 MHz with ``scan_en``
+high.
+
+=====================  =====  ======  ==========  ========================================
+Port                   Dir    Width   Clock       Use
+=====================  =====  ======  ==========  ========================================
+``clk``                in     1                   core clock
+``rst_n``              in     1       clk         core reset, active low, synchronous
+``axi_clk_en``         in     1       clk         AXI clock phase from the fabric
+``axi_rst_n``          in     1       axi_clk     AXI reset, active low, synchronous
+``job_valid``          in     1       clk         descriptor word valid
+``job_ready``          out    1       clk         descriptor word accepted
+``job_last``           in     1       clk         last word of a descriptor
+``job_data``           in     128     clk         descriptor word
+``res_valid``          out    1       clk         result word valid
+``res_ready``          in     1       clk         result word accepted
+``res_last``           out    1       clk         last word of a result record
+``res_data``           out    64      clk         result word
+``s_axi_awvalid``      in     1       axi_clk     write address valid
+``s_axi_awready``      out    1       axi_clk
+``s_axi_awaddr``       in     12      axi_clk     byte address
+``s_axi_wvalid``       in     1       axi_clk     write data valid
+``s_axi_wready``       out    1       axi_clk
+``s_axi_wdata``        in     32      axi_clk
+``s_axi_wstrb``        in     4       axi_clk     must be ``4'hF``
+``s_axi_bvalid``       out    1       axi_clk     write response
+``s_axi_bready``       in     1       axi_clk
+``s_axi_bresp``        out    2       axi_clk     ``OKAY`` (0) or ``SLVERR`` (2)
+``s_axi_arvalid``      in     1       axi_clk     read address valid
+``s_axi_arready``      out    1       axi_clk
+``s_axi_araddr``       in     12      axi_clk
+``s_axi_rvalid``       out    1       axi_clk     read data
+``s_axi_rready``       in     1       axi_clk
+``s_axi_rdata``        out    32      axi_clk
+``s_axi_rresp``        out    2       axi_clk
+``scan_en``            in     1       clk         scan shift enable
+``scan_in``            in     4       scan_clk    scan chain inputs
+``scan_out``           out    4       scan_clk    scan chain outputs
+=====================  =====  ======  ==========  ========================================
+
+Every valid/ready pair follows the AXI rule: a word moves in a cycle in
+which both are high, the sender holds the word and valid until then, and
+the receiver may wait for valid before raising ready.
+
+Job descriptors
+---------------
+
+A descriptor is a packet of 128-bit words, the last marked by
+``job_last``. Reserved bits (shown as 0) must be zero. A run descriptor
+has ``5 + 3U`` words, where ``U`` is its number of underlyings.
+
+=====  ==========  ===================================================
+Word   Bits        Field
+=====  ==========  ===================================================
+D0     3:0         opcode: 1 run, 2 drain
+       7:4         0
+       15:8        tag, returned in the job's records
+       23:16       position (bank address) for the job's updates
+       27:24       ``U``, underlyings, 1 to 8
+       31:28       0
+       38:32       ``N``, paths per batch, even, 8 to 64
+       39          0
+       55:40       ``B``, batches, 1 to 65,535
+       62:56       ``T``, time steps, 1 to 64
+       63          0
+       127:64      seed of the job's uniforms
+D1     63:0        coupon mask: bit ``t`` observes after step ``t``;
+                   bits ``T`` and above must be 0
+       95:64       ``coupon``, amount per observation (FP32)
+       127:96      ``lb``, knock-in level of ``x`` (FP32)
+D2     31:0        ``lc``, coupon level of ``x`` (FP32)
+       63:32       ``sqrt_dt`` (FP32)
+       95:64       ``dt`` (FP32)
+       127:96      ``fS`` (FP32)
+D3     31:0        ``m_price`` (FP32)
+       63:32       ``m_spot`` (FP32)
+       95:64       ``m_vol`` (FP32)
+       127:96      ``m_rate`` (FP32)
+D4     31:0        ``fR`` (FP32)
+       63:32       ``fV`` (FP32)
+       111:64      ``kV`` (48-bit signed)
+       116:112     ``sY``
+       119:117     0
+       124:120     ``sE``
+       127:125     0
+=====  ==========  ===================================================
+
+Then three words for each underlying ``u = 0 .. U-1``:
+
+=====  ==========  ===================================================
+Word   Bits        Field
+=====  ==========  ===================================================
+E0     31:0        ``x0``, start log price ``ln(S0/K)`` (FP32)
+       63:32       ``a_price`` (FP32)
+       95:64       ``b_price`` (FP32)
+       127:96      ``b_vol`` (FP32)
+E1     15:0        ``cS``
+       31:16       ``cR``
+       47:32       ``cQ``
+       63:48       ``g``
+       79:64       ``p0``
+       95:80       ``p1``
+       111:96      ``h0``
+       127:112     ``h1``
+E2     15:0        ``A0``
+       31:16       ``A1``
+       47:32       ``L``
+       63:48       ``G0``
+       79:64       ``G1``
+       127:80      0
+=====  ==========  ===================================================
+
+A drain descriptor is one word:
+
+=====  ==========  ===================================================
+Word   Bits        Field
+=====  ==========  ===================================================
+D0     3:0         opcode 2
+       7:4         0
+       15:8        tag
+       23:16       first position
+       31:24       count minus one
+       32          clear the positions after reading
+       127:33      0
+=====  ==========  ===================================================
+
+The front end checks every field. A descriptor with an unknown opcode, a
+reserved bit set, a field out of range (``U``, ``N``, ``B``, ``T``, a mask
+bit at or above ``T``, or a drain past position 255) or the wrong length
+is not run. It is consumed up to its ``job_last`` and answered with one
+error record. The first fault in word order is reported; within a word the
+order is opcode, reserved bit, field, length. A packet that is too long is
+reported at the word after its expected last one.
+
+A run descriptor starts on the lowest-numbered idle lane. When no lane is
+idle it waits, and ``job_ready`` stays low. Results do not depend on the
+lane or on the time at which a job runs.
+
+A drain descriptor is a fence. It waits until every earlier job has
+finished and all its updates are written to the banks, then sends the
+sums of the requested positions, clears them if asked, and only then lets
+the next descriptor start.
+
+Result records
+--------------
+
+A result record is one or more 64-bit words, the last marked by
+``res_last``.
+
+=======  ==========  ==================================================
+Record   Bits        Field
+=======  ==========  ==================================================
+done     3:0         1
+         15:8        tag
+         23:16       position
+         25:24       lane that ran the job
+         63:26       0
+error    3:0         2
+         15:8        ``D0[15:8]`` of the rejected descriptor
+         23:16       code: 1 opcode, 2 reserved bit, 3 field, 4 length
+         31:24       index of the word where the fault was found
+                     (saturating at 255)
+         63:32       0
+drain    3:0         3
+         15:8        tag
+         23:16       first position
+         31:24       count minus one
+         32          clear
+         63:33       0
+=======  ==========  ==================================================
+
+A drain header is followed by eight words for each position, Greek 0 to
+7 in order, each a 64-bit two's complement sum in Q31.32. Bits 7:4 of
+every record are 0.
+
+Ordering of records: error records follow descriptor order, done records
+follow job completion, and a drain packet is never split by another
+record. Every done and error record of a descriptor accepted before a
+drain comes before that drain's header. The order of done records of jobs
+that finish within a few cycles of each other is free, and so is their
+order against error records of later descriptors.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses. Only full-word writes
+(``s_axi_wstrb = 4'hF``) are accepted. A write with another strobe, a
+write to a read-only register, and any access to an unmapped address
+return ``SLVERR`` and change nothing.
+
+=========  ===========  ====  ===============================================
+Address    Name         Type  Fields
+=========  ===========  ====  ===============================================
+0x000      ID           RO    ``0x4D434701``
+0x004      CONFIG       RO    [3:0] FMA pipes per lane, [7:4] lanes (4),
+                              [11:8] underlyings (8), [23:16] paths (64)
+0x008      CTRL         RW    [0] ``TBL_LOAD``; other bits read as 0
+0x00C      STATUS       RO    [0] ``TBL_GRANT``, [7:4] lane busy,
+                              [8] generator busy
+0x010      JOBS_DONE    RO    done records sent since reset
+0x014      ERRORS       RO    error records sent since reset
+0x018      LAST_ERROR   RO    bits 31:0 of the last error record
+0x01C      STEP_COUNT   RO    path-underlying-steps given normals since
+                              reset, two for each normal word
+0x020      UPDATES      RO    bank updates written since reset
+0x800      TABLE        WO    inverse-CDF table window, see below
+=========  ===========  ====  ===============================================
+
+Counters wrap at ``2^32`` and reset to 0. ``CTRL`` resets to 0.
+
+Table load. Software writes the inverse-CDF table (128 entries of 64 bits)
+through the window at ``0x800``: entry ``i`` has its low word at
+``0x800 + 8i`` and its high word at ``0x804 + 8i``. A low-word write is
+held, and the high-word write stores both words into entry ``i`` of both
+generator tables. The sequence is:
+
+1. Set ``CTRL.TBL_LOAD``. From then on no descriptor starts. A descriptor
+   that had already started, including one still being handed to its
+   lane, runs to its end.
+2. Wait for ``STATUS.TBL_GRANT``. It rises once no descriptor is being
+   started, every lane is idle and the generator is empty, and it stays
+   high until ``TBL_LOAD`` is cleared.
+3. Write the entries. A table write while ``TBL_GRANT`` is 0 returns
+   ``SLVERR`` and writes nothing. Reads of the window return ``SLVERR``.
+4. Clear ``CTRL.TBL_LOAD``.
+
+The table keeps its contents through both resets, but a load cut short by
+a reset must be repeated. A job that runs with a table not loaded since
+power-up gives undefined sums.
+
+Requests that meet
+------------------
+
+* Two lanes updating one position: each bank takes one update every two
+  cycles and always adds to the result of the previous write, so both
+  updates count, in either order, with the same sum.
+* A drain against running jobs: the drain waits for every earlier job and
+  holds every later one, so it sees exactly the earlier jobs' updates.
+* Table writes against generation: they are refused with ``SLVERR`` until
+  the grant, and the grant needs an empty generator, so no job sees a
+  partly loaded table.
+* AXI against the core: register reads and writes take effect in the
+  order the AXI port accepts them, one at a time. A counter read returns
+  its value at some cycle between the request and the response.
+
+Resets
+------
+
+``rst_n`` resets the core: the front end, sequencer, lanes, generator,
+crossbar, bank control and the registers. It must stay low for at least 4
+core cycles, so that the AXI side sees it. Jobs in flight and a partly
+received descriptor are dropped without records, and the first word after
+the reset is taken as the start of a descriptor. After ``rst_n`` rises the
+core clears all eight banks in 256 cycles. While ``rst_n`` is low and until
+the clear ends, ``job_ready``, ``res_valid``, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low. An AXI transaction that
+was accepted but not yet answered when the core reset began gets
+``SLVERR``; a response already raised stays until it is accepted.
+
+``axi_rst_n`` resets the AXI side alone. It must stay low for at least 2
+AXI cycles, with ``axi_clk_en`` toggling. The transaction in progress is
+abandoned without a response. If its request had already passed to the
+register file it still takes effect there; otherwise it has no effect.
+The core, its registers and running jobs are not touched. While
+``axi_rst_n`` is low, every AXI ready and valid output is low.
+
+Both resets together do both. In every case the first cycle after a reset
+ends may carry a transfer on the ports it released.
+
+Scan
+----
+
+``scan_en`` high shifts every flop of the chip through four chains,
+``scan_in[i]`` to ``scan_out[i]``, at up to 100 MHz on ``clk``. Clock
+gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in
+functional operation.

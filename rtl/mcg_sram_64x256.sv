@@ -1,0 +1,30 @@
+// One read or one write per cycle; read data follows one cycle after rd_en.
+module mcg_sram_64x256 (
+  input  logic             clk,
+  input  logic             rd_en,
+  input  logic [5:0]      rd_addr,
+  input  logic             wr_en,
+  input  logic [5:0]      wr_addr,
+  input  logic [255:0]    wr_data,
+  output logic [255:0]    rd_data
+);
+
+  logic [5:0] addr;
+
+  assign addr = wr_en ? wr_addr : rd_addr;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // the callers schedule reads and writes into separate cycles
+  always @(posedge clk) begin
+    assert (!(rd_en && wr_en));
+  end
+
+endmodule
