@@ -1,0 +1,225 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it, and every case
+below is one that fails on the plan as it then stood. A severity of high
+means that the plan could not have met a requirement. Every fix is now in
+the specification, and the last column names the test or run that covers
+it.
+
+Review of the plan
+------------------
+
+The first review read the plan against the requirements and the ASAP7 macro
+and cell views, in three passes: ordinary operation, then limits, errors
+and mode changes, then budgets. It found the following and also checked as
+sound the 14-cycle loop against the 16-cycle return, the 2-modulo-4 write
+slot, the path-state address map, the bank's read-add-write in one cycle,
+four to five cycles from a lane to the farthest bank, the 256-cycle bank
+clear, the IR split and the fabric and AXI pin counts against their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The correlation ``Z_u = a_u N_0 + b_u N_1 + c_u N_u`` reused the
+       factor normals as the own noise of underlyings 0 and 1. Four
+       underlyings at pairwise 0.5 gave ``var(Z_0) = 2`` and
+       ``corr(Z_2, Z_3) = 1/3`` for any loadings, and ``U = 1`` needed a
+       normal that was never drawn. Drawing ``U + 2`` normals instead cuts
+       the rate to 1.6 per cycle at ``U = 8``.
+     - high
+     - ``B B^T + D`` in sequential form, with exactly ``U`` raw normals per
+       path-step and five coefficients per underlying.
+     - Model test that the coefficients reproduce ``B B^T + D`` for
+       ``U = 1`` to 8. ``correlation``
+   * - 2
+     - At ``FMA_PIPES = 3`` the lanes would need 3 normals per cycle against
+       2, so steps per cycle per pipe fall to 0.67, and the smallest batch
+       returns to an entry every 10.7 cycles against a 14-cycle loop. The
+       rule of the nearest 126,000 cells could still pick 3.
+     - high
+     - Choose between 1 and 2. If 3 would be nearer, stay at 2 and correct
+       the planned size, with the reason recorded.
+     - Sizing record after the first synthesis. ``workload``
+   * - 3
+     - Every path sent its eight Greeks through one update port at one per
+       cycle, 512 words per 64-path batch against a last time step of
+       ``128U`` cycles. ``U = 1`` and ``T = 12`` ran at 80%, ``U = 3`` at
+       97%. A single landing register also dropped a word when ready came
+       back late.
+     - high
+     - Eight wrapping accumulators in the emitter and eight updates per
+       batch. Every registered valid/ready stage is a two-entry skid buffer.
+     - ``smallest_batch``, ``odd_underlyings``, ``contention``
+   * - 4
+     - No port carried the AXI clock or its phase. A master on the other
+       core edge leaves 1.25 - 1.0 - 0.04 = 0.21 ns inside the block
+       instead of 1.46 ns, and timing analysis passes either way. A divider
+       flop behind its own gate could not be reset safely.
+     - high
+     - Input ``axi_clk_en`` (south edge, timed on ``clk``) drives the AXI
+       clock gate, so the block holds no divider.
+     - Every run drives ``axi_clk_en`` as the fabric does. ``axi_reset``,
+       ``reset_lengths``, four-state reset simulation
+   * - 5
+     - The likelihood-ratio weights ignored the correlation. With ``U = 2``
+       and correlation 0.5 a delta weight from ``Z_0`` alone has 1.5 times
+       the true delta as its expectation, and each weight depends on later
+       underlyings of the same path-step.
+     - high
+     - The scores apply the rank-2 inverse of the correlation and close it
+       after the last underlying of each path-step.
+     - Model test of likelihood-ratio Greeks against a closed-form digital
+       on two correlated underlyings. ``correlation``
+   * - 6
+     - A counter keyed by path, time step and underlying pair gave two
+       normals of one path, but a bus word needs one underlying of an even
+       and an odd path. Odd ``U`` left spare normals that needed 8 kbit of
+       store, or ran at 1.5 normals per cycle (``U = 3``) and 1.0
+       (``U = 1``).
+     - medium
+     - Counter keyed by job, time step, pair and underlying, with channel A
+       for the even path and B for the odd one. One call fills one word for
+       any ``U``.
+     - ``odd_underlyings``
+   * - 7
+     - An issue stall of 2 modulo 4 cycles moved a read onto the same
+       array's write-back. A read due at cycle 12 landed at 14, on the
+       write-back of the entry read at cycle 0.
+     - medium
+     - Issue stalls only in whole frames, besides the interlock.
+     - Assertion in the SRAM wrappers, active in every run.
+       ``smallest_batch``, 16-cycle count script
+   * - 8
+     - A table load of 256 AXI writes was checked for idle lanes write by
+       write. A job started after write 100 ran on 50 new and 78 old
+       entries, without an error record.
+     - medium
+     - ``CTRL.TBL_LOAD`` holds dispatch, and table writes without it return
+       ``SLVERR`` (tightened by case 15).
+     - ``table_load``
+   * - 9
+     - The generator's region north of the bank ring held 6,200 to
+       6,900 um2 against about 7,400 um2 needed. The lane's cells were also
+       taken at 0.13 um2 on average against about 0.18 um2 with scan flops.
+     - medium
+     - Outline raised to about 400 x 250 um, generator region reserved with
+       channels, and the ring moves south if needed. The floorplan scripts
+       recompute every region from the synthesised areas.
+     - Floorplan check at the first placement, 8-cycle count script on the
+       placed top
+   * - 10
+     - Every macro has its pins on one long side on M4 and blocks M1 to M4,
+       so the three lane macros could not line the lane's logic side:
+       214.8 um of pin edge against a 105 um lane edge.
+     - medium
+     - The path-state arrays stand at the outer edge as a mirrored pair
+       with their pins facing a shared register channel. The score array
+       stands on a die-side edge with its pins facing inward.
+     - Floorplan check (macro orientation). Pin access and global-route
+       overflow in the placed lane's run record
+
+Later review of the plan
+------------------------
+
+The plan was read a second time against the requirements and the
+specification as it was being written. These cases were found by reading
+alone, without a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The counter had no batch number, so every batch of a job repeated
+       the same paths and a ten-batch job had the accuracy of one batch.
+       The exact comparison with a model written from the same definition
+       still passed.
+     - high
+     - The counter's first word is the job-wide pair number
+       ``b * N/2 + k``, which stays below ``2^21`` for the largest job.
+     - Model test that two batches of a job draw different normals.
+       ``batches``
+   * - 12
+     - Accumulating the spot score in every time step gives a wrong delta.
+       With one underlying and two equal time steps, a coupon observed
+       after time step 1 needs a score constant of ``1/(2 S0 s)`` and one
+       observed after time step 0 needs ``1/(S0 s)``. No constant serves
+       both, so one delta is off by a factor of two.
+     - high
+     - The spot score is accumulated in time step 0 only, the rho and vega
+       scores in every step.
+     - Model test of two digitals' deltas against closed form.
+       ``batches`` (coupons after time steps 0 and 1)
+   * - 13
+     - A core reset alone could drop an AXI transaction that was already
+       accepted, and the master then waits for ``BVALID`` or ``RVALID``
+       forever.
+     - high
+     - Every accepted transaction stays pending on the AXI side and is
+       answered with ``SLVERR`` if the core reset removes it. A response
+       already raised is held until it is accepted.
+     - ``core_reset``, ``reset_lengths``
+   * - 14
+     - The rule that every clock gate's enable includes its domain's reset
+       would open the AXI gate during an AXI reset and add an edge 1.25 ns
+       after a real one, where the AXI paths are timed for 2.5 ns.
+     - high
+     - The AXI gate is enabled by ``axi_clk_en`` alone, with ``scan_en`` as
+       its test enable. The fabric keeps ``axi_clk_en`` toggling during
+       reset, and the AXI reset length is counted in AXI edges.
+     - ``reset_lengths``. The timing constraints time the AXI clock as a
+       2.5 ns generated clock
+   * - 15
+     - A table load could start while a job was being handed to a lane
+       that had not yet raised busy, and the job then ran on a half-loaded
+       table.
+     - medium
+     - The grant also needs that no descriptor is being started and that
+       the generator is empty. Table writes before the grant return
+       ``SLVERR``.
+     - ``table_load``
+
+Specification work
+------------------
+
+Writing the specification to the bit raised two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - In the last time step at ``U < 4``, path ends come faster than the
+       payoff unit's one path every 8 cycles.
+     - medium
+     - None. The last time step then stalls in whole frames, which costs
+       20% at ``U = 1``, ``N = 64``, ``T = 12`` and 4% at ``T = 64``. The
+       requirement's rate is measured at ``U = 4``.
+     - ``workload`` (``U = 4``). ``smallest_batch`` checks that the
+       stalled sums are exact
+   * - 17
+     - An explicit weight vector in the score unit needs about nine FP32
+       multiply-adds per path and underlying, more than the two pipes can
+       carry beside the path step.
+     - high
+     - The scores are kept in fixed point with streamed linear and
+       quadratic forms, exact to their definition.
+     - The model's statistical tests. ``correlation``
