@@ -1,0 +1,191 @@
+Integration
+===========
+
+Negombo-MCG is delivered as one hardened block, ``mcg_top``, with its two
+hardened partitions (``mcg_lane``, four instances, and ``mcg_normgen``)
+inside it. The risk accelerator places 16 of these engines. This page is
+for the chip team. It covers what we hand over, what the fabric must drive
+at the block's edges, and how software runs a job. The ports themselves are
+in the :doc:`interface` document.
+
+Hand-off views
+--------------
+
+Every level is handed over with the same set of views. The chip needs
+only the top's. The partitions' views are delivered as well, because the
+top is built from them and they carry the partitions' port budgets.
+
+===============  ======================================  ================================================
+View             Levels                                  Notes
+===============  ======================================  ================================================
+GDS              top (merged), lane, generator           the top's GDS contains the partitions and macros
+LEF              top, lane, generator                    abstract with pins, routing blockages up to the
+                                                         level's top routing layer, power pins
+Liberty          top, lane, generator                    one per corner: SS (0.63 V, 100 C) and FF
+                                                         (0.77 V, 0 C)
+netlist          top, lane, generator                    Verilog, after scan stitching, with the macros
+                                                         as instances
+SPEF             top, lane, generator                    from the routed database
+SDC              top, lane, generator                    one per mode (``func`` and ``shift``)
+===============  ======================================  ================================================
+
+The Makefile builds each view. Its targets will be listed in this table
+once the hand-off rules are in place.
+
+The top's LEF blocks the layers that the top routes on and has its power
+pins on M9. The partitions' LEF views block M1 to M6 and have their power
+pins on M6.
+The 30 x 30 um keep-out at the northeast corner is free of cells and of
+wiring on M1 to M7, and is left for the die's thermal diode and process
+monitor at the seam between engines.
+
+Fabric pins
+-----------
+
+The fabric interfaces sit on two edges. Each group is placed in the order
+given, and the bits of a bus run from bit 0 upward in the same direction.
+
+==============  ========================  ===================================================
+Edge            Layers                    Order
+==============  ========================  ===================================================
+west            M4, M6                    north to south: ``job_valid``, ``job_ready``,
+                                          ``job_last``, ``job_data``, ``rst_n``,
+                                          ``res_valid``, ``res_ready``, ``res_last``,
+                                          ``res_data``
+south, west of  M5, M7                    west to east: ``scan_en``, ``scan_in``,
+``clk``                                   ``s_axi_awvalid``, ``s_axi_awready``,
+                                          ``s_axi_awaddr``, ``s_axi_wvalid``,
+                                          ``s_axi_wready``, ``s_axi_wstrb``,
+                                          ``s_axi_wdata``, ``s_axi_bvalid``,
+                                          ``s_axi_bready``, ``s_axi_bresp``,
+                                          ``axi_rst_n``, ``axi_clk_en``
+south, centre   M7                        ``clk``, at the middle of the south edge
+south, east of  M5, M7                    west to east: ``s_axi_arvalid``,
+``clk``                                   ``s_axi_arready``, ``s_axi_araddr``,
+                                          ``s_axi_rvalid``, ``s_axi_rready``,
+                                          ``s_axi_rresp``, ``s_axi_rdata``, ``scan_out``
+==============  ========================  ===================================================
+
+The west-edge pins lie within the band between the two western lanes, and
+the south-edge pins within the centre column, because the top can only
+route over a partition on M7. The Plan document, section Floorplan, gives
+the reason and the sizes.
+
+Clocks and resets at the fabric
+-------------------------------
+
+The fabric drives ``clk`` at 800 MHz and ``axi_clk_en`` on ``clk``, high in
+every other core cycle. The block's AXI clock rises at the end of each core
+cycle in which ``axi_clk_en`` is high. The fabric's AXI master must run on
+that same phase, that is, its 400 MHz clock must rise on the core edges
+that end the cycles in which ``axi_clk_en`` is high. A master on the other
+phase would leave 0.21 ns for the block's AXI inputs in place of 1.46 ns,
+and no timing check at either level would catch it, because each side is
+constrained on its own assumption.
+
+``axi_clk_en`` must keep toggling at all times, including while either
+reset is asserted. The AXI reset is counted in AXI edges, and the AXI side
+also sees the core reset only at AXI edges.
+
+Both resets are synchronous and active low. ``rst_n`` must be held low for
+at least 4 core cycles and ``axi_rst_n`` for at least 2 AXI cycles (4 core
+cycles, with ``axi_clk_en`` toggling). The Plan document, section Resets,
+derives these lengths, and the :doc:`interface` document, section Resets,
+says what each reset does. After ``rst_n`` rises the block clears its sums
+for 256 core cycles, and ``job_ready`` and the AXI ready outputs stay low
+until the clear ends.
+
+For scan, the tester drives ``clk`` at up to 100 MHz with ``scan_en``
+high. ``scan_en`` must be low in functional operation.
+
+The fabric's side of each interface is budgeted as external delays against
+the block's clocks. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
+see 10 fF.
+
+==================================================  =========  ===============  ==========
+Ports                                               Clock      Input, output    Mode
+==================================================  =========  ===============  ==========
+``job_*``, ``rst_n``, ``axi_clk_en``                ``clk``    550 ps           func
+``res_*``                                           ``clk``    500 ps           func
+``s_axi_*``, ``axi_rst_n``                          axi_clk    1,000 ps         func
+every port                                          scan_clk   4 ns             shift
+==================================================  =========  ===============  ==========
+
+Partition budgets
+-----------------
+
+Every partition port is on ``clk`` and registered on both sides. Each
+partition's Liberty views are made from its budgets of 500 ps inside and
+750 ps outside the partition, which the Plan document, section Partition
+port budgets, derives and shows to hold in all four lane placements. The
+top's own timing is closed against these views and checked flat with the
+partitions' parasitics at both corners.
+
+Software sequence
+-----------------
+
+After a core reset, software waits for the AXI port to accept a
+transaction, which it does once the bank clear has ended. It can then read
+``ID`` and ``CONFIG`` to check the block and its number of FMA pipes.
+
+Table load. The inverse-CDF table must be loaded once after power-up,
+before the first job. It keeps its contents through resets, but a load cut
+short by a reset must be repeated. The table is fitted by the model as the
+Numerics document, section Inverse CDF, describes.
+
+1. Write 1 to ``CTRL``.
+2. Read ``STATUS`` until ``TBL_GRANT`` (bit 0) is set.
+3. For each entry ``i`` from 0 to 127, write its low word to
+   ``0x800 + 8i`` and then its high word to ``0x804 + 8i``. Entries 120 to
+   127 are written as zero.
+4. Write 0 to ``CTRL``.
+
+Jobs. Each run descriptor prices one position and is laid out as the
+Interface document, section Job descriptors, gives. Software forms
+the per-underlying coefficients from the market data as the Numerics
+document, sections Path step, Correlation and Scores, defines them. The
+uniforms depend on the seed, the tag, the batch, the time step, the pair
+and the underlying, so two jobs with the same seed and tag draw the same
+paths. Give every job its own seed unless that is what is wanted. A done
+record comes back when a job ends, and an error record for a descriptor
+that failed the checks.
+
+Drain. A drain descriptor returns the eight sums of each requested position
+after every earlier job, and clears them if its clear bit is set. Each sum
+is a signed 64-bit value in Q31.32, so its real value is the integer
+divided by ``2^32``. With ``n`` the number of paths added into the position
+since its last clear (the sum of ``B * N`` over its jobs), discount factor
+``df`` and maturity ``Tm``:
+
+===========  ========================================
+Greek        Value
+===========  ========================================
+price        ``df * (G0 + G1) / n``
+delta        ``df * (G2 + G5) / n``
+vega         ``df * (G3 + G6) / n``
+rho          ``df * (G4 - Tm*G0 + G7 - Tm*G1) / n``
+===========  ========================================
+
+Delta and vega are taken with respect to a relative shift of every spot
+and a parallel shift of every volatility. For example, after one job with
+``B = 10`` and ``N = 64`` at a position, ``n`` is 640. A ``G0`` word of
+``0x000001F400000000`` is 500.0, so with ``df = 0.97`` the continuous part
+of the price is 0.97 x 500.0 / 640 = 0.758.
+
+Measured figures
+----------------
+
+The figures below are filled in from the runs recorded in ``runs/``. Until
+a level has been routed and signed off, its column gives only the plan.
+
+================================  ======================  =============
+Figure                            Plan                    Routed
+================================  ======================  =============
+top outline                       400 x 250 um            not yet run
+lane outline                      152 x 105 um            not yet run
+placed cells                      126,000                 not yet run
+setup WNS at SS                   0 ps or better          not yet run
+hold WNS at SS and FF             0 ps or better          not yet run
+static IR drop, top and lane      2.0% and 1.0%           not yet run
+farthest lane-to-bank route       5 cycles                not yet run
+================================  ======================  =============
