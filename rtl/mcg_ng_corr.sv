@@ -1,0 +1,238 @@
+// Sequential two-factor correlation of both channels, then conversion to FP32.
+// Each lane and channel keeps a factor sum (s0, s1) that is cleared at underlying 0. The sum's
+// increments G*n do not depend on s, so they are formed first and the read-modify-write of s
+// closes in a single cycle, well inside the four cycles between two words of one lane. The
+// output z = (A0*s0 + A1*s1 + L*n) >> 13 uses the sums as they were before the update.
+module mcg_ng_corr (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic [1:0]         in_lane,
+  input  logic [2:0]         in_underlying,
+  input  logic signed [24:0] in_normal_a,
+  input  logic signed [24:0] in_normal_b,
+  input  logic [79:0]        in_coef,
+  output logic               out_valid,
+  output logic [3:0]         out_select,
+  output logic [63:0]        out_data
+);
+
+  // coefficients
+  logic signed [15:0] a0;
+  logic signed [15:0] a1;
+  logic signed [15:0] own;
+  logic signed [15:0] g0;
+  logic signed [15:0] g1;
+
+  assign a0 = in_coef[15:0];
+  assign a1 = in_coef[31:16];
+  assign own = in_coef[47:32];
+  assign g0 = in_coef[63:48];
+  assign g1 = in_coef[79:64];
+
+  // sum increments and own term
+  logic signed [40:0] step_a0;
+  logic signed [40:0] step_a1;
+  logic signed [40:0] step_b0;
+  logic signed [40:0] step_b1;
+  logic signed [40:0] own_a;
+  logic signed [40:0] own_b;
+
+  assign step_a0 = g0 * in_normal_a;
+  assign step_a1 = g1 * in_normal_a;
+  assign step_b0 = g0 * in_normal_b;
+  assign step_b1 = g1 * in_normal_b;
+  assign own_a = own * in_normal_a;
+  assign own_b = own * in_normal_b;
+
+  logic               valid_1;
+  logic [1:0]         lane_1;
+  logic               first_1;
+  logic signed [15:0] a0_1;
+  logic signed [15:0] a1_1;
+  logic signed [27:0] step_a0_1;
+  logic signed [27:0] step_a1_1;
+  logic signed [27:0] step_b0_1;
+  logic signed [27:0] step_b1_1;
+  logic signed [40:0] own_a_1;
+  logic signed [40:0] own_b_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_1 <= in_lane;
+    first_1 <= in_underlying == 3'd0;
+    a0_1 <= a0;
+    a1_1 <= a1;
+    step_a0_1 <= 28'(step_a0 >>> 13);
+    step_a1_1 <= 28'(step_a1 >>> 13);
+    step_b0_1 <= 28'(step_b0 >>> 13);
+    step_b1_1 <= 28'(step_b1 >>> 13);
+    own_a_1 <= own_a;
+    own_b_1 <= own_b;
+  end
+
+  // factor sums, per lane and channel
+  logic signed [31:0] sum_a0 [4];
+  logic signed [31:0] sum_a1 [4];
+  logic signed [31:0] sum_b0 [4];
+  logic signed [31:0] sum_b1 [4];
+  logic signed [31:0] old_a0;
+  logic signed [31:0] old_a1;
+  logic signed [31:0] old_b0;
+  logic signed [31:0] old_b1;
+
+  assign old_a0 = first_1 ? 32'sd0 : sum_a0[lane_1];
+  assign old_a1 = first_1 ? 32'sd0 : sum_a1[lane_1];
+  assign old_b0 = first_1 ? 32'sd0 : sum_b0[lane_1];
+  assign old_b1 = first_1 ? 32'sd0 : sum_b1[lane_1];
+
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      sum_a0[lane_1] <= old_a0 + step_a0_1;
+      sum_a1[lane_1] <= old_a1 + step_a1_1;
+      sum_b0[lane_1] <= old_b0 + step_b0_1;
+      sum_b1[lane_1] <= old_b1 + step_b1_1;
+    end
+  end
+
+  logic               valid_2;
+  logic [1:0]         lane_2;
+  logic signed [15:0] a0_2;
+  logic signed [15:0] a1_2;
+  logic signed [31:0] old_a0_2;
+  logic signed [31:0] old_a1_2;
+  logic signed [31:0] old_b0_2;
+  logic signed [31:0] old_b1_2;
+  logic signed [40:0] own_a_2;
+  logic signed [40:0] own_b_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_2 <= lane_1;
+    a0_2 <= a0_1;
+    a1_2 <= a1_1;
+    old_a0_2 <= old_a0;
+    old_a1_2 <= old_a1;
+    old_b0_2 <= old_b0;
+    old_b1_2 <= old_b1;
+    own_a_2 <= own_a_1;
+    own_b_2 <= own_b_1;
+  end
+
+  // factor terms
+  logic signed [47:0] factor_a0;
+  logic signed [47:0] factor_a1;
+  logic signed [47:0] factor_b0;
+  logic signed [47:0] factor_b1;
+
+  assign factor_a0 = a0_2 * old_a0_2;
+  assign factor_a1 = a1_2 * old_a1_2;
+  assign factor_b0 = a0_2 * old_b0_2;
+  assign factor_b1 = a1_2 * old_b1_2;
+
+  logic               valid_3;
+  logic [1:0]         lane_3;
+  logic signed [47:0] factor_a0_3;
+  logic signed [47:0] factor_a1_3;
+  logic signed [47:0] factor_b0_3;
+  logic signed [47:0] factor_b1_3;
+  logic signed [40:0] own_a_3;
+  logic signed [40:0] own_b_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_3 <= lane_2;
+    factor_a0_3 <= factor_a0;
+    factor_a1_3 <= factor_a1;
+    factor_b0_3 <= factor_b0;
+    factor_b1_3 <= factor_b1;
+    own_a_3 <= own_a_2;
+    own_b_3 <= own_b_2;
+  end
+
+  // correlated normal; z keeps the low 32 bits of the shifted sum
+  logic signed [49:0] total_a;
+  logic signed [49:0] total_b;
+
+  assign total_a = factor_a0_3 + factor_a1_3 + own_a_3;
+  assign total_b = factor_b0_3 + factor_b1_3 + own_b_3;
+
+  logic        valid_4;
+  logic [1:0]  lane_4;
+  logic [31:0] z_a_4;
+  logic [31:0] z_b_4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_4 <= lane_3;
+    z_a_4 <= total_a[44:13];
+    z_b_4 <= total_b[44:13];
+  end
+
+  // conversion to FP32
+  logic       valid_5;
+  logic [1:0] lane_5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_5 <= 1'b0;
+    end else begin
+      valid_5 <= valid_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_5 <= lane_4;
+  end
+
+  mcg_ng_q21 u_convert_a (
+    .clk       (clk),
+    .in_value  (z_a_4),
+    .out_float (out_data[31:0])
+  );
+
+  mcg_ng_q21 u_convert_b (
+    .clk       (clk),
+    .in_value  (z_b_4),
+    .out_float (out_data[63:32])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_select <= 4'd0;
+    end else begin
+      out_select <= valid_5 ? 4'b0001 << lane_5 : 4'd0;
+    end
+  end
+
+  assign out_valid = |out_select;
+
+endmodule

@@ -1,0 +1,307 @@
+// Normal generator testbench: every bus word against the model, lane spacing, credits and tbl_busy.
+`timescale 1ns / 1ps
+
+module tb_normgen;
+
+  `include "counts.svh"
+
+  localparam int LANES = 4;
+  localparam int BUFFER = 16;
+  localparam int TIMEOUT = 200000;
+  localparam int STALL_LANE = 3;
+  localparam int STALL_FROM = 300;
+  localparam int STALL_UNTIL = 1500;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.625 clk = ~clk;
+
+  logic        cfg_valid = 1'b0;
+  logic        cfg_ready;
+  logic [1:0]  cfg_lane = '0;
+  logic [5:0]  cfg_addr = '0;
+  logic [63:0] cfg_data = '0;
+  logic        tbl_valid = 1'b0;
+  logic [6:0]  tbl_addr = '0;
+  logic [63:0] tbl_data = '0;
+  logic        tbl_busy;
+  logic [3:0]  nrm_valid;
+  logic [63:0] nrm_data;
+  logic [3:0]  nrm_credit = '0;
+  logic [3:0]  scan_out;
+
+  mcg_normgen dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .scan_in    (4'd0),
+    .scan_out   (scan_out),
+    .cfg_valid  (cfg_valid),
+    .cfg_ready  (cfg_ready),
+    .cfg_lane   (cfg_lane),
+    .cfg_addr   (cfg_addr),
+    .cfg_data   (cfg_data),
+    .tbl_valid  (tbl_valid),
+    .tbl_addr   (tbl_addr),
+    .tbl_data   (tbl_data),
+    .tbl_busy   (tbl_busy),
+    .nrm_valid  (nrm_valid),
+    .nrm_data   (nrm_data),
+    .nrm_credit (nrm_credit)
+  );
+
+  // vectors
+  logic [63:0]  table_words [128];
+  logic [71:0]  cfg_words [CFG_COUNT];
+  logic [129:0] jobs [JOB_COUNT];
+  logic [63:0]  expected [EXPECTED_COUNT];
+  string        directory;
+  string        table_file;
+
+  // scoreboard
+  int errors = 0;
+  int cycle = 0;
+  int received [LANES];
+  int word_end [LANES];
+  bit started [LANES];
+  int start_cycle [LANES];
+  int last_served [LANES];
+  int buffered [LANES];
+  int consume_percent [LANES];
+  int idle_cycles = 0;
+  int job = 0;
+  int cfg_index = 0;
+  bit sending = 1'b0;
+  int seed = 1;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic bit lane_free(input int lane);
+    return received[lane] == word_end[lane];
+  endfunction
+
+  // outputs seen at one clock edge
+  task automatic check_outputs();
+    int served;
+    bit active;
+
+    served = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (nrm_valid[lane]) begin
+        served++;
+        if (cycle - last_served[lane] < 4) begin
+          fail($sformatf("lane %0d served %0d cycles after its last word", lane, cycle - last_served[lane]));
+        end
+        last_served[lane] = cycle;
+        if (buffered[lane] >= BUFFER) begin
+          fail($sformatf("lane %0d got a word without a credit", lane));
+        end
+        buffered[lane]++;
+        if (received[lane] >= word_end[lane]) begin
+          fail($sformatf("lane %0d got a word beyond its job", lane));
+        end else if (nrm_data !== expected[received[lane]]) begin
+          fail($sformatf("lane %0d word %0d: got %016h, model %016h", lane, received[lane],
+                         nrm_data, expected[received[lane]]));
+        end
+        received[lane]++;
+      end
+    end
+    if (served > 1) begin
+      fail($sformatf("%0d lanes served in one cycle", served));
+    end
+
+    // tbl_busy follows started contexts and words in flight
+    active = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (started[lane] && !lane_free(lane) && cycle - start_cycle[lane] >= 4) begin
+        active = 1'b1;
+      end
+    end
+    if (active && !tbl_busy) begin
+      fail("tbl_busy low while a context is running");
+    end
+    idle_cycles = active || sending ? 0 : idle_cycles + 1;
+    if (idle_cycles >= 3 && tbl_busy) begin
+      fail("tbl_busy high with no context running and no word in flight");
+    end
+  endtask
+
+  // the lanes take words out of their buffers and return credits
+  task automatic return_credits();
+    logic [3:0] credit;
+
+    credit = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == STALL_LANE && cycle >= STALL_FROM && cycle < STALL_UNTIL) begin
+        continue;
+      end
+      if (buffered[lane] > 0 && $urandom_range(99) < consume_percent[lane]) begin
+        buffered[lane]--;
+        credit[lane] = 1'b1;
+      end
+    end
+    nrm_credit = credit;
+  endtask
+
+  // context words, one job at a time, each once its lane has finished the previous job
+  task automatic drive_cfg(input bit taken);
+    int lane;
+    int first;
+    int count;
+    logic [71:0] word;
+
+    if (taken) begin
+      word = cfg_words[cfg_index];
+      if (word[69:64] == 6'd63) begin
+        lane = int'(word[71:70]);
+        started[lane] = word[0];
+        start_cycle[lane] = cycle;
+        if (!word[0]) begin
+          word_end[lane] = received[lane];
+        end
+      end
+      cfg_index++;
+    end
+    if (!sending && job < JOB_COUNT) begin
+      lane = int'(jobs[job][129:128]);
+      if (lane_free(lane)) begin
+        first = int'(jobs[job][127:96]);
+        count = int'(jobs[job][95:64]);
+        if (cfg_index != first) begin
+          fail("job vectors out of order");
+        end
+        received[lane] = int'(jobs[job][63:32]);
+        word_end[lane] = received[lane] + int'(jobs[job][31:0]);
+        sending = 1'b1;
+      end
+    end
+    if (sending && cfg_index == int'(jobs[job][127:96]) + int'(jobs[job][95:64])) begin
+      sending = 1'b0;
+      job++;
+    end
+    if (sending && $urandom_range(99) < 70) begin
+      word = cfg_words[cfg_index];
+      cfg_valid = 1'b1;
+      cfg_lane = word[71:70];
+      cfg_addr = word[69:64];
+      cfg_data = word[63:0];
+    end else begin
+      cfg_valid = 1'b0;
+      cfg_lane = 'x;
+      cfg_addr = 'x;
+      cfg_data = 'x;
+    end
+  endtask
+
+  initial begin
+    bit taken;
+
+    if (!$value$plusargs("vectors=%s", directory)) begin
+      $fatal(1, "no +vectors=DIR");
+    end
+    if (!$value$plusargs("table=%s", table_file)) begin
+      $fatal(1, "no +table=FILE");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $readmemh(table_file, table_words);
+    $readmemh({directory, "/cfg.hex"}, cfg_words);
+    $readmemh({directory, "/jobs.hex"}, jobs);
+    $readmemh({directory, "/expected.hex"}, expected);
+    if ($isunknown(table_words[127]) || $isunknown(cfg_words[CFG_COUNT - 1])
+        || $isunknown(jobs[JOB_COUNT - 1]) || $isunknown(expected[EXPECTED_COUNT - 1])) begin
+      $fatal(1, "vectors incomplete");
+    end
+
+    consume_percent[0] = 100;
+    consume_percent[1] = 60;
+    consume_percent[2] = 15;
+    consume_percent[3] = 35;
+    for (int lane = 0; lane < LANES; lane++) begin
+      received[lane] = 0;
+      word_end[lane] = 0;
+      started[lane] = 1'b0;
+      last_served[lane] = -100;
+      buffered[lane] = 0;
+    end
+
+    // reset: nothing accepted, generator reported busy
+    repeat (4) begin
+      @(posedge clk);
+      cycle++;
+      if (cycle > 2 && (cfg_ready || !tbl_busy || nrm_valid != 4'd0)) begin
+        fail("port active during reset");
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) begin
+      @(posedge clk);
+      cycle++;
+    end
+    if (tbl_busy) begin
+      fail("tbl_busy high after reset with no context");
+    end
+
+    // table load into both channels
+    for (int entry = 0; entry < 128; entry++) begin
+      @(posedge clk);
+      cycle++;
+      if (tbl_busy) begin
+        fail("tbl_busy high during the table load");
+      end
+      @(negedge clk);
+      tbl_valid = 1'b1;
+      tbl_addr = 7'(entry);
+      tbl_data = table_words[entry];
+    end
+    @(posedge clk);
+    cycle++;
+    @(negedge clk);
+    tbl_valid = 1'b0;
+
+    // jobs
+    while (job < JOB_COUNT || sending || !(lane_free(0) && lane_free(1) && lane_free(2) && lane_free(3))) begin
+      @(posedge clk);
+      cycle++;
+      taken = cfg_valid && cfg_ready;
+      check_outputs();
+      @(negedge clk);
+      return_credits();
+      drive_cfg(taken);
+      if (cycle > TIMEOUT) begin
+        $fatal(1, "time-out with lanes at %0d %0d %0d %0d of %0d %0d %0d %0d", received[0], received[1],
+               received[2], received[3], word_end[0], word_end[1], word_end[2], word_end[3]);
+      end
+    end
+
+    // drain: no further word, generator idle
+    repeat (50) begin
+      @(posedge clk);
+      cycle++;
+      check_outputs();
+      @(negedge clk);
+      return_credits();
+    end
+    if (tbl_busy) begin
+      fail("tbl_busy still high after the last word");
+    end
+    if (scan_out !== 4'd0) begin
+      fail("scan_out not tied low");
+    end
+
+    $display("normgen: %0d words checked in %0d cycles", EXPECTED_COUNT, cycle);
+    if (errors != 0) begin
+      $fatal(1, "normgen: %0d errors", errors);
+    end
+    $display("normgen: PASS");
+    $finish;
+  end
+
+endmodule
