@@ -212,7 +212,7 @@ Writing the specification to the bit raised two more cases.
      - medium
      - None. The last time step then stalls in whole frames, which costs
        20% at ``U = 1``, ``N = 64``, ``T = 12`` and 4% at ``T = 64``. The
-       requirement's rate is measured at ``U = 4``.
+       specification's rate is measured at ``U = 4``.
      - ``workload`` (``U = 4``). ``smallest_batch`` checks that the
        stalled sums are exact
    * - 17
