@@ -166,3 +166,47 @@ def test_bit_exact_price_against_closed_form():
     error = values.std() / math.sqrt(len(values))
     assert abs(result.price / job.df - exact) < 4 * error
     assert abs(result.price / job.df - values.mean()) < 1e-6
+
+
+def test_payoff_rules():
+    from model import fp32
+    from model.engine import payoff
+    from model.fp32 import f2b
+
+    job = {"coupon": f2b(0.25), "fS": f2b(2.0**-20), "fR": f2b(2.0**-20), "fV": f2b(2.0**-20)}
+    at_zero = payoff(fp32.NEG_ZERO, fp32.ONE, f2b(0.3), f2b(1.0), False, 0, job, 0, 0, 0)
+    assert at_zero[0] == fp32.ONE and at_zero[1] == fp32.POS_ZERO
+    assert at_zero[2:5] == [fp32.POS_ZERO] * 3
+
+    below = payoff(f2b(-0.5), fp32.ONE, f2b(0.3), f2b(1.0), False, 2, job, 1 << 20, 3 << 20, -(1 << 21))
+    price = fp32.exp32(f2b(-0.5))
+    assert below[0] == price
+    assert below[1] == fp32.fma(f2b(2.0), f2b(0.25), fp32.fma(price, fp32.MINUS_ONE, fp32.ONE))
+    assert below[3] == fp32.mul(price, f2b(0.3))
+    assert below[5] == fp32.mul(below[1], fp32.ONE)
+    assert below[6] == fp32.mul(below[1], f2b(-2.0))
+    assert below[7] == fp32.mul(below[1], f2b(3.0))
+
+    knocked = payoff(f2b(-0.5), fp32.ONE, 0, 0, True, 2, job, 0, 0, 0)
+    assert knocked[1] == f2b(0.5)
+
+
+def test_levels_are_inclusive_and_ties_go_to_the_lowest_index():
+    from model.fp32 import NEG_ZERO, POS_ZERO
+
+    job = driver.build_run(parameters(batches=1, coupon_mask=0b101))
+    fields, underlyings = split(job)
+    for e in underlyings:
+        e["a_price"] = POS_ZERO
+        e["b_price"] = POS_ZERO
+    underlyings[0]["x0"] = POS_ZERO
+    underlyings[1]["x0"] = NEG_ZERO
+    fields = fields | {"lb": NEG_ZERO, "lc": POS_ZERO}
+    trace = run_job(fields, underlyings, TABLE)
+    for path in trace.batches[0].paths:
+        assert path.knocked_in and path.coupons == 2 and path.worst == 0
+
+    fields = fields | {"lb": 0x80000001 + 0x00800000, "lc": 0x00800000}
+    trace = run_job(fields, underlyings, TABLE)
+    for path in trace.batches[0].paths:
+        assert not path.knocked_in and path.coupons == 0
