@@ -34,10 +34,9 @@ once the hand-off rules are in place.
 
 The top's LEF blocks the layers that the top routes on and has its power
 pins on M9. The partitions' LEF views block M1 to M6 and have their power
-pins on M6.
-The 30 x 30 um keep-out at the northeast corner is free of cells and of
-wiring on M1 to M7, and is left for the die's thermal diode and process
-monitor at the seam between engines.
+pins on M6. The 30 x 30 um keep-out at the northeast corner is free of
+cells and of wiring on M1 to M7, and is left for the die's thermal diode
+and process monitor at the seam between engines.
 
 Fabric pins
 -----------
