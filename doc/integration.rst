@@ -67,7 +67,7 @@ south, east of  M5, M7                    west to east: ``s_axi_arvalid``,
 
 The west-edge pins lie within the band between the two western lanes, and
 the south-edge pins within the centre column, because the top can only
-route over a partition on M7. The Plan document, section Floorplan, gives
+route over a partition on M7. The :doc:`plan` document, section Floorplan, gives
 the reason and the sizes.
 
 Clocks and resets at the fabric
@@ -88,7 +88,7 @@ also sees the core reset only at AXI edges.
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for
 at least 4 core cycles and ``axi_rst_n`` for at least 2 AXI cycles (4 core
-cycles, with ``axi_clk_en`` toggling). The Plan document, section Resets,
+cycles, with ``axi_clk_en`` toggling). The :doc:`plan` document, section Resets,
 derives these lengths, and the :doc:`interface` document, section Resets,
 says what each reset does. After ``rst_n`` rises the block clears its sums
 for 256 core cycles, and ``job_ready`` and the AXI ready outputs stay low
@@ -102,7 +102,7 @@ the block's clocks. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
 see 10 fF.
 
 ==================================================  =========  ===============  ==========
-Ports                                               Clock      Input, output    Mode
+Ports                                               Clock      Delay            Mode
 ==================================================  =========  ===============  ==========
 ``job_*``, ``rst_n``, ``axi_clk_en``                ``clk``    550 ps           func
 ``res_*``                                           ``clk``    500 ps           func
@@ -115,10 +115,10 @@ Partition budgets
 
 Every partition port is on ``clk`` and registered on both sides. Each
 partition's Liberty views are made from its budgets of 500 ps inside and
-750 ps outside the partition, which the Plan document, section Partition
-port budgets, derives and shows to hold in all four lane placements. The
-top's own timing is closed against these views and checked flat with the
-partitions' parasitics at both corners.
+750 ps outside the partition, which the :doc:`plan` document, section
+Partition port budgets, derives and shows to hold in all four lane
+placements. The top's own timing is closed against these views and checked
+flat with the partitions' parasitics at both corners.
 
 Software sequence
 -----------------
