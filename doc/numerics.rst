@@ -142,14 +142,14 @@ of its path and underlying:
     f  = fma(a, Z, b)
     v' = fma(v, m, f)
 
-===========  ===============  ============  ===========  =================
-value        start            ``a``         ``b``        ``m``
-===========  ===============  ============  ===========  =================
-``x``        ``x0_u``         ``a_price_u`` ``b_price_u`` ``m_price``
-``ts``       ``+1.0``         ``+0``        ``+0``       ``m_spot``
-``tv``       ``+0``           ``sqrt_dt``   ``b_vol_u``  ``m_vol``
-``tr``       ``+0``           ``+0``        ``dt``       ``m_rate``
-===========  ===============  ============  ===========  =================
+============  ==============  ===============  ===============  ============
+value         start           ``a``            ``b``            ``m``
+============  ==============  ===============  ===============  ============
+``x``         ``x0_u``        ``a_price_u``    ``b_price_u``    ``m_price``
+``ts``        ``+1.0``        ``+0``           ``+0``           ``m_spot``
+``tv``        ``+0``          ``sqrt_dt``      ``b_vol_u``      ``m_vol``
+``tr``        ``+0``          ``+0``           ``dt``           ``m_rate``
+============  ==============  ===============  ===============  ============
 
 For log-Euler, software sets ``a_price = sigma*sqrt(dt)``,
 ``b_price = (r - q - sigma^2/2)*dt``, ``b_vol = -sigma*dt`` and every
@@ -218,18 +218,18 @@ values. With ``P = exp32(x_w)``:
 
 The eight per-path values are
 
-====  ===========================  ====================================
-Greek value                         meaning
-====  ===========================  ====================================
-0     ``c_part``                   continuous payoff part, ``min(P, 1)``
-1     ``d_part``                   discontinuous part (coupons, barrier)
-2     ``mul(a, ts_w)``             pathwise delta
-3     ``mul(a, tv_w)``             pathwise vega
-4     ``mul(a, tr_w)``             pathwise rho
-5     ``mul(d_part, S)``           likelihood-ratio delta
-6     ``mul(d_part, V)``           likelihood-ratio vega
-7     ``mul(d_part, R)``           likelihood-ratio rho
-====  ===========================  ====================================
+=====  ===========================  ====================================
+Greek  value                        meaning
+=====  ===========================  ====================================
+0      ``c_part``                   continuous payoff part, ``min(P, 1)``
+1      ``d_part``                   discontinuous part (coupons, barrier)
+2      ``mul(a, ts_w)``             pathwise delta
+3      ``mul(a, tv_w)``             pathwise vega
+4      ``mul(a, tr_w)``             pathwise rho
+5      ``mul(d_part, S)``           likelihood-ratio delta
+6      ``mul(d_part, V)``           likelihood-ratio vega
+7      ``mul(d_part, R)``           likelihood-ratio rho
+=====  ===========================  ====================================
 
 The payoff is ``c_part + d_part`` per unit notional: the coupons, plus the
 redemption ``1`` or, after a knock-in, ``min(P, 1)``. Software applies the
