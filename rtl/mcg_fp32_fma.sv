@@ -54,30 +54,17 @@ module mcg_fp32_fma (
   assign subtract = product_sign ^ c[31];
 
   // special results
-  logic        nan_case;
-  logic        inf_case;
-  logic        zero_product_case;
-  logic        special;
-  logic [31:0] special_word;
+  logic nan_case;
+  logic inf_case;
+  logic inf_sign;
+  logic zero_product;
+  logic zero_sign;
 
   assign nan_case = a_nan || b_nan || c_nan || (a_inf && b_zero) || (a_zero && b_inf) || ((a_inf || b_inf) && c_inf && subtract);
   assign inf_case = a_inf || b_inf || c_inf;
-  assign zero_product_case = a_zero || b_zero;
-  assign special = nan_case || inf_case || zero_product_case;
-
-  always_comb begin
-    if (nan_case) begin
-      special_word = 32'h7FC00000;
-    end else if (a_inf || b_inf) begin
-      special_word = {product_sign, 8'hFF, 23'd0};
-    end else if (c_inf) begin
-      special_word = {c[31], 8'hFF, 23'd0};
-    end else if (c_zero) begin
-      special_word = {product_sign && c[31], 31'd0};
-    end else begin
-      special_word = c;
-    end
-  end
+  assign inf_sign = (a_inf || b_inf) ? product_sign : c[31];
+  assign zero_product = a_zero || b_zero;
+  assign zero_sign = zero_product && c_zero && product_sign && c[31];
 
   // Booth digits of the multiplier
   logic [23:0]        mant_a;
@@ -153,6 +140,8 @@ module mcg_fp32_fma (
   // The addend starts with its LSB at field bit 51 and moves right by
   // ea + eb - ec - 100. A shift at or below zero leaves the product more than
   // two bits under the addend, so the product is then kept as a sticky bit.
+  // A zero product leaves the addend unshifted and drops the product, so the
+  // sum passes c through exactly.
   logic signed [10:0] shift_raw;
   logic [6:0]         shift;
   logic               product_sticky;
@@ -160,10 +149,10 @@ module mcg_fp32_fma (
   logic [FW-1:0]      addend_field;
 
   assign shift_raw = 11'(exp_a) + 11'(exp_b) - 11'(exp_c) - 11'sd100;
-  assign product_sticky = shift_raw <= 0 && !c_zero;
+  assign product_sticky = shift_raw <= 0 && !c_zero && !zero_product;
 
   always_comb begin
-    if (shift_raw <= 0) begin
+    if (shift_raw <= 0 || zero_product) begin
       shift = 7'd0;
     end else if (shift_raw >= 11'sd74) begin
       shift = 7'd74;
@@ -178,31 +167,37 @@ module mcg_fp32_fma (
   // exponent of field bit 76
   logic signed [11:0] exp_base;
 
-  assign exp_base = product_sticky ? 12'(exp_c) + 12'sd2 : 12'(exp_a) + 12'(exp_b) - 12'sd98;
+  assign exp_base = (product_sticky || zero_product) ? 12'(exp_c) + 12'sd2 : 12'(exp_a) + 12'(exp_b) - 12'sd98;
 
   // stage 1 registers
   logic [PW-1:0]      s1_sum;
   logic [PW-1:0]      s1_carry;
   logic [FW-1:0]      s1_addend;
   logic               s1_product_sticky;
+  logic               s1_zero_product;
   logic               s1_subtract;
   logic               s1_product_sign;
   logic               s1_c_sign;
   logic signed [11:0] s1_exp;
-  logic               s1_special;
-  logic [31:0]        s1_special_word;
+  logic               s1_nan;
+  logic               s1_inf;
+  logic               s1_inf_sign;
+  logic               s1_zero_sign;
 
   always_ff @(posedge clk) begin
     s1_sum <= tree_sum;
     s1_carry <= tree_carry;
     s1_addend <= subtract ? ~addend_field : addend_field;
     s1_product_sticky <= product_sticky;
+    s1_zero_product <= zero_product;
     s1_subtract <= subtract;
     s1_product_sign <= product_sign;
     s1_c_sign <= c[31];
     s1_exp <= exp_base;
-    s1_special <= special;
-    s1_special_word <= special_word;
+    s1_nan <= nan_case;
+    s1_inf <= inf_case;
+    s1_inf_sign <= inf_sign;
+    s1_zero_sign <= zero_sign;
   end
 
   // field sum
@@ -218,8 +213,19 @@ module mcg_fp32_fma (
   logic [FW-1:0] magnitude;
   logic          sum_sign;
 
-  assign product_s = s1_product_sticky ? FW'(1) : {s1_sum, 1'b0};
-  assign product_c = s1_product_sticky ? FW'(0) : {s1_carry, 1'b0};
+  always_comb begin
+    if (s1_product_sticky) begin
+      product_s = FW'(1);
+      product_c = FW'(0);
+    end else if (s1_zero_product) begin
+      product_s = FW'(0);
+      product_c = FW'(0);
+    end else begin
+      product_s = {s1_sum, 1'b0};
+      product_c = {s1_carry, 1'b0};
+    end
+  end
+
   assign field_s = s1_addend ^ product_s ^ product_c;
   assign field_c = ((s1_addend & product_s) | (s1_addend & product_c) | (product_s & product_c)) << 1;
   assign sum_plain = field_s + field_c;
@@ -242,15 +248,19 @@ module mcg_fp32_fma (
   logic [FW-1:0]      s2_magnitude;
   logic               s2_sign;
   logic signed [11:0] s2_exp;
-  logic               s2_special;
-  logic [31:0]        s2_special_word;
+  logic               s2_nan;
+  logic               s2_inf;
+  logic               s2_inf_sign;
+  logic               s2_zero_sign;
 
   always_ff @(posedge clk) begin
     s2_magnitude <= magnitude;
     s2_sign <= sum_sign;
     s2_exp <= s1_exp;
-    s2_special <= s1_special;
-    s2_special_word <= s1_special_word;
+    s2_nan <= s1_nan;
+    s2_inf <= s1_inf;
+    s2_inf_sign <= s1_inf_sign;
+    s2_zero_sign <= s1_zero_sign;
   end
 
   // leading-zero count and normalization
@@ -275,16 +285,20 @@ module mcg_fp32_fma (
   logic               s3_zero;
   logic               s3_sign;
   logic signed [11:0] s3_exp;
-  logic               s3_special;
-  logic [31:0]        s3_special_word;
+  logic               s3_nan;
+  logic               s3_inf;
+  logic               s3_inf_sign;
+  logic               s3_zero_sign;
 
   always_ff @(posedge clk) begin
     s3_normalized <= normalized[FW-2:0];
     s3_zero <= sum_zero;
     s3_sign <= s2_sign;
     s3_exp <= s2_exp - 12'(lead_zeros);
-    s3_special <= s2_special;
-    s3_special_word <= s2_special_word;
+    s3_nan <= s2_nan;
+    s3_inf <= s2_inf;
+    s3_inf_sign <= s2_inf_sign;
+    s3_zero_sign <= s2_zero_sign;
   end
 
   // rounding, nearest even
@@ -310,10 +324,12 @@ module mcg_fp32_fma (
   assign exp_rounded = carry_out ? exp_plus_one : s3_exp;
 
   always_comb begin
-    if (s3_special) begin
-      rounded_word = s3_special_word;
+    if (s3_nan) begin
+      rounded_word = 32'h7FC00000;
+    end else if (s3_inf) begin
+      rounded_word = {s3_inf_sign, 8'hFF, 23'd0};
     end else if (s3_zero) begin
-      rounded_word = 32'd0;
+      rounded_word = {s3_zero_sign, 31'd0};
     end else if (exp_rounded >= 12'sd255) begin
       rounded_word = {s3_sign, 8'hFF, 23'd0};
     end else if (exp_rounded <= 12'sd0) begin
