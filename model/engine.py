@@ -1,10 +1,4 @@
-"""Transaction-level model of the whole engine, exact in every value that reaches a port.
-
-Descriptor packets go in and result records come out. We run each job to its end before taking the
-next packet, which is one of the orders the ordering rules allow. Done records carry lane 0, because
-the lane that runs a job is not part of the result, so a testbench compares done records with bits
-25:24 masked, and compares the done records between two drain headers as a multiset.
-"""
+"""Transaction-level model of the engine, exact in every value that reaches a port."""
 
 from dataclasses import dataclass, field
 
@@ -283,6 +277,9 @@ class Engine:
         self.updates = (self.updates + GREEKS * job["batches"]) & MASK32
         self.step_count = (self.step_count + job["batches"] * job["steps"] * job["paths"] * job["underlyings"]) & MASK32
         self.jobs_done = (self.jobs_done + 1) & MASK32
+
+        # Jobs run here one after another and the lane field is left 0, because the engine may run
+        # them on any lane and finish them in any order. Compare done records without bits 25:24.
         return [[done_record(job["tag"], position)]]
 
     def drain(self, d0):

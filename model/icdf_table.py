@@ -29,8 +29,8 @@ def segment_points(seg):
     if e <= 18:
         count = 1 << (e - 2)
         step = max(1, count // FIT_POINTS)
-        return [(rest << (18 - e), float(base + rest)) for rest in range(0, count, step)] + \
-            ([((count - 1) << (18 - e), float(base + count - 1))] if step > 1 else [])
+        rests = sorted(set(range(0, count, step)) | {count - 1})
+        return [(rest << (18 - e), float(base + rest)) for rest in rests]
     group = 1 << (e - 18)
     step = (1 << 16) // FIT_POINTS
     xs = list(range(0, 1 << 16, step)) + [(1 << 16) - 1]

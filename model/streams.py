@@ -1,8 +1,4 @@
-"""Hex files of descriptor and result streams, readable by $readmemh.
-
-A descriptor word is 33 hex digits, bit 128 being job_last. A result word is 17 hex digits, bit 64
-being res_last. Bank dumps hold 2048 words of 16 digits, position-major, Greek 0 first.
-"""
+"""Descriptor and result streams as $readmemh files, with job_last and res_last as the top bit."""
 
 import pathlib
 
@@ -65,4 +61,5 @@ def lines_to_records(words):
 
 
 def banks_to_lines(banks):
+    # position-major, so word 8 * position + Greek of a $readmemh array
     return [" ".join(f"{banks[g][position]:016x}" for g in range(8)) for position in range(256)]

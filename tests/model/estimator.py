@@ -1,9 +1,4 @@
-"""Float64 version of the lane's estimator, vectorized over paths, for the statistical tests.
-
-It takes the same descriptor fields as the engine and emulates the integer score arithmetic
-exactly, but keeps prices and tangents in float64 and takes its normals from the caller, so that
-hundreds of thousands of paths run in a second.
-"""
+"""The lane's estimator in float64 over NumPy arrays, with the integer score arithmetic kept."""
 
 import numpy
 

@@ -1,8 +1,4 @@
-"""Likelihood-ratio and pathwise Greeks against closed forms and finite differences.
-
-These run the float64 estimator of estimator.py (the lane's arithmetic on numpy normals) so that
-enough paths fit in a few seconds. test_engine.py ties that estimator to the bit-exact engine.
-"""
+"""Greeks of the float64 estimator, which test_engine.py ties to the bit-exact engine."""
 
 import math
 from statistics import NormalDist
