@@ -13,7 +13,6 @@ COEFFICIENT_MAX = 32767
 Z_FRACTION_BITS = 12
 
 
-
 @dataclass
 class RunParameters:
     spots: list

@@ -105,3 +105,20 @@ def test_unknown_opcode_wins():
     drain = driver.drain(0, 1)
     assert check_packet([drain[0] & ~0xF]) == (1, 0)
     assert check_packet([(drain[0] & ~0xF) | 0xF | (1 << 100)]) == (1, 0)
+
+
+def test_vega_constant_covers_truncation():
+    # E[(z * z) >> 12] for z = zq(Z), Z standard normal, summed over every value z can take
+    from statistics import NormalDist
+
+    normal = NormalDist()
+    exact = 0.0
+    for z in range(0, 40000):
+        if z == 0:
+            chance = normal.cdf(1 / 4096) - normal.cdf(-1 / 4096)
+        else:
+            chance = 2 * (normal.cdf((z + 1) / 4096) - normal.cdf(z / 4096))
+        exact += chance * ((z * z) >> 12)
+    model = driver.expected_quadratic([1], [0, 0], [0, 0], 0, 0, [[1.0]])
+    assert abs(model - exact) < 0.05
+    assert abs(4096 - exact) > 1.0
