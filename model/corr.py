@@ -59,6 +59,7 @@ def apply(n_list, coefs):
     s1 = 0
     z_list = []
     for n, (a0, a1, length, g0, g1) in zip(n_list, coefs):
+        # z is kept exact, wider than 32 bits if it must be, and q21 rounds it
         z_list.append((a0 * s0 + a1 * s1 + length * n) >> FRACTION_BITS)
         s0 = wrap(s0 + ((g0 * n) >> FRACTION_BITS), 32)
         s1 = wrap(s1 + ((g1 * n) >> FRACTION_BITS), 32)

@@ -60,6 +60,7 @@ def check_packet(words):
             return ERROR_RESERVED, index
         if index >= 5 and (index - 5) % 3 == 2 and word & RESERVED_MASKS["E2"]:
             return ERROR_RESERVED, index
+        # a short packet is reported at its last word, the one that carried job_last
         if index == len(words) - 1 and index < expected - 1:
             return ERROR_LENGTH, index
     return None

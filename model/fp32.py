@@ -148,7 +148,7 @@ def to_fraction_parts(a):
     return mant, 1 << -exp
 
 
-# comparisons by real value, -0 == +0, any NaN compares false
+# comparisons by real value, subnormals included, -0 == +0, NaN never true
 
 def _compare(a, b):
     if is_inf(a) or is_inf(b):
@@ -249,6 +249,7 @@ def exp32(x):
     if le(x, MINUS_EIGHTY):
         return POS_ZERO
 
+    # xf reaches -80 * 2^20 here, which needs 28 bits, so we keep it exact
     sign, mant, exp = decode_exact(x)
     shift = exp + 20
     magnitude = mant << shift if shift >= 0 else mant >> -shift
