@@ -31,6 +31,10 @@ def fresh_engine(detail=1):
     return engine
 
 
+def split(job):
+    return job.job | {"opcode": 1}, job.underlyings
+
+
 def test_job_then_drain():
     engine = fresh_engine()
     job = driver.build_run(parameters())
@@ -55,10 +59,6 @@ def test_updates_are_fixed_point_sums_of_path_values():
             for path in batch.paths:
                 total += int(math.trunc(b2f(path.greeks[g]) * 2**32))
             assert batch.updates[g] == total & MASK64
-
-
-def split(job):
-    return job.job | {"opcode": 1}, job.underlyings
 
 
 def test_batches_draw_different_normals():

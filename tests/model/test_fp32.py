@@ -86,11 +86,11 @@ def test_mul_matches_ieee_for_normal_results():
 
 def test_ties_to_even():
     one = fp32.ONE
-    quarter_ulp_half = f2b(2.0**-24)
-    assert fma(one, one, quarter_ulp_half) == one
+    half_ulp = f2b(2.0**-24)
+    assert fma(one, one, half_ulp) == one
     odd = f2b(1.0 + 2.0**-23)
-    assert fma(odd, one, quarter_ulp_half) == f2b(1.0 + 2.0**-22)
-    assert fma(one, one, quarter_ulp_half ^ 0x80000000) == f2b(1.0 - 2.0**-24)
+    assert fma(odd, one, half_ulp) == f2b(1.0 + 2.0**-22)
+    assert fma(one, one, half_ulp ^ 0x80000000) == f2b(1.0 - 2.0**-24)
     just_above = f2b(2.0**-24 + 2.0**-40)
     assert fma(one, one, just_above) == odd
 
