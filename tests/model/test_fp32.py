@@ -65,6 +65,19 @@ def test_random_against_rational():
         assert fma(a, b, c) == reference_fma(a, b, c), (hex(a), hex(b), hex(c))
 
 
+def test_random_patterns_against_rational():
+    rng = random.Random(13)
+    checked = 0
+    while checked < 4000:
+        a, b, c = (rng.getrandbits(32) for _ in range(3))
+        if any((w >> 23) & 0xFF == 0xFF for w in (a, b, c)):
+            continue
+        if rng.random() < 0.3:
+            c &= 0x807FFFFF
+        assert fma(a, b, c) == reference_fma(a, b, c), (hex(a), hex(b), hex(c))
+        checked += 1
+
+
 def test_cancellation_against_rational():
     rng = random.Random(11)
     for _ in range(3000):
