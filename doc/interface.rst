@@ -146,7 +146,10 @@ bit at or above ``T``, or a drain past position 255) or the wrong length
 is not run. It is consumed up to its ``job_last`` and answered with one
 error record. The first fault in word order is reported; within a word the
 order is opcode, reserved bit, field, length. A packet that is too long is
-reported at the word after its expected last one.
+reported at the word after its expected last one, and a packet that is too
+short at its last word (the one with ``job_last``), after that word's own
+checks. A drain is out of range when first position plus count minus one
+exceeds 255.
 
 A run descriptor starts on the lowest-numbered idle lane. When no lane is
 idle it waits, and ``job_ready`` stays low. Results do not depend on the

@@ -28,7 +28,8 @@ the fused multiply-add ``fma(a, b, c)``, and define it with flush-to-zero:
 A product is ``mul(a, b) = fma(a, b, -0)``, which is the correctly rounded
 product with the IEEE sign of a zero result.
 
-Comparisons of FP32 values are by real value, with ``-0`` equal to ``+0``.
+Comparisons of FP32 values are by real value, with ``-0`` equal to ``+0``
+and subnormals taken at their value. Every comparison with a NaN is false.
 Where a minimum is taken over underlyings, ties go to the lowest index.
 
 Conversions
@@ -123,8 +124,9 @@ underlying, with the 16-bit signed coefficients ``A0, A1, L, G0, G1``
     s0 = s0 + ((G0*n) >> 13)
     s1 = s1 + ((G1*n) >> 13)
 
-The sum ``A0*s0 + A1*s1 + L*n`` is formed exactly before the shift. The
-normal sent to the lane is ``q21(z)``. Software derives the coefficients:
+The sum ``A0*s0 + A1*s1 + L*n`` is formed exactly before the shift, and
+``z`` is kept exact (with coefficients of magnitude at most 1 it fits 28
+bits). The normal sent to the lane is ``q21(z)``. Software derives the coefficients:
 with ``P = I`` (2 x 2), for ``u = 0, 1, ...``: ``L_u = sqrt(D_u + B_u^T P B_u)``,
 ``G_u = P B_u / L_u``, ``P = P - G_u G_u^T``, and ``A_u = B_u``.
 
@@ -240,7 +242,7 @@ discount factor ``df`` and maturity ``Tm`` to the sums: price is
 ``exp32(x)`` for ``x < 0`` is evaluated in fixed point:
 
 1. If ``x <= -80``, the result is ``+0``.
-2. ``xf = trunc(x * 2^20)`` (27-bit signed),
+2. ``xf = trunc(x * 2^20)`` (28-bit signed),
    ``t = (xf * 1512775) >> 20`` (1512775 is ``log2(e) * 2^20`` rounded),
    ``k = t >> 20``, ``f = t - k * 2^20``.
 3. ``i = f >> 14``, ``rr = f & 0x3FFF``,
