@@ -2,10 +2,12 @@
 // Each lane and channel keeps a factor sum (s0, s1) that is cleared at underlying 0. The sum's
 // increments G*n do not depend on s, so they are formed first and the read-modify-write of s
 // closes in a single cycle, well inside the four cycles between two words of one lane. The
-// output z = (A0*s0 + A1*s1 + L*n) >> 13 uses the sums as they were before the update.
+// output z = (A0*s0 + A1*s1 + L*n) >> 13 uses the sums as they were before the update. Every
+// product is split into two halves of one operand and the halves are added in the next stage.
 module mcg_ng_corr (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic [1:0]         in_lane,
   input  logic [2:0]         in_underlying,
@@ -30,32 +32,35 @@ module mcg_ng_corr (
   assign g0 = in_coef[63:48];
   assign g1 = in_coef[79:64];
 
-  // sum increments and own term
-  logic signed [40:0] step_a0;
-  logic signed [40:0] step_a1;
-  logic signed [40:0] step_b0;
-  logic signed [40:0] step_b1;
-  logic signed [40:0] own_a;
-  logic signed [40:0] own_b;
+  // sum increments in halves of n
+  logic signed [12:0] high_a;
+  logic signed [12:0] low_a;
+  logic signed [12:0] high_b;
+  logic signed [12:0] low_b;
 
-  assign step_a0 = g0 * in_normal_a;
-  assign step_a1 = g1 * in_normal_a;
-  assign step_b0 = g0 * in_normal_b;
-  assign step_b1 = g1 * in_normal_b;
-  assign own_a = own * in_normal_a;
-  assign own_b = own * in_normal_b;
+  assign high_a = in_normal_a[24:12];
+  assign low_a = $signed({1'b0, in_normal_a[11:0]});
+  assign high_b = in_normal_b[24:12];
+  assign low_b = $signed({1'b0, in_normal_b[11:0]});
 
   logic               valid_1;
   logic [1:0]         lane_1;
   logic               first_1;
   logic signed [15:0] a0_1;
   logic signed [15:0] a1_1;
-  logic signed [27:0] step_a0_1;
-  logic signed [27:0] step_a1_1;
-  logic signed [27:0] step_b0_1;
-  logic signed [27:0] step_b1_1;
-  logic signed [40:0] own_a_1;
-  logic signed [40:0] own_b_1;
+  logic signed [15:0] own_1;
+  logic signed [12:0] high_a_1;
+  logic signed [12:0] low_a_1;
+  logic signed [12:0] high_b_1;
+  logic signed [12:0] low_b_1;
+  logic signed [28:0] step_a0_high_1;
+  logic signed [28:0] step_a0_low_1;
+  logic signed [28:0] step_a1_high_1;
+  logic signed [28:0] step_a1_low_1;
+  logic signed [28:0] step_b0_high_1;
+  logic signed [28:0] step_b0_low_1;
+  logic signed [28:0] step_b1_high_1;
+  logic signed [28:0] step_b1_low_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,15 +75,34 @@ module mcg_ng_corr (
     first_1 <= in_underlying == 3'd0;
     a0_1 <= a0;
     a1_1 <= a1;
-    step_a0_1 <= 28'(step_a0 >>> 13);
-    step_a1_1 <= 28'(step_a1 >>> 13);
-    step_b0_1 <= 28'(step_b0 >>> 13);
-    step_b1_1 <= 28'(step_b1 >>> 13);
-    own_a_1 <= own_a;
-    own_b_1 <= own_b;
+    own_1 <= own;
+    high_a_1 <= high_a;
+    low_a_1 <= low_a;
+    high_b_1 <= high_b;
+    low_b_1 <= low_b;
+    step_a0_high_1 <= g0 * high_a;
+    step_a0_low_1 <= g0 * low_a;
+    step_a1_high_1 <= g1 * high_a;
+    step_a1_low_1 <= g1 * low_a;
+    step_b0_high_1 <= g0 * high_b;
+    step_b0_low_1 <= g0 * low_b;
+    step_b1_high_1 <= g1 * high_b;
+    step_b1_low_1 <= g1 * low_b;
   end
 
-  // factor sums, per lane and channel
+  // whole increments (G*n) >> 13
+  logic signed [40:0] step_a0;
+  logic signed [40:0] step_a1;
+  logic signed [40:0] step_b0;
+  logic signed [40:0] step_b1;
+
+  assign step_a0 = $signed({step_a0_high_1, 12'd0}) + step_a0_low_1;
+  assign step_a1 = $signed({step_a1_high_1, 12'd0}) + step_a1_low_1;
+  assign step_b0 = $signed({step_b0_high_1, 12'd0}) + step_b0_low_1;
+  assign step_b1 = $signed({step_b1_high_1, 12'd0}) + step_b1_low_1;
+
+  // Factor sums, per lane and channel. Each lane's sums have a clock gate of their own, so
+  // the shared next value is written only into the lane of the word.
   logic signed [31:0] sum_a0 [4];
   logic signed [31:0] sum_a1 [4];
   logic signed [31:0] sum_b0 [4];
@@ -87,21 +111,39 @@ module mcg_ng_corr (
   logic signed [31:0] old_a1;
   logic signed [31:0] old_b0;
   logic signed [31:0] old_b1;
+  logic signed [31:0] new_a0;
+  logic signed [31:0] new_a1;
+  logic signed [31:0] new_b0;
+  logic signed [31:0] new_b1;
 
   assign old_a0 = first_1 ? 32'sd0 : sum_a0[lane_1];
   assign old_a1 = first_1 ? 32'sd0 : sum_a1[lane_1];
   assign old_b0 = first_1 ? 32'sd0 : sum_b0[lane_1];
   assign old_b1 = first_1 ? 32'sd0 : sum_b1[lane_1];
+  assign new_a0 = old_a0 + $signed(step_a0[40:13]);
+  assign new_a1 = old_a1 + $signed(step_a1[40:13]);
+  assign new_b0 = old_b0 + $signed(step_b0[40:13]);
+  assign new_b1 = old_b1 + $signed(step_b1[40:13]);
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      sum_a0[lane_1] <= old_a0 + step_a0_1;
-      sum_a1[lane_1] <= old_a1 + step_a1_1;
-      sum_b0[lane_1] <= old_b0 + step_b0_1;
-      sum_b1[lane_1] <= old_b1 + step_b1_1;
+  for (genvar l = 0; l < 4; l++) begin : g_sums
+    logic sum_clk;
+
+    mcg_icg u_gate (
+      .clk         (clk),
+      .enable      (valid_1 && lane_1 == 2'(l)),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_a0[l] <= new_a0;
+      sum_a1[l] <= new_a1;
+      sum_b0[l] <= new_b0;
+      sum_b1[l] <= new_b1;
     end
   end
 
+  // own term in halves of n
   logic               valid_2;
   logic [1:0]         lane_2;
   logic signed [15:0] a0_2;
@@ -110,8 +152,10 @@ module mcg_ng_corr (
   logic signed [31:0] old_a1_2;
   logic signed [31:0] old_b0_2;
   logic signed [31:0] old_b1_2;
-  logic signed [40:0] own_a_2;
-  logic signed [40:0] own_b_2;
+  logic signed [28:0] own_a_high_2;
+  logic signed [28:0] own_a_low_2;
+  logic signed [28:0] own_b_high_2;
+  logic signed [28:0] own_b_low_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,29 +173,27 @@ module mcg_ng_corr (
     old_a1_2 <= old_a1;
     old_b0_2 <= old_b0;
     old_b1_2 <= old_b1;
-    own_a_2 <= own_a_1;
-    own_b_2 <= own_b_1;
+    own_a_high_2 <= own_1 * high_a_1;
+    own_a_low_2 <= own_1 * low_a_1;
+    own_b_high_2 <= own_1 * high_b_1;
+    own_b_low_2 <= own_1 * low_b_1;
   end
 
-  // factor terms
-  logic signed [47:0] factor_a0;
-  logic signed [47:0] factor_a1;
-  logic signed [47:0] factor_b0;
-  logic signed [47:0] factor_b1;
-
-  assign factor_a0 = a0_2 * old_a0_2;
-  assign factor_a1 = a1_2 * old_a1_2;
-  assign factor_b0 = a0_2 * old_b0_2;
-  assign factor_b1 = a1_2 * old_b1_2;
-
+  // factor terms in halves of s
   logic               valid_3;
   logic [1:0]         lane_3;
-  logic signed [47:0] factor_a0_3;
-  logic signed [47:0] factor_a1_3;
-  logic signed [47:0] factor_b0_3;
-  logic signed [47:0] factor_b1_3;
-  logic signed [40:0] own_a_3;
-  logic signed [40:0] own_b_3;
+  logic signed [31:0] factor_a0_high_3;
+  logic signed [31:0] factor_a0_low_3;
+  logic signed [31:0] factor_a1_high_3;
+  logic signed [31:0] factor_a1_low_3;
+  logic signed [31:0] factor_b0_high_3;
+  logic signed [31:0] factor_b0_low_3;
+  logic signed [31:0] factor_b1_high_3;
+  logic signed [31:0] factor_b1_low_3;
+  logic signed [28:0] own_a_high_3;
+  logic signed [28:0] own_a_low_3;
+  logic signed [28:0] own_b_high_3;
+  logic signed [28:0] own_b_low_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,20 +205,28 @@ module mcg_ng_corr (
 
   always_ff @(posedge clk) begin
     lane_3 <= lane_2;
-    factor_a0_3 <= factor_a0;
-    factor_a1_3 <= factor_a1;
-    factor_b0_3 <= factor_b0;
-    factor_b1_3 <= factor_b1;
-    own_a_3 <= own_a_2;
-    own_b_3 <= own_b_2;
+    factor_a0_high_3 <= a0_2 * $signed(old_a0_2[31:16]);
+    factor_a0_low_3 <= a0_2 * $signed({1'b0, old_a0_2[15:0]});
+    factor_a1_high_3 <= a1_2 * $signed(old_a1_2[31:16]);
+    factor_a1_low_3 <= a1_2 * $signed({1'b0, old_a1_2[15:0]});
+    factor_b0_high_3 <= a0_2 * $signed(old_b0_2[31:16]);
+    factor_b0_low_3 <= a0_2 * $signed({1'b0, old_b0_2[15:0]});
+    factor_b1_high_3 <= a1_2 * $signed(old_b1_2[31:16]);
+    factor_b1_low_3 <= a1_2 * $signed({1'b0, old_b1_2[15:0]});
+    own_a_high_3 <= own_a_high_2;
+    own_a_low_3 <= own_a_low_2;
+    own_b_high_3 <= own_b_high_2;
+    own_b_low_3 <= own_b_low_2;
   end
 
-  // correlated normal; z keeps the low 32 bits of the shifted sum
-  logic signed [49:0] total_a;
-  logic signed [49:0] total_b;
+  // Correlated normal. Only bits 44:13 of the sum reach z, so it is formed modulo 2^45.
+  logic [44:0] total_a;
+  logic [44:0] total_b;
 
-  assign total_a = factor_a0_3 + factor_a1_3 + own_a_3;
-  assign total_b = factor_b0_3 + factor_b1_3 + own_b_3;
+  assign total_a = 45'($signed({factor_a0_high_3, 16'd0})) + 45'(factor_a0_low_3) + 45'($signed({factor_a1_high_3, 16'd0}))
+                 + 45'(factor_a1_low_3) + 45'($signed({own_a_high_3, 12'd0})) + 45'(own_a_low_3);
+  assign total_b = 45'($signed({factor_b0_high_3, 16'd0})) + 45'(factor_b0_low_3) + 45'($signed({factor_b1_high_3, 16'd0}))
+                 + 45'(factor_b1_low_3) + 45'($signed({own_b_high_3, 12'd0})) + 45'(own_b_low_3);
 
   logic        valid_4;
   logic [1:0]  lane_4;

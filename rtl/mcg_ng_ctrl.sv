@@ -6,6 +6,7 @@
 module mcg_ng_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             cfg_valid,
   output logic             cfg_ready,
@@ -25,6 +26,7 @@ module mcg_ng_ctrl (
   output logic [2:0]       issue_underlying,
   output logic [31:0]      issue_c0,
   output logic [31:0]      issue_c1,
+  output logic [63:0]      issue_key,
   output logic [3:0][63:0] seed,
 
   input  logic             coef_valid,
@@ -82,7 +84,8 @@ module mcg_ng_ctrl (
   assign word_ready = command || in_flight[word_lane] == 4'd0;
   assign word_take = word_valid && word_ready;
 
-  // context registers
+  // Context registers. Each context word has a clock gate of its own, which saves a load
+  // multiplexer on each of the 3,000 bits.
   logic [7:0]  tag [4];
   logic [3:0]  count_u [4];
   logic [5:0]  half_n [4];
@@ -90,23 +93,63 @@ module mcg_ng_ctrl (
   logic [6:0]  count_t [4];
   logic [79:0] coefs [4][8];
 
-  always_ff @(posedge clk) begin
-    if (word_take) begin
-      if (word_addr == ADDR_SEED) begin
-        seed[word_lane] <= word_data;
+  for (genvar l = 0; l < 4; l++) begin : g_context
+    logic for_lane;
+    logic seed_clk;
+    logic shape_clk;
+
+    assign for_lane = word_take && word_lane == 2'(l);
+
+    mcg_icg u_seed_gate (
+      .clk         (clk),
+      .enable      (for_lane && word_addr == ADDR_SEED),
+      .test_enable (scan_en),
+      .gated_clk   (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk) begin
+      seed[l] <= word_data;
+    end
+
+    mcg_icg u_shape_gate (
+      .clk         (clk),
+      .enable      (for_lane && word_addr == ADDR_SHAPE),
+      .test_enable (scan_en),
+      .gated_clk   (shape_clk)
+    );
+
+    always_ff @(posedge shape_clk) begin
+      tag[l] <= word_data[15:8];
+      count_u[l] <= word_data[27:24];
+      half_n[l] <= word_data[38:33];
+      count_b[l] <= word_data[55:40];
+      count_t[l] <= word_data[62:56];
+    end
+
+    for (genvar u = 0; u < 8; u++) begin : g_underlying
+      logic low_clk;
+      logic high_clk;
+
+      mcg_icg u_low_gate (
+        .clk         (clk),
+        .enable      (for_lane && word_addr == 6'(16 + 2 * u)),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
+        coefs[l][u][63:0] <= word_data;
       end
-      if (word_addr == ADDR_SHAPE) begin
-        tag[word_lane] <= word_data[15:8];
-        count_u[word_lane] <= word_data[27:24];
-        half_n[word_lane] <= word_data[38:33];
-        count_b[word_lane] <= word_data[55:40];
-        count_t[word_lane] <= word_data[62:56];
-      end
-      if (word_addr[5:4] == 2'b01 && !word_addr[0]) begin
-        coefs[word_lane][word_addr[3:1]][63:0] <= word_data;
-      end
-      if (word_addr[5:4] == 2'b01 && word_addr[0]) begin
-        coefs[word_lane][word_addr[3:1]][79:64] <= word_data[15:0];
+
+      mcg_icg u_high_gate (
+        .clk         (clk),
+        .enable      (for_lane && word_addr == 6'(17 + 2 * u)),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
+
+      always_ff @(posedge high_clk) begin
+        coefs[l][u][79:64] <= word_data[15:0];
       end
     end
   end
@@ -264,12 +307,21 @@ module mcg_ng_ctrl (
     end
   end
 
+  logic [20:0] issue_pair;
+  logic [7:0]  issue_tag;
+  logic [5:0]  issue_step;
+
   always_ff @(posedge clk) begin
     issue_lane <= grant_lane;
     issue_underlying <= underlying[grant_lane];
-    issue_c0 <= {11'd0, pair_number[grant_lane]};
-    issue_c1 <= {tag[grant_lane], 10'd0, step[grant_lane], 5'd0, underlying[grant_lane]};
+    issue_pair <= pair_number[grant_lane];
+    issue_tag <= tag[grant_lane];
+    issue_step <= step[grant_lane];
+    issue_key <= seed[grant_lane];
   end
+
+  assign issue_c0 = {11'd0, issue_pair};
+  assign issue_c1 = {issue_tag, 10'd0, issue_step, 5'd0, issue_underlying};
 
   // words between issue and the output port
   logic [5:0] pipeline_count;

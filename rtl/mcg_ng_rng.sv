@@ -1,8 +1,9 @@
 // Threefry-2x32-20 with one call per cycle.
 // The 26 serial additions (key start, 20 rounds, five key injections) are spread two per
-// stage over 13 stages. The key is not carried along: each stage that adds key words reads
-// the seed of its own lane, which the controller holds steady while the lane has words in
-// flight.
+// stage over 13 stages. The key is not carried along. The stage before each injection reads
+// the seed of its lane, which the controller holds steady while the lane has words in flight,
+// and registers the two key words, the second with the injection number already added, so
+// the injection itself is two plain additions.
 module mcg_ng_rng (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,7 @@ module mcg_ng_rng (
   input  logic [2:0]       in_underlying,
   input  logic [31:0]      in_c0,
   input  logic [31:0]      in_c1,
+  input  logic [63:0]      in_key,
   input  logic [3:0][63:0] seed,
   output logic             out_valid,
   output logic [1:0]       out_lane,
@@ -62,25 +64,38 @@ module mcg_ng_rng (
     endcase
   endfunction
 
-  // one operation on {x1, x0}
-  function automatic logic [63:0] apply(input int code, input logic [63:0] state, input logic [63:0] key);
+  // injection number of the keyed operation of a stage, -1 for none
+  function automatic int injection_of(input int stage);
+    int code;
+    for (int index = 2 * stage; index <= 2 * stage + 1; index++) begin
+      code = operation(index);
+      if (code == 0) begin
+        return 0;
+      end
+      if (code > 20) begin
+        return code - 20;
+      end
+    end
+    return -1;
+  endfunction
+
+  // key words {k[i+1] + i, k[i]} added by injection i
+  function automatic logic [63:0] injection_words(input logic [63:0] key, input int injection);
+    return {key_word(key, injection + 1) + 32'(injection), key_word(key, injection)};
+  endfunction
+
+  // one operation on {x1, x0}; a keyed one adds the stage's key words
+  function automatic logic [63:0] apply(input int code, input logic [63:0] state, input logic [63:0] words);
     logic [31:0] x0;
     logic [31:0] x1;
-    int round;
-    int injection;
     x0 = state[31:0];
     x1 = state[63:32];
-    if (code == 0) begin
-      x0 = x0 + key_word(key, 0);
-      x1 = x1 + key_word(key, 1);
-    end else if (code <= 20) begin
-      round = code - 1;
-      x0 = x0 + x1;
-      x1 = rotl(x1, rotation(round)) ^ x0;
+    if (code == 0 || code > 20) begin
+      x0 = x0 + words[31:0];
+      x1 = x1 + words[63:32];
     end else begin
-      injection = code - 20;
-      x0 = x0 + key_word(key, injection);
-      x1 = x1 + key_word(key, injection + 1) + 32'(injection);
+      x0 = x0 + x1;
+      x1 = rotl(x1, rotation(code - 1)) ^ x0;
     end
     return {x1, x0};
   endfunction
@@ -89,20 +104,28 @@ module mcg_ng_rng (
   logic [1:0]       lane [0:STAGES];
   logic [2:0]       underlying [0:STAGES];
   logic [63:0]      state [0:STAGES];
+  logic [63:0]      words [0:STAGES];
 
   assign valid[0] = in_valid;
   assign lane[0] = in_lane;
   assign underlying[0] = in_underlying;
   assign state[0] = {in_c1, in_c0};
+  assign words[0] = in_key;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [63:0] key;
     logic [63:0] middle;
     logic [63:0] result;
 
-    assign key = seed[lane[s]];
-    assign middle = apply(operation(2 * s), state[s], key);
-    assign result = apply(operation(2 * s + 1), middle, key);
+    assign middle = apply(operation(2 * s), state[s], words[s]);
+    assign result = apply(operation(2 * s + 1), middle, words[s]);
+
+    if (s + 1 < STAGES && injection_of(s + 1) > 0) begin : g_key
+      always_ff @(posedge clk) begin
+        words[s + 1] <= injection_words(seed[lane[s]], injection_of(s + 1));
+      end
+    end else begin : g_no_key
+      assign words[s + 1] = 64'd0;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

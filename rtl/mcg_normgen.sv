@@ -34,6 +34,7 @@ module mcg_normgen (
   logic [2:0]       issue_underlying;
   logic [31:0]      issue_c0;
   logic [31:0]      issue_c1;
+  logic [63:0]      issue_key;
   logic [3:0][63:0] seed;
   logic             meta_valid [0:ICDF_LATENCY];
   logic [1:0]       meta_lane [0:ICDF_LATENCY];
@@ -47,6 +48,7 @@ module mcg_normgen (
   mcg_ng_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_ready        (cfg_ready),
     .cfg_lane         (cfg_lane),
@@ -62,6 +64,7 @@ module mcg_normgen (
     .issue_underlying (issue_underlying),
     .issue_c0         (issue_c0),
     .issue_c1         (issue_c1),
+    .issue_key        (issue_key),
     .seed             (seed),
     .coef_valid       (meta_valid[ICDF_LATENCY - 1]),
     .coef_lane        (meta_lane[ICDF_LATENCY - 1]),
@@ -85,6 +88,7 @@ module mcg_normgen (
     .in_underlying  (issue_underlying),
     .in_c0          (issue_c0),
     .in_c1          (issue_c1),
+    .in_key         (issue_key),
     .seed           (seed),
     .out_valid      (meta_valid[0]),
     .out_lane       (meta_lane[0]),
@@ -143,6 +147,7 @@ module mcg_normgen (
   mcg_ng_corr u_corr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (meta_valid[ICDF_LATENCY]),
     .in_lane       (meta_lane[ICDF_LATENCY]),
     .in_underlying (meta_underlying[ICDF_LATENCY]),

@@ -5,9 +5,9 @@ SEED ?= 1
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-RTL := $(addprefix $(ROOT)/rtl/,mcg_skid.sv mcg_sram_128x64.sv mcg_ng_rng.sv mcg_ng_icdf.sv \
+RTL := $(addprefix $(ROOT)/rtl/,mcg_skid.sv mcg_icg.sv mcg_sram_128x64.sv mcg_ng_rng.sv mcg_ng_icdf.sv \
   mcg_ng_q21.sv mcg_ng_corr.sv mcg_ng_ctrl.sv mcg_normgen.sv)
-MODELS := $(ROOT)/models/fakeram7_128x64.sv
+MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 

@@ -30,6 +30,7 @@ module tb_ng_rng;
     .in_underlying  (3'd0),
     .in_c0          (in_c0),
     .in_c1          (in_c1),
+    .in_key         (seed[in_lane]),
     .seed           (seed),
     .out_valid      (out_valid),
     .out_lane       (out_lane),
