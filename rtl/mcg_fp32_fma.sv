@@ -263,10 +263,15 @@ module mcg_fp32_fma (
     s2_zero_sign <= s1_zero_sign;
   end
 
-  // leading-zero count and normalization
+  // leading and trailing zeros, normalization
+  // Only the 24 kept bits and the guard bit are shifted. The sticky bit is
+  // set when the lowest one lies under the guard bit, which is when the two
+  // zero counts add up to less than 52.
   logic [6:0]    lead_zeros;
+  logic [6:0]    trail_zeros;
   logic [FW-1:0] normalized;
   logic          sum_zero;
+  logic          sum_sticky;
 
   always_comb begin
     lead_zeros = 7'd0;
@@ -277,11 +282,22 @@ module mcg_fp32_fma (
     end
   end
 
+  always_comb begin
+    trail_zeros = 7'd0;
+    for (int k = FW - 1; k >= 0; k--) begin
+      if (s2_magnitude[k]) begin
+        trail_zeros = 7'(k);
+      end
+    end
+  end
+
   assign sum_zero = s2_magnitude == FW'(0);
   assign normalized = s2_magnitude << lead_zeros;
+  assign sum_sticky = 8'(lead_zeros) + 8'(trail_zeros) < 8'd52;
 
   // stage 3 registers
-  logic [FW-2:0]      s3_normalized;
+  logic [23:0]        s3_normalized;
+  logic               s3_sticky;
   logic               s3_zero;
   logic               s3_sign;
   logic signed [11:0] s3_exp;
@@ -291,7 +307,8 @@ module mcg_fp32_fma (
   logic               s3_zero_sign;
 
   always_ff @(posedge clk) begin
-    s3_normalized <= normalized[FW-2:0];
+    s3_normalized <= normalized[FW-2:FW-25];
+    s3_sticky <= sum_sticky;
     s3_zero <= sum_zero;
     s3_sign <= s2_sign;
     s3_exp <= s2_exp - 12'(lead_zeros);
@@ -313,9 +330,9 @@ module mcg_fp32_fma (
   logic signed [11:0] exp_rounded;
   logic [31:0]        rounded_word;
 
-  assign fraction = s3_normalized[75:53];
-  assign guard = s3_normalized[52];
-  assign sticky = |s3_normalized[51:0];
+  assign fraction = s3_normalized[23:1];
+  assign guard = s3_normalized[0];
+  assign sticky = s3_sticky;
   assign round_up = guard && (sticky || fraction[0]);
   assign fraction_up = {1'b0, fraction} + 24'd1;
   assign fraction_rounded = round_up ? fraction_up[22:0] : fraction;
