@@ -1,0 +1,150 @@
+# Negombo-MCG implementation flow
+#
+#   make place-mcg_lane          synthesis through placement and scan stitch of one level
+#   make place                   all three levels, partitions first
+#   make equivalence-mcg_lane    placed netlist against the RTL
+#   make early-mcg_lane          sign-off's early checks on the placed DEF
+#   make check-mcg_lane          floorplan and scan targets on the placed DEF
+#   make picture-mcg_lane        layout picture of the placed DEF
+#   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
+#
+# The tools behind each stage are set in tools/tools.mk. A stage is redone when the
+# content of its inputs changes: each stage keeps a stamp that hashes its own inputs and
+# the stamp of the stage before it.
+
+BUILD ?= build
+LEVELS = mcg_lane mcg_normgen mcg_top
+PARTITIONS = mcg_lane mcg_normgen
+STAGES = synth floorplan power scan_swap place scan_stitch views picture equivalence early check run
+
+include tools/tools.mk
+
+ifeq ($(LEVEL),)
+
+.PHONY: place $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
+
+place: $(addprefix place-,$(LEVELS))
+
+place-mcg_top: $(addprefix views-,$(PARTITIONS))
+
+$(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))):
+	$(MAKE) --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
+
+else
+
+include flow/asap7.mk
+include flow/$(LEVEL).mk
+
+DESIGN = $(LEVEL)
+RESULTS_DIR = $(BUILD)/$(DESIGN)
+STAMP = python3 flow/stamp.py
+RTL_FILES = rtl/mcg_pkg.sv $(filter-out rtl/mcg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE = constraints/$(DESIGN).func.sdc
+SETTINGS = flow/$(DESIGN).mk flow/asap7.mk
+SCAN_OUTPUTS = scan_out
+PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(part)/$(part)_$(corner).lib))
+
+export DESIGN_NAME = $(DESIGN)
+export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
+LEVEL_ENV =
+
+.PHONY: synth floorplan power scan_swap place scan_stitch views picture equivalence early check run FORCE
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+power: $(RESULTS_DIR)/3_power.odb
+scan_swap: $(RESULTS_DIR)/4_scan_swap.odb
+place: $(RESULTS_DIR)/placed.def check
+scan_stitch: $(RESULTS_DIR)/6_scan_stitch.odb
+
+# synthesis
+$(RESULTS_DIR)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(SETTINGS) tools/synth.tcl
+
+$(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
+	$(run_synth)
+	python3 flow/netlist_stats.py $@ --top $(DESIGN) --json $(RESULTS_DIR)/1_synth.stats.json
+
+# floorplan: die, rows, tracks, macros, pins, keep-outs and taps
+$(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.stamp FORCE
+	@$(STAMP) $@ $< $(SETTINGS) flow/common.tcl flow/floorplan.py flow/floorplan.tcl $(filter %.lef,$(PARTITION_VIEWS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp $(RESULTS_DIR)/1_synth.v $(PARTITION_VIEWS)
+	python3 flow/floorplan.py --level $(DESIGN) --netlist $(RESULTS_DIR)/1_synth.v \
+	  --stats $(RESULTS_DIR)/1_synth.stats.json --out $(RESULTS_DIR)/2_floorplan.plan.tcl
+	$(call run_pnr,flow/floorplan.tcl,2_floorplan)
+
+# power grid
+$(RESULTS_DIR)/3_power.stamp: $(RESULTS_DIR)/2_floorplan.stamp FORCE
+	@$(STAMP) $@ $< flow/power.tcl
+
+$(RESULTS_DIR)/3_power.odb: $(RESULTS_DIR)/3_power.stamp $(RESULTS_DIR)/2_floorplan.odb
+	$(call run_pnr,flow/power.tcl,3_power)
+
+# scan flops in place of plain ones
+$(RESULTS_DIR)/4_scan_swap.stamp: $(RESULTS_DIR)/3_power.stamp FORCE
+	@$(STAMP) $@ $< flow/scan_swap.tcl
+
+$(RESULTS_DIR)/4_scan_swap.odb: $(RESULTS_DIR)/4_scan_swap.stamp $(RESULTS_DIR)/3_power.odb
+	$(call run_pnr,flow/scan_swap.tcl,4_scan_swap)
+
+# timing-driven global placement
+$(RESULTS_DIR)/5_place.stamp: $(RESULTS_DIR)/4_scan_swap.stamp FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/report.tcl $(filter %.lib,$(PARTITION_VIEWS))
+
+$(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/5_place.stamp $(RESULTS_DIR)/4_scan_swap.odb
+	$(call run_pnr,flow/place.tcl,5_place)
+
+# scan chains by location, then the placed DEF and netlist
+$(RESULTS_DIR)/6_scan_stitch.stamp: $(RESULTS_DIR)/5_place.stamp FORCE
+	@$(STAMP) $@ $< flow/scan_stitch.tcl
+
+$(RESULTS_DIR)/6_scan_stitch.odb: $(RESULTS_DIR)/6_scan_stitch.stamp $(RESULTS_DIR)/5_place.odb
+	$(call run_pnr,flow/scan_stitch.tcl,6_scan_stitch)
+
+$(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/6_scan_stitch.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# views of the partitions that the top places
+$(filter-out $(RESULTS_DIR)/%,$(PARTITION_VIEWS)):
+	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) views
+
+# abstract and timing views of a partition, one session for each corner
+VIEW_FILES = $(RESULTS_DIR)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(RESULTS_DIR)/$(DESIGN)_$(corner).lib)
+views: $(VIEW_FILES)
+
+$(RESULTS_DIR)/views.sdc: $(SDC_FILE)
+	grep -v set_driving_cell $< > $@
+
+$(RESULTS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/6_scan_stitch.odb flow/abstract.tcl
+	$(call run_pnr,flow/abstract.tcl,7_abstract)
+
+$(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_scan_stitch.odb $(RESULTS_DIR)/views.sdc flow/timing_view.tcl
+	CORNER=$* $(call run_pnr,flow/timing_view.tcl,7_timing_view_$*)
+
+# layout picture from the DEF
+picture: $(RESULTS_DIR)/placed.png
+
+$(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -gui -exit flow/picture.tcl \
+	  > $(RESULTS_DIR)/picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/picture.log; exit 1; }
+
+equivalence: $(RESULTS_DIR)/placed.def
+	$(run_equivalence)
+
+early: $(RESULTS_DIR)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/placed.def
+
+check: $(RESULTS_DIR)/placed.def
+	python3 scripts/check_floorplan.py --level $(DESIGN) --def $(RESULTS_DIR)/placed.def \
+	  --settings flow/$(DESIGN).mk --report $(RESULTS_DIR)/check_floorplan.txt
+
+# a script of one's own in the level's setting, such as a timing query on a stage
+run:
+	$(call run_pnr,$(SCRIPT),$(notdir $(basename $(SCRIPT))))
+	@cat $(RESULTS_DIR)/$(notdir $(basename $(SCRIPT))).log
+
+FORCE:
+
+endif

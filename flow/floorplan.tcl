@@ -1,0 +1,40 @@
+# Floorplan: die, rows, tracks, macros, keep-outs, taps and pins
+source flow/common.tcl
+
+read_lefs
+read_libraries
+read_verilog $results/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+
+# die, core and macros as derived by flow/floorplan.py
+source $results/2_floorplan.plan.tcl
+source $::env(MAKE_TRACKS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# corner keep-out of the top: no wires from M1 to M7
+if {[info exists keepout]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $keepout {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  }
+}
+
+# well taps and end caps, with rows kept clear of the macros' edges
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# pins
+if {[info exists clock_pin_x]} {
+  place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_pin_x 0] -force_to_die_boundary
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+
+check_macros
+write_db $results/2_floorplan.odb
+
