@@ -1,0 +1,47 @@
+# Tool invocations for the flow targets of the Makefile
+THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+# synthesis: gatesyn, one level at a time
+SYNTH_CMD = gatesyn --run-record $(RESULTS_DIR)/1_synth.record.json tools/synth.tcl
+
+define run_synth
+	mkdir -p $(RESULTS_DIR)
+	$(LEVEL_ENV) THREADS=$(THREADS) SIGNOFF_SDC_DIR=/opt/signoff \
+	  $(SYNTH_CMD) > $(RESULTS_DIR)/1_synth.log 2>&1 \
+	  || { tail -40 $(RESULTS_DIR)/1_synth.log; exit 1; }
+endef
+
+# place and route: laypnr takes the OpenROAD scripts of flow/, with the threads fixed
+# so runs repeat exactly; tools/pnr_checks.tcl turns the run's own checks into failures
+# --no-guess stops a stage at whatever laypnr would drop or guess, such as a constraint
+# that matches nothing. The turned SRAMs are placed on the flow's own grid, so the
+# note that place_macro cannot snap them (MPL-0036) is let pass.
+PNR_ALLOW = MPL-0036
+comma = ,
+
+PNR_CMD = laypnr --no-guess --allow $(PNR_ALLOW) -threads $(THREADS) -no_splash -exit
+
+# $(1) stage script, $(2) log name, $(3) further codes to let pass in this stage
+define run_pnr
+	$(LEVEL_ENV) THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
+	  $(PNR_CMD)$(if $(3),$(comma)$(3)) -log $(RESULTS_DIR)/$(2).log tools/pnr_stage.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(RESULTS_DIR)/$(2).log; exit 1; }
+endef
+
+# equivalence: placed netlist against the RTL, run in the real folder with the
+# inputs one folder below, since eqcheck refuses links and inputs beside itself
+EQ_DIR = $(realpath $(BUILD))/$(DESIGN)/eqcheck
+
+define run_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(LEVEL_ENV) gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 flow/remove_ports.py $(RESULTS_DIR)/placed.v $(DESIGN) $(SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
+	cp -r $(RESULTS_DIR)/1_synth.stages $(EQ_DIR)/in/stages
+	python3 tools/eqcheck_job.py --top $(DESIGN) --wall $(EQCHECK_WALL_S) --threads $(THREADS) \
+	  --libs "$(LIB_FILES) $(MACRO_LIB_FILES)" --clock clk --constant scan_en=0 > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; test $$status -eq 0
+endef
