@@ -178,13 +178,22 @@ module mcg_axi (
 
   // response fields
   always_ff @(posedge axi_clk) begin
-    if (state == REQUEST && ack) begin
+    if (!axi_rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (state == REQUEST && ack) begin
       s_axi_bresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
       s_axi_rresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
-      s_axi_rdata <= ack_rdata;
     end else if (state == REQUEST && !core_up_seen) begin
       s_axi_bresp <= RESP_SLVERR;
       s_axi_rresp <= RESP_SLVERR;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (state == REQUEST && ack) begin
+      s_axi_rdata <= ack_rdata;
+    end else if (state == REQUEST && !core_up_seen) begin
       s_axi_rdata <= 32'd0;
     end
   end

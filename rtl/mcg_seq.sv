@@ -222,6 +222,7 @@ module mcg_seq (
   logic [63:0] res_push_data;
   logic [1:0]  res_push_kind;
   logic [1:0]  res_kind;
+  logic        res_last_bit;
 
   mcg_skid #(
     .WIDTH (67)
@@ -233,8 +234,10 @@ module mcg_seq (
     .in_data   ({res_push_kind, res_push_last, res_push_data}),
     .out_valid (res_valid),
     .out_ready (res_ready),
-    .out_data  ({res_kind, res_last, res_data})
+    .out_data  ({res_kind, res_last_bit, res_data})
   );
+
+  assign res_last = res_valid && res_last_bit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
