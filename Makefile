@@ -91,14 +91,14 @@ $(RESULTS_DIR)/4_scan_swap.odb: $(RESULTS_DIR)/4_scan_swap.stamp $(RESULTS_DIR)/
 
 # timing-driven global placement
 $(RESULTS_DIR)/5_place.stamp: $(RESULTS_DIR)/4_scan_swap.stamp FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/report.tcl $(filter %.lib,$(PARTITION_VIEWS))
+	@$(STAMP) $@ $< flow/place.tcl $(filter %.lib,$(PARTITION_VIEWS))
 
 $(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/5_place.stamp $(RESULTS_DIR)/4_scan_swap.odb
 	$(call run_pnr,flow/place.tcl,5_place)
 
 # scan chains by location, then the placed DEF and netlist
 $(RESULTS_DIR)/6_scan_stitch.stamp: $(RESULTS_DIR)/5_place.stamp FORCE
-	@$(STAMP) $@ $< flow/scan_stitch.tcl
+	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/report.tcl
 
 $(RESULTS_DIR)/6_scan_stitch.odb: $(RESULTS_DIR)/6_scan_stitch.stamp $(RESULTS_DIR)/5_place.odb
 	$(call run_pnr,flow/scan_stitch.tcl,6_scan_stitch)

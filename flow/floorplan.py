@@ -34,6 +34,10 @@ def snap(value, step):
     return round(round(value / step) * step, 3)
 
 
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 3)
+
+
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
 
@@ -78,6 +82,7 @@ class Plan:
         self.margin = margin
         self.lines.append(f"initialize_floorplan -site $::env(PLACE_SITE) -die_area {{0 0 {width} {height}}} "
                           f"-core_area {{{margin} {margin} {round(width - margin, 3)} {round(height - margin, 3)}}}")
+        self.lines.append("source $::env(MAKE_TRACKS)")
 
     def macro(self, name, x, y, orientation, size):
         self.macros.append((name, x, y, orientation, size))
@@ -139,7 +144,7 @@ def lane(plan, stats, netlist, sizes):
     payoff_w, payoff_h = rotated(sizes["fakeram7_64x256"], "R90")
     free = margin + width - pair_right
     x = snap(pair_right + (free - payoff_w) / 2, SITE_WIDTH)
-    y = snap(margin + height - payoff_h, ROW_HEIGHT)
+    y = snap_down(margin + height - payoff_h, ROW_HEIGHT)
     plan.macro(payoff[0], x, y, "R90", (payoff_w, payoff_h))
 
     # Every port faces the centre column, on the east edge.
@@ -165,7 +170,7 @@ def normgen(plan, stats, netlist, sizes):
     # Both tables on the north edge, pins facing south to the inverse-CDF logic below them,
     # each over the half of the generator that holds its channel.
     table_w, table_h = rotated(sizes["fakeram7_128x64"], "R90")
-    y = snap(margin + height - table_h, ROW_HEIGHT)
+    y = snap_down(margin + height - table_h, ROW_HEIGHT)
     for index, name in enumerate(tables):
         centre = margin + width * (1 + 2 * index) / 4
         plan.macro(name, snap(centre - table_w / 2, SITE_WIDTH), y, "R90", (table_w, table_h))
@@ -202,12 +207,15 @@ def top(plan, stats, netlist, sizes):
     # The centre column is as wide as the generator, which was sized to hold a row of four
     # banks as two mirrored pairs with a register channel inside each pair.
     column = max(gen_w, 4 * bank_w + 3 * bank_channel)
-    width = snap_up(2 * margin + 2 * lane_w + 2 * channel + column, SITE_WIDTH)
+    # place_macro moves a block by up to a track to put its pins on track, so blocks
+    # against the north and east edges keep one row of room for that.
+    reserve = 2 * ROW_HEIGHT
+    width = snap_up(2 * margin + 2 * lane_w + 2 * channel + column + reserve, SITE_WIDTH)
     ring = 2 * bank_h + 2 * bank_channel
     south_band = 2 * bank_channel
     height = max(2 * lane_h + stack + keepout,
                  2 * lane_h + 2 * channel + band,
-                 gen_h + channel + ring + south_band) + 2 * margin
+                 gen_h + channel + ring + south_band) + 2 * margin + reserve
     height = snap_up(height, ROW_HEIGHT)
     plan.note(f"lanes {lane_w} x {lane_h} um, generator {gen_w} x {gen_h} um, centre column {column:.2f} um")
     plan.note(f"die {width} x {height} um, {width / height:.2f}:1")
@@ -216,22 +224,22 @@ def top(plan, stats, netlist, sizes):
     # Lanes at the four corners, ports toward the centre column. u_lane2 stands under the
     # corner keep-out, one stacking channel above u_lane3.
     west_x = margin
-    east_x = round(width - margin - lane_w, 3)
+    east_x = round(width - margin - lane_w - reserve / 2, 3)
     places = {
-        lanes[0]: (west_x, round(height - margin - lane_h, 3), "R0"),
+        lanes[0]: (west_x, round(height - margin - lane_h - reserve / 2, 3), "R0"),
         lanes[1]: (west_x, margin, "MX"),
         lanes[3]: (east_x, margin, "R180"),
         lanes[2]: (east_x, snap(margin + lane_h + stack, ROW_HEIGHT), "MY"),
     }
     for name, (x, y, orientation) in places.items():
-        plan.macro(name, snap(x, SITE_WIDTH), snap(y, ROW_HEIGHT), orientation, (lane_w, lane_h))
+        plan.macro(name, snap_down(x, SITE_WIDTH), snap_down(y, ROW_HEIGHT), orientation, (lane_w, lane_h))
     if places[lanes[2]][1] + lane_h > height - keepout + 1e-6:
         sys.exit("floorplan: u_lane2 reaches into the corner keep-out")
 
     # The generator heads the centre column, the bank ring lies below it around the crossbar.
     column_x = margin + lane_w + channel
     plan.macro(generator[0], snap(column_x + (column - gen_w) / 2, SITE_WIDTH),
-               snap(height - margin - gen_h, ROW_HEIGHT), "R0", (gen_w, gen_h))
+               snap_down(height - margin - gen_h - reserve / 2, ROW_HEIGHT), "R0", (gen_w, gen_h))
     ring_top = height - margin - gen_h - channel
     crossbar = (ring_top + margin + south_band) / 2
     row_width = 4 * bank_w + 3 * bank_channel

@@ -6,19 +6,33 @@ read_libraries
 read_verilog $results/1_synth.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 
-# die, core and macros as derived by flow/floorplan.py
+# die, tracks, macros and pin regions as derived by flow/floorplan.py
 source $results/2_floorplan.plan.tcl
-source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# corner keep-out of the top: no wires from M1 to M7
+# Corner keep-out of the top: no wires from M1 to M7, and the rows end at its west
+# edge, so no tap or end cap lands inside it.
 if {[info exists keepout]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $keepout {expr {round($value * $dbu)}}] x1 y1 x2 y2
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box xMax] <= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {($x1 - $origin_x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
 

@@ -13,5 +13,8 @@ export FRONT_BAND_MIN = 24
 export SRAM_CHANNEL = 10
 export MAX_ROUTING_LAYER = M7
 
+# scan chains through the partitions, round the die from the south-west
+export SCAN_PARTITION_ORDER = u_lane1 u_lane0 u_normgen u_lane2 u_lane3
+
 # placement
 export PLACE_DENSITY = 0.6

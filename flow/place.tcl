@@ -12,5 +12,5 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-source flow/report.tcl
+puts "after placement: WNS [format %.1f [worst_slack -max]] ps"
 write_db $results/5_place.odb

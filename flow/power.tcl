@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top itself is fed on M9 from bumps on a 40 um pitch.
 set top_level [info exists ::env(PARTITION_INSTANCES)]
 if {$top_level} {
-  define_pdn_grid -name core -voltage_domains CORE
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
 } else {
   define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 }
@@ -44,24 +44,21 @@ if {$top_level} {
 # SRAM supplies are M4 pins along the macro. Upright they cross the M5 straps. Turned by
 # 90 degrees they run parallel to M5, so they are joined from the M6 straps through a
 # via stack instead.
-set upright {}
-set turned {}
+set upright {R0 R180 MX MY}
+set turned {R90 R270 MXR90 MYR90}
+set found {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $::env(MACRO_NAMES)} {
-    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-      lappend turned [$inst getName]
-    } else {
-      lappend upright [$inst getName]
-    }
+    lappend found [expr {[$inst getOrient] in $turned ? "turned" : "upright"}]
   }
 }
 set halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
-if {[llength $upright]} {
-  define_pdn_grid -name sram -macro -instances $upright -voltage_domains CORE -halo $halo
+if {"upright" in $found} {
+  define_pdn_grid -name sram -macro -cells $::env(MACRO_NAMES) -orient $upright -voltage_domains CORE -halo $halo
   add_pdn_connect -grid sram -layers {M4 M5}
 }
-if {[llength $turned]} {
-  define_pdn_grid -name sram_turned -macro -instances $turned -voltage_domains CORE -halo $halo
+if {"turned" in $found} {
+  define_pdn_grid -name sram_turned -macro -cells $::env(MACRO_NAMES) -orient $turned -voltage_domains CORE -halo $halo
   add_pdn_connect -grid sram_turned -layers {M4 M6}
 }
 

@@ -5,6 +5,10 @@ load_stage $results/5_place.odb
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
+# At the top each chain runs through the partitions in the order of the settings, from
+# the scan pins on the south edge round the die, and ends in the top's own flops.
+set partitions [expr {[info exists ::env(SCAN_PARTITION_ORDER)] ? $::env(SCAN_PARTITION_ORDER) : {}}]
+
 # The net on a port, made if the port has none yet
 proc port_net {name} {
   set port [[ord::get_db_block] findBTerm $name]
@@ -74,8 +78,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
-  # scan_in[i], then each QN into the next SI, then scan_out[i]
+  # scan_in[i], then the partitions' own chains i, then each QN into the next SI,
+  # then scan_out[i]
   set previous [port_net "scan_in\[$chain\]"]
+  foreach name $partitions {
+    set part [$block findInst $name]
+    set input [$part findITerm "scan_in\[$chain\]"]
+    $input disconnect
+    $input connect $previous
+    set output [$part findITerm "scan_out\[$chain\]"]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${name}_scan_out_$chain"]
+      $output connect $previous
+    }
+  }
   foreach entry $order {
     set flop [lindex $entry 0]
     [$flop findITerm SI] connect $previous
@@ -110,7 +127,7 @@ repair_design
 detailed_placement
 check_placement
 global_connect
-puts "after stitch: WNS [format %.1f [worst_slack -max]] ps"
+source flow/report.tcl
 
 write_db $results/6_scan_stitch.odb
 write_def $results/placed.def
