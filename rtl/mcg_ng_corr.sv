@@ -219,19 +219,19 @@ module mcg_ng_corr (
     own_b_low_3 <= own_b_low_2;
   end
 
-  // Correlated normal. Only bits 44:13 of the sum reach z, so it is formed modulo 2^45.
-  logic [44:0] total_a;
-  logic [44:0] total_b;
+  // An s sums at most seven increments below 2^26, so the exact sum fits 46 bits and z 33.
+  logic signed [45:0] total_a;
+  logic signed [45:0] total_b;
 
-  assign total_a = 45'($signed({factor_a0_high_3, 16'd0})) + 45'(factor_a0_low_3) + 45'($signed({factor_a1_high_3, 16'd0}))
-                 + 45'(factor_a1_low_3) + 45'($signed({own_a_high_3, 12'd0})) + 45'(own_a_low_3);
-  assign total_b = 45'($signed({factor_b0_high_3, 16'd0})) + 45'(factor_b0_low_3) + 45'($signed({factor_b1_high_3, 16'd0}))
-                 + 45'(factor_b1_low_3) + 45'($signed({own_b_high_3, 12'd0})) + 45'(own_b_low_3);
+  assign total_a = 46'($signed({factor_a0_high_3, 16'd0})) + 46'(factor_a0_low_3) + 46'($signed({factor_a1_high_3, 16'd0}))
+                 + 46'(factor_a1_low_3) + 46'($signed({own_a_high_3, 12'd0})) + 46'(own_a_low_3);
+  assign total_b = 46'($signed({factor_b0_high_3, 16'd0})) + 46'(factor_b0_low_3) + 46'($signed({factor_b1_high_3, 16'd0}))
+                 + 46'(factor_b1_low_3) + 46'($signed({own_b_high_3, 12'd0})) + 46'(own_b_low_3);
 
   logic        valid_4;
   logic [1:0]  lane_4;
-  logic [31:0] z_a_4;
-  logic [31:0] z_b_4;
+  logic [32:0] z_a_4;
+  logic [32:0] z_b_4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,8 +243,8 @@ module mcg_ng_corr (
 
   always_ff @(posedge clk) begin
     lane_4 <= lane_3;
-    z_a_4 <= total_a[44:13];
-    z_b_4 <= total_b[44:13];
+    z_a_4 <= total_a[45:13];
+    z_b_4 <= total_b[45:13];
   end
 
   // conversion to FP32
@@ -263,13 +263,17 @@ module mcg_ng_corr (
     lane_5 <= lane_4;
   end
 
-  mcg_ng_q21 u_convert_a (
+  mcg_ng_q21 #(
+    .WIDTH (33)
+  ) u_convert_a (
     .clk       (clk),
     .in_value  (z_a_4),
     .out_float (out_data[31:0])
   );
 
-  mcg_ng_q21 u_convert_b (
+  mcg_ng_q21 #(
+    .WIDTH (33)
+  ) u_convert_b (
     .clk       (clk),
     .in_value  (z_b_4),
     .out_float (out_data[63:32])

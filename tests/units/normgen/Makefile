@@ -11,20 +11,61 @@ MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 
-.PHONY: all rng normgen clean
-all: rng normgen
+.PHONY: all rng vectors q21 normgen broken clean
+all: rng q21 normgen broken
 
 rng:
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(FLAGS) --top-module tb_ng_rng --Mdir $(BUILD)/rng $(ROOT)/rtl/mcg_ng_rng.sv tb_ng_rng.sv
 	$(BUILD)/rng/Vtb_ng_rng
 
-normgen:
-	mkdir -p $(BUILD)
+vectors:
 	$(PYTHON) vectors.py $(BUILD)/vectors --seed $(SEED)
+
+q21: vectors
+	$(VERILATOR) $(FLAGS) --top-module tb_ng_q21 --Mdir $(BUILD)/q21 -I$(BUILD)/vectors \
+	  $(ROOT)/rtl/mcg_ng_q21.sv tb_ng_q21.sv
+	$(BUILD)/q21/Vtb_ng_q21 +vectors=$(BUILD)/vectors
+
+normgen: vectors
 	$(VERILATOR) $(FLAGS) --top-module tb_normgen --Mdir $(BUILD)/normgen -I$(BUILD)/vectors \
 	  $(MODELS) $(RTL) tb_normgen.sv
 	$(BUILD)/normgen/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED)
 
 clean:
 	rm -rf $(BUILD)
+
+# The benches must reject each of these broken copies of the generator: a lane served every
+# three cycles, tbl_busy blind to words in flight, the factor sums never cleared, and FP32
+# ties rounded away from zero.
+BROKEN := cooldown busy clear
+broken: $(addprefix broken-,$(BROKEN)) broken-rounding
+
+broken-rounding: vectors
+	mkdir -p $(BUILD)/$@
+	sed -e "s/guard && (sticky || normalized_1\[WIDTH-24\])/guard/" $(ROOT)/rtl/mcg_ng_q21.sv > $(BUILD)/$@/mcg_ng_q21.sv
+	! cmp -s $(ROOT)/rtl/mcg_ng_q21.sv $(BUILD)/$@/mcg_ng_q21.sv
+	$(VERILATOR) $(FLAGS) --top-module tb_ng_q21 --Mdir $(BUILD)/$@/obj -I$(BUILD)/vectors \
+	  $(BUILD)/$@/mcg_ng_q21.sv tb_ng_q21.sv > $(BUILD)/$@/build.log
+	if $(BUILD)/$@/obj/Vtb_ng_q21 +vectors=$(BUILD)/vectors > $(BUILD)/$@/run.log 2>&1; then \
+	  echo "$@: bench passed a broken converter"; exit 1; fi
+	grep -m 3 ERROR $(BUILD)/$@/run.log
+	@echo "$@: rejected as it should be"
+
+broken-cooldown: EDIT := s/cooldown\[l\] <= 2'd3;/cooldown[l] <= 2'd2;/
+broken-cooldown: FILE := mcg_ng_ctrl.sv
+broken-busy: EDIT := s/started != 4'd0 || pipeline_count != 6'd0/started != 4'd0/
+broken-busy: FILE := mcg_ng_ctrl.sv
+broken-clear: EDIT := s/first_1 <= in_underlying == 3'd0;/first_1 <= 1'b0;/
+broken-clear: FILE := mcg_ng_corr.sv
+
+broken-%: vectors
+	mkdir -p $(BUILD)/$@
+	sed -e "$(EDIT)" $(ROOT)/rtl/$(FILE) > $(BUILD)/$@/$(FILE)
+	! cmp -s $(ROOT)/rtl/$(FILE) $(BUILD)/$@/$(FILE)
+	$(VERILATOR) $(FLAGS) --top-module tb_normgen --Mdir $(BUILD)/$@/obj -I$(BUILD)/vectors \
+	  $(MODELS) $(filter-out %/$(FILE),$(RTL)) $(BUILD)/$@/$(FILE) tb_normgen.sv > $(BUILD)/$@/build.log
+	if $(BUILD)/$@/obj/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED) \
+	  > $(BUILD)/$@/run.log 2>&1; then echo "$@: bench passed a broken generator"; exit 1; fi
+	grep -m 3 ERROR $(BUILD)/$@/run.log
+	@echo "$@: rejected as it should be"

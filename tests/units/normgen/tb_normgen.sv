@@ -54,7 +54,7 @@ module tb_normgen;
   // vectors
   logic [63:0]  table_words [128];
   logic [71:0]  cfg_words [CFG_COUNT];
-  logic [129:0] jobs [JOB_COUNT];
+  logic [161:0] jobs [JOB_COUNT];
   logic [63:0]  expected [EXPECTED_COUNT];
   string        directory;
   string        table_file;
@@ -70,10 +70,14 @@ module tb_normgen;
   int buffered [LANES];
   int consume_percent [LANES];
   int idle_cycles = 0;
+  int checked = 0;
   int job = 0;
   int cfg_index = 0;
   bit sending = 1'b0;
   int seed = 1;
+  int reset_lane = -1;
+  int reset_at = 0;
+  int resets = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -86,10 +90,50 @@ module tb_normgen;
     return received[lane] == word_end[lane];
   endfunction
 
+  function automatic bit all_free();
+    return lane_free(0) && lane_free(1) && lane_free(2) && lane_free(3);
+  endfunction
+
+  // Reset in the middle of a job. Nothing may leave or be accepted while rst_n is low, the
+  // generator reports busy, and afterwards it is idle with all credits back.
+  task automatic reset_generator();
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_valid = 1'b0;
+    nrm_credit = '0;
+    for (int edge_count = 0; edge_count < 4; edge_count++) begin
+      @(posedge clk);
+      cycle++;
+      if (edge_count > 0 && (nrm_valid != 4'd0 || cfg_ready || !tbl_busy)) begin
+        fail("port active during reset");
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      buffered[lane] = 0;
+      started[lane] = 1'b0;
+      word_end[lane] = received[lane];
+    end
+    repeat (2) begin
+      @(posedge clk);
+      cycle++;
+      if (nrm_valid != 4'd0) begin
+        fail("word after reset");
+      end
+    end
+    if (tbl_busy) begin
+      fail("tbl_busy high after reset");
+    end
+    reset_lane = -1;
+    resets++;
+  endtask
+
   // outputs seen at one clock edge
   task automatic check_outputs();
     int served;
     bit active;
+    bit pending;
 
     served = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -110,6 +154,7 @@ module tb_normgen;
                          nrm_data, expected[received[lane]]));
         end
         received[lane]++;
+        checked++;
       end
     end
     if (served > 1) begin
@@ -118,15 +163,19 @@ module tb_normgen;
 
     // tbl_busy follows started contexts and words in flight
     active = 1'b0;
+    pending = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (started[lane] && !lane_free(lane) && cycle - start_cycle[lane] >= 4) begin
-        active = 1'b1;
+      if (started[lane] && !lane_free(lane)) begin
+        pending = 1'b1;
+        if (cycle - start_cycle[lane] >= 4) begin
+          active = 1'b1;
+        end
       end
     end
     if (active && !tbl_busy) begin
-      fail("tbl_busy low while a context is running");
+      fail($sformatf("tbl_busy low while a context is running (lanes at %0d %0d %0d %0d of %0d %0d %0d %0d)", received[0], received[1], received[2], received[3], word_end[0], word_end[1], word_end[2], word_end[3]));
     end
-    idle_cycles = active || sending ? 0 : idle_cycles + 1;
+    idle_cycles = pending || sending ? 0 : idle_cycles + 1;
     if (idle_cycles >= 3 && tbl_busy) begin
       fail("tbl_busy high with no context running and no word in flight");
     end
@@ -135,6 +184,11 @@ module tb_normgen;
   // the lanes take words out of their buffers and return credits
   task automatic return_credits();
     logic [3:0] credit;
+
+    // a stalled lane holds exactly the words of its credits
+    if (cycle == STALL_UNTIL - 1 && buffered[STALL_LANE] != BUFFER) begin
+      fail($sformatf("stalled lane holds %0d words, not %0d", buffered[STALL_LANE], BUFFER));
+    end
 
     credit = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -168,20 +222,26 @@ module tb_normgen;
       end
       cfg_index++;
     end
-    if (!sending && job < JOB_COUNT) begin
-      lane = int'(jobs[job][129:128]);
-      if (lane_free(lane)) begin
-        first = int'(jobs[job][127:96]);
-        count = int'(jobs[job][95:64]);
+    // a job that ends in a reset runs alone, and nothing follows it until the reset
+    if (!sending && job < JOB_COUNT && reset_lane < 0) begin
+      lane = int'(jobs[job][161:160]);
+      if (lane_free(lane) && (jobs[job][31:0] == 0 || all_free())) begin
+        first = int'(jobs[job][159:128]);
+        count = int'(jobs[job][127:96]);
         if (cfg_index != first) begin
           fail("job vectors out of order");
         end
-        received[lane] = int'(jobs[job][63:32]);
-        word_end[lane] = received[lane] + int'(jobs[job][31:0]);
+        received[lane] = int'(jobs[job][95:64]);
+        word_end[lane] = received[lane] + int'(jobs[job][63:32]);
+        started[lane] = 1'b0;
+        if (jobs[job][31:0] != 0) begin
+          reset_lane = lane;
+          reset_at = received[lane] + int'(jobs[job][31:0]);
+        end
         sending = 1'b1;
       end
     end
-    if (sending && cfg_index == int'(jobs[job][127:96]) + int'(jobs[job][95:64])) begin
+    if (sending && cfg_index == int'(jobs[job][159:128]) + int'(jobs[job][127:96])) begin
       sending = 1'b0;
       job++;
     end
@@ -267,11 +327,15 @@ module tb_normgen;
     tbl_valid = 1'b0;
 
     // jobs
-    while (job < JOB_COUNT || sending || !(lane_free(0) && lane_free(1) && lane_free(2) && lane_free(3))) begin
+    while (job < JOB_COUNT || sending || !all_free()) begin
       @(posedge clk);
       cycle++;
       taken = cfg_valid && cfg_ready;
       check_outputs();
+      if (reset_lane >= 0 && !sending && received[reset_lane] >= reset_at) begin
+        reset_generator();
+        continue;
+      end
       @(negedge clk);
       return_credits();
       drive_cfg(taken);
@@ -296,7 +360,10 @@ module tb_normgen;
       fail("scan_out not tied low");
     end
 
-    $display("normgen: %0d words checked in %0d cycles", EXPECTED_COUNT, cycle);
+    if (resets != 1) begin
+      fail("the reset in mid-traffic did not happen");
+    end
+    $display("normgen: %0d words checked in %0d cycles, %0d reset in mid-traffic", checked, cycle, resets);
     if (errors != 0) begin
       $fatal(1, "normgen: %0d errors", errors);
     end
