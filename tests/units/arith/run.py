@@ -165,15 +165,18 @@ UNITS = {
 }
 
 
-def build(unit, spec, rtl_dir, work, jobs):
+def build(unit, spec, rtl_dir, extra, work, jobs):
     obj = work / f"obj_{unit}"
     if obj.exists():
         shutil.rmtree(obj)
-    sources = [str(rtl_dir / name) for name in spec["rtl"]] + [str(BENCH / spec["bench"])]
+    sources = [str(path) for path in extra]
+    sources += [str(rtl_dir / name) for name in spec["rtl"]] + [str(BENCH / spec["bench"])]
+    # cell models of a gate-level netlist do not pass the RTL lint rules
+    lint = ["-Wno-fatal", "-Wno-lint", "-Wno-style"] if extra else []
     command = [
         "verilator", "--binary", "--timing", "-j", str(jobs),
         "--top-module", spec["top"], "-Mdir", str(obj), "-o", "sim",
-    ] + spec.get("flags", []) + sources
+    ] + lint + spec.get("flags", []) + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return obj / "sim"
 
@@ -184,6 +187,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=int, default=1, help="multiply the random vector counts")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder holding the RTL under test")
+    parser.add_argument("--extra", type=Path, action="append", default=[], help="further sources, such as cell models for a netlist")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "arith" / "units")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
@@ -200,7 +204,7 @@ def main():
         lines = spec["vectors"](rng, args.scale)
         vector_file = args.work / f"{name}.hex"
         vector_file.write_text("".join(lines))
-        sim = build(name, spec, args.rtl.resolve(), args.work, args.jobs)
+        sim = build(name, spec, args.rtl.resolve(), [path.resolve() for path in args.extra], args.work, args.jobs)
         run = subprocess.run([str(sim), f"+vectors={vector_file}"], capture_output=True, text=True)
         report = [line for line in run.stdout.splitlines() if line.startswith(("RESULT", "MISMATCH"))]
         print("\n".join(report) if report else run.stdout + run.stderr)
