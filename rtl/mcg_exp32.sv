@@ -1,11 +1,9 @@
 // FP32 exponential for negative arguments, in fixed point, four stages.
 //
-// The first stage turns x into Q20 fixed point and multiplies by log2(e), so
-// that t = x * log2(e) splits into an integer part k and a fraction f. The
-// second looks up 2^(i/64) for the top six bits of f and scales the rest back
-// by ln(2) into rl. The third forms rl^2 and T * rl, and the fourth adds
-// T * 2^20 + T * rl + T * (rl^2 >> 21), which is T * poly, and packs the
-// result with exponent 127 + k. Inputs at or below -80 give +0.
+// The first stage turns x into Q20 and multiplies it by log2(e), giving an
+// integer part k and a fraction f. The second looks up T = 2^(i/64) for the
+// top six bits of f and scales the rest by ln(2) into rl. The last two form
+// T * (2^20 + rl + rl^2 / 2^21) and pack it under the exponent 127 + k.
 module mcg_exp32 (
   input  logic        clk,
   input  logic [31:0] x,
