@@ -2,8 +2,7 @@
 // Each lane and channel keeps a factor sum (s0, s1) that is cleared at underlying 0. The sum's
 // increments G*n do not depend on s, so they are formed first and the read-modify-write of s
 // closes in a single cycle, well inside the four cycles between two words of one lane. The
-// output z = (A0*s0 + A1*s1 + L*n) >> 13 uses the sums as they were before the update. Every
-// product is split into two halves of one operand and the halves are added in the next stage.
+// output z = (A0*s0 + A1*s1 + L*n) >> 13 uses the sums as they were before the update.
 module mcg_ng_corr (
   input  logic               clk,
   input  logic               rst_n,
@@ -32,35 +31,32 @@ module mcg_ng_corr (
   assign g0 = in_coef[63:48];
   assign g1 = in_coef[79:64];
 
-  // sum increments in halves of n
-  logic signed [12:0] high_a;
-  logic signed [12:0] low_a;
-  logic signed [12:0] high_b;
-  logic signed [12:0] low_b;
+  // sum increments and own term
+  logic signed [40:0] step_a0;
+  logic signed [40:0] step_a1;
+  logic signed [40:0] step_b0;
+  logic signed [40:0] step_b1;
+  logic signed [40:0] own_a;
+  logic signed [40:0] own_b;
 
-  assign high_a = in_normal_a[24:12];
-  assign low_a = $signed({1'b0, in_normal_a[11:0]});
-  assign high_b = in_normal_b[24:12];
-  assign low_b = $signed({1'b0, in_normal_b[11:0]});
+  assign step_a0 = g0 * in_normal_a;
+  assign step_a1 = g1 * in_normal_a;
+  assign step_b0 = g0 * in_normal_b;
+  assign step_b1 = g1 * in_normal_b;
+  assign own_a = own * in_normal_a;
+  assign own_b = own * in_normal_b;
 
   logic               valid_1;
   logic [1:0]         lane_1;
   logic               first_1;
   logic signed [15:0] a0_1;
   logic signed [15:0] a1_1;
-  logic signed [15:0] own_1;
-  logic signed [12:0] high_a_1;
-  logic signed [12:0] low_a_1;
-  logic signed [12:0] high_b_1;
-  logic signed [12:0] low_b_1;
-  logic signed [28:0] step_a0_high_1;
-  logic signed [28:0] step_a0_low_1;
-  logic signed [28:0] step_a1_high_1;
-  logic signed [28:0] step_a1_low_1;
-  logic signed [28:0] step_b0_high_1;
-  logic signed [28:0] step_b0_low_1;
-  logic signed [28:0] step_b1_high_1;
-  logic signed [28:0] step_b1_low_1;
+  logic signed [27:0] step_a0_1;
+  logic signed [27:0] step_a1_1;
+  logic signed [27:0] step_b0_1;
+  logic signed [27:0] step_b1_1;
+  logic signed [40:0] own_a_1;
+  logic signed [40:0] own_b_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,31 +71,13 @@ module mcg_ng_corr (
     first_1 <= in_underlying == 3'd0;
     a0_1 <= a0;
     a1_1 <= a1;
-    own_1 <= own;
-    high_a_1 <= high_a;
-    low_a_1 <= low_a;
-    high_b_1 <= high_b;
-    low_b_1 <= low_b;
-    step_a0_high_1 <= g0 * high_a;
-    step_a0_low_1 <= g0 * low_a;
-    step_a1_high_1 <= g1 * high_a;
-    step_a1_low_1 <= g1 * low_a;
-    step_b0_high_1 <= g0 * high_b;
-    step_b0_low_1 <= g0 * low_b;
-    step_b1_high_1 <= g1 * high_b;
-    step_b1_low_1 <= g1 * low_b;
+    step_a0_1 <= step_a0[40:13];
+    step_a1_1 <= step_a1[40:13];
+    step_b0_1 <= step_b0[40:13];
+    step_b1_1 <= step_b1[40:13];
+    own_a_1 <= own_a;
+    own_b_1 <= own_b;
   end
-
-  // whole increments (G*n) >> 13
-  logic signed [40:0] step_a0;
-  logic signed [40:0] step_a1;
-  logic signed [40:0] step_b0;
-  logic signed [40:0] step_b1;
-
-  assign step_a0 = $signed({step_a0_high_1, 12'd0}) + step_a0_low_1;
-  assign step_a1 = $signed({step_a1_high_1, 12'd0}) + step_a1_low_1;
-  assign step_b0 = $signed({step_b0_high_1, 12'd0}) + step_b0_low_1;
-  assign step_b1 = $signed({step_b1_high_1, 12'd0}) + step_b1_low_1;
 
   // Factor sums, per lane and channel. Each lane's sums have a clock gate of their own, so
   // the shared next value is written only into the lane of the word.
@@ -120,13 +98,17 @@ module mcg_ng_corr (
   assign old_a1 = first_1 ? 32'sd0 : sum_a1[lane_1];
   assign old_b0 = first_1 ? 32'sd0 : sum_b0[lane_1];
   assign old_b1 = first_1 ? 32'sd0 : sum_b1[lane_1];
-  assign new_a0 = old_a0 + $signed(step_a0[40:13]);
-  assign new_a1 = old_a1 + $signed(step_a1[40:13]);
-  assign new_b0 = old_b0 + $signed(step_b0[40:13]);
-  assign new_b1 = old_b1 + $signed(step_b1[40:13]);
+  assign new_a0 = old_a0 + step_a0_1;
+  assign new_a1 = old_a1 + step_a1_1;
+  assign new_b0 = old_b0 + step_b0_1;
+  assign new_b1 = old_b1 + step_b1_1;
 
   for (genvar l = 0; l < 4; l++) begin : g_sums
-    logic sum_clk;
+    logic               sum_clk;
+    logic signed [31:0] lane_a0;
+    logic signed [31:0] lane_a1;
+    logic signed [31:0] lane_b0;
+    logic signed [31:0] lane_b1;
 
     mcg_icg u_gate (
       .clk         (clk),
@@ -136,14 +118,18 @@ module mcg_ng_corr (
     );
 
     always_ff @(posedge sum_clk) begin
-      sum_a0[l] <= new_a0;
-      sum_a1[l] <= new_a1;
-      sum_b0[l] <= new_b0;
-      sum_b1[l] <= new_b1;
+      lane_a0 <= new_a0;
+      lane_a1 <= new_a1;
+      lane_b0 <= new_b0;
+      lane_b1 <= new_b1;
     end
+
+    assign sum_a0[l] = lane_a0;
+    assign sum_a1[l] = lane_a1;
+    assign sum_b0[l] = lane_b0;
+    assign sum_b1[l] = lane_b1;
   end
 
-  // own term in halves of n
   logic               valid_2;
   logic [1:0]         lane_2;
   logic signed [15:0] a0_2;
@@ -152,10 +138,8 @@ module mcg_ng_corr (
   logic signed [31:0] old_a1_2;
   logic signed [31:0] old_b0_2;
   logic signed [31:0] old_b1_2;
-  logic signed [28:0] own_a_high_2;
-  logic signed [28:0] own_a_low_2;
-  logic signed [28:0] own_b_high_2;
-  logic signed [28:0] own_b_low_2;
+  logic signed [40:0] own_a_2;
+  logic signed [40:0] own_b_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,27 +157,20 @@ module mcg_ng_corr (
     old_a1_2 <= old_a1;
     old_b0_2 <= old_b0;
     old_b1_2 <= old_b1;
-    own_a_high_2 <= own_1 * high_a_1;
-    own_a_low_2 <= own_1 * low_a_1;
-    own_b_high_2 <= own_1 * high_b_1;
-    own_b_low_2 <= own_1 * low_b_1;
+    own_a_2 <= own_a_1;
+    own_b_2 <= own_b_1;
   end
 
-  // factor terms in halves of s
+  // Factor terms. An s sums at most seven increments below 2^26, so A*s fits 45 bits, the
+  // exact sum 46 bits and z 33 bits.
   logic               valid_3;
   logic [1:0]         lane_3;
-  logic signed [31:0] factor_a0_high_3;
-  logic signed [31:0] factor_a0_low_3;
-  logic signed [31:0] factor_a1_high_3;
-  logic signed [31:0] factor_a1_low_3;
-  logic signed [31:0] factor_b0_high_3;
-  logic signed [31:0] factor_b0_low_3;
-  logic signed [31:0] factor_b1_high_3;
-  logic signed [31:0] factor_b1_low_3;
-  logic signed [28:0] own_a_high_3;
-  logic signed [28:0] own_a_low_3;
-  logic signed [28:0] own_b_high_3;
-  logic signed [28:0] own_b_low_3;
+  logic signed [44:0] factor_a0_3;
+  logic signed [44:0] factor_a1_3;
+  logic signed [44:0] factor_b0_3;
+  logic signed [44:0] factor_b1_3;
+  logic signed [40:0] own_a_3;
+  logic signed [40:0] own_b_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,28 +182,20 @@ module mcg_ng_corr (
 
   always_ff @(posedge clk) begin
     lane_3 <= lane_2;
-    factor_a0_high_3 <= a0_2 * $signed(old_a0_2[31:16]);
-    factor_a0_low_3 <= a0_2 * $signed({1'b0, old_a0_2[15:0]});
-    factor_a1_high_3 <= a1_2 * $signed(old_a1_2[31:16]);
-    factor_a1_low_3 <= a1_2 * $signed({1'b0, old_a1_2[15:0]});
-    factor_b0_high_3 <= a0_2 * $signed(old_b0_2[31:16]);
-    factor_b0_low_3 <= a0_2 * $signed({1'b0, old_b0_2[15:0]});
-    factor_b1_high_3 <= a1_2 * $signed(old_b1_2[31:16]);
-    factor_b1_low_3 <= a1_2 * $signed({1'b0, old_b1_2[15:0]});
-    own_a_high_3 <= own_a_high_2;
-    own_a_low_3 <= own_a_low_2;
-    own_b_high_3 <= own_b_high_2;
-    own_b_low_3 <= own_b_low_2;
+    factor_a0_3 <= a0_2 * old_a0_2;
+    factor_a1_3 <= a1_2 * old_a1_2;
+    factor_b0_3 <= a0_2 * old_b0_2;
+    factor_b1_3 <= a1_2 * old_b1_2;
+    own_a_3 <= own_a_2;
+    own_b_3 <= own_b_2;
   end
 
-  // An s sums at most seven increments below 2^26, so the exact sum fits 46 bits and z 33.
+  // correlated normal
   logic signed [45:0] total_a;
   logic signed [45:0] total_b;
 
-  assign total_a = 46'($signed({factor_a0_high_3, 16'd0})) + 46'(factor_a0_low_3) + 46'($signed({factor_a1_high_3, 16'd0}))
-                 + 46'(factor_a1_low_3) + 46'($signed({own_a_high_3, 12'd0})) + 46'(own_a_low_3);
-  assign total_b = 46'($signed({factor_b0_high_3, 16'd0})) + 46'(factor_b0_low_3) + 46'($signed({factor_b1_high_3, 16'd0}))
-                 + 46'(factor_b1_low_3) + 46'($signed({own_b_high_3, 12'd0})) + 46'(own_b_low_3);
+  assign total_a = factor_a0_3 + factor_a1_3 + own_a_3;
+  assign total_b = factor_b0_3 + factor_b1_3 + own_b_3;
 
   logic        valid_4;
   logic [1:0]  lane_4;

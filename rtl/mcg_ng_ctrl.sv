@@ -94,9 +94,11 @@ module mcg_ng_ctrl (
   logic [79:0] coefs [4][8];
 
   for (genvar l = 0; l < 4; l++) begin : g_context
-    logic for_lane;
-    logic seed_clk;
-    logic shape_clk;
+    logic        for_lane;
+    logic        seed_clk;
+    logic        shape_clk;
+    logic [63:0] seed_word;
+    logic [40:0] shape_word;
 
     assign for_lane = word_take && word_lane == 2'(l);
 
@@ -108,7 +110,7 @@ module mcg_ng_ctrl (
     );
 
     always_ff @(posedge seed_clk) begin
-      seed[l] <= word_data;
+      seed_word <= word_data;
     end
 
     mcg_icg u_shape_gate (
@@ -118,17 +120,23 @@ module mcg_ng_ctrl (
       .gated_clk   (shape_clk)
     );
 
+    // tag, U, N/2, B and T
     always_ff @(posedge shape_clk) begin
-      tag[l] <= word_data[15:8];
-      count_u[l] <= word_data[27:24];
-      half_n[l] <= word_data[38:33];
-      count_b[l] <= word_data[55:40];
-      count_t[l] <= word_data[62:56];
+      shape_word <= {word_data[15:8], word_data[27:24], word_data[38:33], word_data[55:40], word_data[62:56]};
     end
 
+    assign seed[l] = seed_word;
+    assign tag[l] = shape_word[40:33];
+    assign count_u[l] = shape_word[32:29];
+    assign half_n[l] = shape_word[28:23];
+    assign count_b[l] = shape_word[22:7];
+    assign count_t[l] = shape_word[6:0];
+
     for (genvar u = 0; u < 8; u++) begin : g_underlying
-      logic low_clk;
-      logic high_clk;
+      logic        low_clk;
+      logic        high_clk;
+      logic [63:0] low_word;
+      logic [15:0] high_word;
 
       mcg_icg u_low_gate (
         .clk         (clk),
@@ -138,7 +146,7 @@ module mcg_ng_ctrl (
       );
 
       always_ff @(posedge low_clk) begin
-        coefs[l][u][63:0] <= word_data;
+        low_word <= word_data;
       end
 
       mcg_icg u_high_gate (
@@ -149,8 +157,10 @@ module mcg_ng_ctrl (
       );
 
       always_ff @(posedge high_clk) begin
-        coefs[l][u][79:64] <= word_data[15:0];
+        high_word <= word_data[15:0];
       end
+
+      assign coefs[l][u] = {high_word, low_word};
     end
   end
 

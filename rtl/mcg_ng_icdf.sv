@@ -101,29 +101,13 @@ module mcg_ng_icdf (
     square_2 <= square[31:16];
   end
 
-  // The products are split by offset byte so that each fits the stage that the macro's
-  // read delay leaves. Coefficients come straight from the macro.
-  logic signed [21:0] c1;
-  logic signed [17:0] c2;
-  logic signed [30:0] linear_low;
-  logic signed [30:0] linear_high;
-  logic signed [26:0] quadratic_low;
-  logic signed [26:0] quadratic_high;
-
-  assign c1 = entry[45:24];
-  assign c2 = entry[63:46];
-  assign linear_low = c1 * $signed({1'b0, offset_2[7:0]});
-  assign linear_high = c1 * $signed({1'b0, offset_2[15:8]});
-  assign quadratic_low = c2 * $signed({1'b0, square_2[7:0]});
-  assign quadratic_high = c2 * $signed({1'b0, square_2[15:8]});
-
-  logic               valid_3;
-  logic               positive_3;
-  logic [23:0]        c0_3;
-  logic signed [29:0] linear_low_3;
-  logic signed [29:0] linear_high_3;
-  logic signed [25:0] quadratic_low_3;
-  logic signed [25:0] quadratic_high_3;
+  // The macro's read data goes straight into a register to keep its output delay off the
+  // multipliers.
+  logic        valid_3;
+  logic        positive_3;
+  logic [15:0] offset_3;
+  logic [15:0] square_3;
+  logic [63:0] entry_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,40 +119,27 @@ module mcg_ng_icdf (
 
   always_ff @(posedge clk) begin
     positive_3 <= positive_2;
-    c0_3 <= entry[23:0];
-    linear_low_3 <= 30'(linear_low);
-    linear_high_3 <= 30'(linear_high);
-    quadratic_low_3 <= 26'(quadratic_low);
-    quadratic_high_3 <= 26'(quadratic_high);
+    offset_3 <= offset_2;
+    square_3 <= square_2;
+    entry_3 <= entry;
   end
 
-  // sum and clamp
-  logic signed [37:0] linear;
-  logic signed [33:0] quadratic;
-  logic signed [21:0] linear_term;
-  logic signed [17:0] quadratic_term;
-  logic signed [25:0] total;
-  logic [23:0]        magnitude;
+  // linear and quadratic terms
+  logic signed [21:0] c1;
+  logic signed [17:0] c2;
+  logic signed [38:0] linear;
+  logic signed [34:0] quadratic;
 
-  assign linear = $signed({linear_high_3, 8'd0}) + linear_low_3;
-  assign quadratic = $signed({quadratic_high_3, 8'd0}) + quadratic_low_3;
-  assign linear_term = linear[37:16];
-  assign quadratic_term = quadratic[33:16];
-  assign total = $signed({2'b00, c0_3}) + linear_term + quadratic_term;
+  assign c1 = entry_3[45:24];
+  assign c2 = entry_3[63:46];
+  assign linear = c1 * $signed({1'b0, offset_3});
+  assign quadratic = c2 * $signed({1'b0, square_3});
 
-  always_comb begin
-    if (total < 0) begin
-      magnitude = 24'd0;
-    end else if (total[24]) begin
-      magnitude = 24'hFFFFFF;
-    end else begin
-      magnitude = total[23:0];
-    end
-  end
-
-  logic        valid_4;
-  logic        positive_4;
-  logic [23:0] magnitude_4;
+  logic               valid_4;
+  logic               positive_4;
+  logic [23:0]        c0_4;
+  logic signed [22:0] linear_4;
+  logic signed [18:0] quadratic_4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,10 +151,27 @@ module mcg_ng_icdf (
 
   always_ff @(posedge clk) begin
     positive_4 <= positive_3;
-    magnitude_4 <= magnitude;
+    c0_4 <= entry_3[23:0];
+    linear_4 <= 23'(linear >>> 16);
+    quadratic_4 <= 19'(quadratic >>> 16);
   end
 
-  // sign
+  // sum, clamp and sign
+  logic signed [25:0] total;
+  logic [23:0]        magnitude;
+
+  assign total = $signed({2'b00, c0_4}) + linear_4 + quadratic_4;
+
+  always_comb begin
+    if (total < 0) begin
+      magnitude = 24'd0;
+    end else if (total[24]) begin
+      magnitude = 24'hFFFFFF;
+    end else begin
+      magnitude = total[23:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -193,7 +181,7 @@ module mcg_ng_icdf (
   end
 
   always_ff @(posedge clk) begin
-    out_normal <= positive_4 ? $signed({1'b0, magnitude_4}) : -$signed({1'b0, magnitude_4});
+    out_normal <= positive_4 ? $signed({1'b0, magnitude}) : -$signed({1'b0, magnitude});
   end
 
 endmodule
