@@ -162,8 +162,11 @@ module mcg_normgen (
   // scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
+  // the lane and underlying of a word stay in step with its normals
   always @(posedge clk) begin
-    assert (normal_valid_a == meta_valid[ICDF_LATENCY] && normal_valid_b == meta_valid[ICDF_LATENCY]);
+    if (rst_n) begin
+      assert (normal_valid_a == meta_valid[ICDF_LATENCY] && normal_valid_b == meta_valid[ICDF_LATENCY]);
+    end
   end
 
 endmodule

@@ -11,7 +11,7 @@ MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 
-.PHONY: all rng vectors q21 normgen broken clean
+.PHONY: all rng vectors q21 normgen poppy broken clean
 all: rng q21 normgen broken
 
 rng:
@@ -31,6 +31,13 @@ normgen: vectors
 	$(VERILATOR) $(FLAGS) --top-module tb_normgen --Mdir $(BUILD)/normgen -I$(BUILD)/vectors \
 	  $(MODELS) $(RTL) tb_normgen.sv
 	$(BUILD)/normgen/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED)
+
+# the same bench in four states
+POPPY ?= poppy
+poppy: vectors
+	mkdir -p $(BUILD)/poppy
+	cd $(BUILD)/poppy && $(POPPY) sim --top tb_normgen -I$(BUILD)/vectors $(MODELS) $(RTL) $(CURDIR)/tb_normgen.sv \
+	  +vectors=$(BUILD)/vectors +table=$(TABLE) --seed $(SEED)
 
 clean:
 	rm -rf $(BUILD)
