@@ -177,7 +177,7 @@ def build(unit, spec, rtl_dir, extra, work, jobs):
         "verilator", "--binary", "--timing", "-j", str(jobs),
         "--top-module", spec["top"], "-Mdir", str(obj), "-o", "sim",
     ] + lint + spec.get("flags", []) + sources
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL, timeout=900)
     return obj / "sim"
 
 
@@ -205,7 +205,7 @@ def main():
         vector_file = args.work / f"{name}.hex"
         vector_file.write_text("".join(lines))
         sim = build(name, spec, args.rtl.resolve(), [path.resolve() for path in args.extra], args.work, args.jobs)
-        run = subprocess.run([str(sim), f"+vectors={vector_file}"], capture_output=True, text=True)
+        run = subprocess.run([str(sim), f"+vectors={vector_file}"], capture_output=True, text=True, timeout=900)
         report = [line for line in run.stdout.splitlines() if line.startswith(("RESULT", "MISMATCH"))]
         print("\n".join(report) if report else run.stdout + run.stderr)
         passed = run.returncode == 0 and any(line.startswith("RESULT") and line.endswith(" errors 0") for line in report)
