@@ -2,7 +2,7 @@
 // The controller grants one lane per cycle and issues its counter. The uniforms of the call
 // go through one inverse-CDF channel each (A for the even path, B for the odd one), and the
 // correlation turns the two raw normals into the lane's correlated FP32 normals. A word takes
-// 24 cycles from the issue register to the output port.
+// 23 cycles from the issue register to the output port.
 module mcg_normgen (
   input  logic        clk,
   input  logic        rst_n,

@@ -63,7 +63,7 @@ broken-cooldown: EDIT := s/cooldown\[l\] <= 2'd3;/cooldown[l] <= 2'd2;/
 broken-cooldown: FILE := mcg_ng_ctrl.sv
 broken-busy: EDIT := s/started != 4'd0 || pipeline_count != 6'd0/started != 4'd0/
 broken-busy: FILE := mcg_ng_ctrl.sv
-broken-clear: EDIT := s/first_1 <= in_underlying == 3'd0;/first_1 <= 1'b0;/
+broken-clear: EDIT := s/assign first = in_underlying == 3'd0;/assign first = 1'b0;/
 broken-clear: FILE := mcg_ng_corr.sv
 
 broken-%: vectors

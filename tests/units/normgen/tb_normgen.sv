@@ -104,7 +104,7 @@ module tb_normgen;
     for (int edge_count = 0; edge_count < 4; edge_count++) begin
       @(posedge clk);
       cycle++;
-      if (edge_count > 0 && (nrm_valid != 4'd0 || cfg_ready || !tbl_busy)) begin
+      if (edge_count > 0 && (nrm_valid !== 4'd0 || cfg_ready !== 1'b0 || tbl_busy !== 1'b1)) begin
         fail("port active during reset");
       end
     end
@@ -118,11 +118,11 @@ module tb_normgen;
     repeat (2) begin
       @(posedge clk);
       cycle++;
-      if (nrm_valid != 4'd0) begin
+      if (nrm_valid !== 4'd0) begin
         fail("word after reset");
       end
     end
-    if (tbl_busy) begin
+    if (tbl_busy !== 1'b0) begin
       fail("tbl_busy high after reset");
     end
     reset_lane = -1;
@@ -295,7 +295,7 @@ module tb_normgen;
     repeat (4) begin
       @(posedge clk);
       cycle++;
-      if (cycle > 2 && (cfg_ready || !tbl_busy || nrm_valid != 4'd0)) begin
+      if (cycle > 2 && (cfg_ready !== 1'b0 || tbl_busy !== 1'b1 || nrm_valid !== 4'd0)) begin
         fail("port active during reset");
       end
     end
@@ -305,7 +305,7 @@ module tb_normgen;
       @(posedge clk);
       cycle++;
     end
-    if (tbl_busy) begin
+    if (tbl_busy !== 1'b0) begin
       fail("tbl_busy high after reset with no context");
     end
 
@@ -353,7 +353,7 @@ module tb_normgen;
       @(negedge clk);
       return_credits();
     end
-    if (tbl_busy) begin
+    if (tbl_busy !== 1'b0) begin
       fail("tbl_busy still high after the last word");
     end
     if (scan_out !== 4'd0) begin
