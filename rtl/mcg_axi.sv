@@ -32,6 +32,7 @@ module mcg_axi (
 
   // core state
   input  logic        core_up,
+  input  logic        core_rst_seen_n,
   input  logic [3:0]  lane_busy,
   input  logic        quiet,
   input  logic        tbl_busy,
@@ -66,19 +67,31 @@ module mcg_axi (
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    WRITE,
-    READ,
-    REQUEST,
-    RESPOND
-  } state_t;
-
   // AXI side
-  state_t      state;
   logic        core_up_seen;
+
   logic        write_ready;
+  logic        write_waiting;
+  logic        write_valid;
+  logic [1:0]  write_resp;
+  logic [11:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0]  write_strb;
+
   logic        read_ready;
+  logic        read_waiting;
+  logic        read_valid;
+  logic [1:0]  read_resp;
+  logic [31:0] read_data;
+  logic [11:0] read_addr;
+
+  logic        write_first;
+  logic        take_write;
+  logic        take_read;
+  logic        launch;
+  logic        launch_write;
+  logic        answer;
+
   logic        req;
   logic        req_write;
   logic [11:0] req_addr;
@@ -90,111 +103,138 @@ module mcg_axi (
   logic        ack_error;
   logic [31:0] ack_rdata;
 
+  // The core flag also takes rst_n after one register, so the readies fall
+  // at the first AXI edge of a core reset instead of after the reset tree.
   always_ff @(posedge axi_clk) begin
-    core_up_seen <= core_up;
+    core_up_seen <= core_up && core_rst_seen_n;
   end
 
-  assign s_axi_awready = write_ready && core_up_seen;
-  assign s_axi_wready = write_ready && core_up_seen;
-  assign s_axi_arready = read_ready && core_up_seen;
+  // The outputs are gated by the registered AXI reset as well, so they are
+  // low from the first AXI edge that samples axi_rst_n low.
+  assign s_axi_awready = write_ready && core_up_seen && axi_rst_n;
+  assign s_axi_wready = write_ready && core_up_seen && axi_rst_n;
+  assign s_axi_arready = read_ready && core_up_seen && axi_rst_n;
+  assign s_axi_bvalid = write_valid && axi_rst_n;
+  assign s_axi_bresp = write_resp;
+  assign s_axi_rvalid = read_valid && axi_rst_n;
+  assign s_axi_rresp = read_resp;
+  assign s_axi_rdata = read_data;
+
+  // Each channel holds at most one transaction, from acceptance to response.
+  // Readies are raised the AXI cycle after the valids are seen.
+  assign take_write = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign take_read = s_axi_arready && s_axi_arvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      state        <= IDLE;
-      write_ready  <= 1'b0;
-      read_ready   <= 1'b0;
-      req          <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (core_up_seen && !ack) begin
-            if (s_axi_awvalid && s_axi_wvalid) begin
-              write_ready <= 1'b1;
-              state       <= WRITE;
-            end else if (s_axi_arvalid) begin
-              read_ready <= 1'b1;
-              state      <= READ;
-            end
-          end
-        end
-        WRITE: begin
-          write_ready <= 1'b0;
-          if (s_axi_awready && s_axi_awvalid && s_axi_wvalid) begin
-            req   <= 1'b1;
-            state <= REQUEST;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        READ: begin
-          read_ready <= 1'b0;
-          if (s_axi_arready && s_axi_arvalid) begin
-            req   <= 1'b1;
-            state <= REQUEST;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        REQUEST: begin
-          if (ack || !core_up_seen) begin
-            req          <= 1'b0;
-            s_axi_bvalid <= req_write;
-            s_axi_rvalid <= !req_write;
-            state        <= RESPOND;
-          end
-        end
-        RESPOND: begin
-          if (s_axi_bvalid && s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
-            state        <= IDLE;
-          end
-          if (s_axi_rvalid && s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
-            state        <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      write_ready <= !write_ready && !write_waiting && !write_valid && core_up_seen
+                  && s_axi_awvalid && s_axi_wvalid;
+      read_ready  <= !read_ready && !read_waiting && !read_valid && core_up_seen
+                  && s_axi_arvalid;
     end
   end
 
-  // request fields
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE) begin
-      req_write <= 1'b1;
-      req_addr  <= s_axi_awaddr;
-      req_wdata <= s_axi_wdata;
-      req_wstrb <= s_axi_wstrb;
+    if (take_write) begin
+      write_addr <= s_axi_awaddr;
+      write_data <= s_axi_wdata;
+      write_strb <= s_axi_wstrb;
     end
-    if (state == READ) begin
-      req_write <= 1'b0;
-      req_addr  <= s_axi_araddr;
+    if (take_read) begin
+      read_addr <= s_axi_araddr;
     end
   end
 
-  // response fields
+  // order of acceptance, a write first when both come together
+  always_ff @(posedge axi_clk) begin
+    if (take_write && take_read) begin
+      write_first <= 1'b1;
+    end else if (take_write) begin
+      write_first <= !read_waiting;
+    end else if (take_read) begin
+      write_first <= write_waiting;
+    end
+  end
+
+  // one request at a time to the register file
+  assign launch = !req && !ack && core_up_seen && (write_waiting || read_waiting);
+  assign launch_write = write_waiting && (!read_waiting || write_first);
+  assign answer = req && (ack || !core_up_seen);
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      s_axi_bresp <= RESP_OKAY;
-      s_axi_rresp <= RESP_OKAY;
-    end else if (state == REQUEST && ack) begin
-      s_axi_bresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
-      s_axi_rresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (state == REQUEST && !core_up_seen) begin
-      s_axi_bresp <= RESP_SLVERR;
-      s_axi_rresp <= RESP_SLVERR;
+      req <= 1'b0;
+    end else if (launch) begin
+      req <= 1'b1;
+    end else if (answer) begin
+      req <= 1'b0;
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (state == REQUEST && ack) begin
-      s_axi_rdata <= ack_rdata;
-    end else if (state == REQUEST && !core_up_seen) begin
-      s_axi_rdata <= 32'd0;
+    if (launch) begin
+      req_write <= launch_write;
+      req_addr  <= launch_write ? write_addr : read_addr;
+      req_wdata <= write_data;
+      req_wstrb <= write_strb;
+    end
+  end
+
+  // responses, SLVERR for anything accepted and unanswered while the core is down
+  logic answer_write;
+  logic answer_read;
+  logic refuse_write;
+  logic refuse_read;
+
+  assign answer_write = answer && req_write;
+  assign answer_read = answer && !req_write;
+  assign refuse_write = !core_up_seen && write_waiting;
+  assign refuse_read = !core_up_seen && read_waiting;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      write_waiting <= 1'b0;
+      write_valid   <= 1'b0;
+      write_resp    <= RESP_OKAY;
+    end else begin
+      if (take_write) begin
+        write_waiting <= 1'b1;
+      end else if (answer_write || refuse_write) begin
+        write_waiting <= 1'b0;
+        write_valid   <= 1'b1;
+        write_resp    <= (answer_write && ack && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+      end else if (s_axi_bvalid && s_axi_bready) begin
+        write_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      read_waiting <= 1'b0;
+      read_valid   <= 1'b0;
+      read_resp    <= RESP_OKAY;
+    end else begin
+      if (take_read) begin
+        read_waiting <= 1'b1;
+      end else if (answer_read || refuse_read) begin
+        read_waiting <= 1'b0;
+        read_valid   <= 1'b1;
+        read_resp    <= (answer_read && ack && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+      end else if (s_axi_rvalid && s_axi_rready) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (answer_read) begin
+      read_data <= ack ? ack_rdata : 32'd0;
+    end else if (refuse_read) begin
+      read_data <= 32'd0;
     end
   end
 

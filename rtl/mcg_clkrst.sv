@@ -7,6 +7,7 @@ module mcg_clkrst (
   input  logic       scan_en,
   output logic       axi_clk,
   output logic       axi_side_rst_n,
+  output logic       core_rst_seen_n,
   output logic [3:0] lane_rst_n,
   output logic       normgen_rst_n,
   output logic       front_rst_n,
@@ -37,6 +38,10 @@ module mcg_clkrst (
   always_ff @(posedge clk) begin
     retime <= {retime[0], rst_n};
   end
+
+  // Ports that must close in the first cycle of a core reset take the first
+  // retiming register directly instead of waiting for the tree.
+  assign core_rst_seen_n = retime[0];
 
   // reset tree, one register per destination
   always_ff @(posedge clk) begin

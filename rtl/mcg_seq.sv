@@ -46,6 +46,7 @@ module mcg_seq (
   input  logic [7:0][63:0] drain_data,
 
   // results
+  input  logic             res_enable,
   output logic             res_valid,
   input  logic             res_ready,
   output logic             res_last,
@@ -223,6 +224,7 @@ module mcg_seq (
   logic [1:0]  res_push_kind;
   logic [1:0]  res_kind;
   logic        res_last_bit;
+  logic        res_held;
 
   mcg_skid #(
     .WIDTH (67)
@@ -232,11 +234,12 @@ module mcg_seq (
     .in_valid  (res_push),
     .in_ready  (res_push_ready),
     .in_data   ({res_push_kind, res_push_last, res_push_data}),
-    .out_valid (res_valid),
-    .out_ready (res_ready),
+    .out_valid (res_held),
+    .out_ready (res_ready && res_enable),
     .out_data  ({res_kind, res_last_bit, res_data})
   );
 
+  assign res_valid = res_held && res_enable;
   assign res_last = res_valid && res_last_bit;
 
   always_ff @(posedge clk) begin

@@ -43,6 +43,7 @@ module mcg_top #(
   // clocks and resets
   logic       axi_clk;
   logic       axi_side_rst_n;
+  logic       core_rst_seen_n;
   logic [3:0] lane_rst_n;
   logic       normgen_rst_n;
   logic       front_rst_n;
@@ -60,6 +61,7 @@ module mcg_top #(
     .scan_en        (scan_en),
     .axi_clk        (axi_clk),
     .axi_side_rst_n (axi_side_rst_n),
+    .core_rst_seen_n (core_rst_seen_n),
     .lane_rst_n     (lane_rst_n),
     .normgen_rst_n  (normgen_rst_n),
     .front_rst_n    (front_rst_n),
@@ -262,7 +264,7 @@ module mcg_top #(
   mcg_front u_front (
     .clk           (clk),
     .rst_n         (front_rst_n),
-    .enable        (core_up),
+    .enable        (core_up && core_rst_seen_n),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job_last      (job_last),
@@ -372,6 +374,7 @@ module mcg_top #(
     .drain_clear     (drain_clear),
     .drain_return    (drain_return),
     .drain_data      (drain_data),
+    .res_enable      (core_rst_seen_n),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_last        (res_last),
@@ -409,6 +412,7 @@ module mcg_top #(
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .core_up       (core_up),
+    .core_rst_seen_n (core_rst_seen_n),
     .lane_busy     (busy_seen),
     .quiet         (quiet),
     .tbl_busy      (tbl_busy),

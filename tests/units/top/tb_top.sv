@@ -179,6 +179,8 @@ module tb_top;
 
   packet_t job_queue [$];
   logic    job_gaps = 1'b1;
+  int      job_words_sent = 0;
+  int      job_word_limit = -1;
 
   initial begin
     forever begin
@@ -188,7 +190,8 @@ module tb_top;
         packet_t packet;
         packet = job_queue.pop_front();
         for (int w = 0; w < packet.size(); w++) begin
-          while (job_gaps && $urandom_range(0, 3) == 0) begin
+          while ((job_gaps && $urandom_range(0, 3) == 0)
+                 || (job_word_limit >= 0 && job_words_sent >= job_word_limit)) begin
             job_valid = 1'b0;
             @(posedge clk);
             #1;
@@ -201,6 +204,7 @@ module tb_top;
           end while (!job_ready);
           #1;
           job_valid = 1'b0;
+          job_words_sent++;
         end
       end
     end

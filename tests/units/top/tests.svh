@@ -4,6 +4,13 @@ localparam logic [1:0] OKAY = 2'd0;
 localparam logic [1:0] SLVERR = 2'd2;
 
 int serve_count = 0;
+int write_taken_cycle = 0;
+
+always @(posedge dut.axi_clk) begin
+  if (s_axi_awvalid && s_axi_awready) begin
+    write_taken_cycle <= cycle;
+  end
+end
 int same_bank_cycles = 0;
 
 // cycles in which two or more lanes offer an update to one bank
@@ -359,12 +366,53 @@ task automatic test_table();
   expect_records(expected, 9, 1, 1'b1, 94);
 endtask
 
+// A descriptor still arriving when TBL_LOAD is set has started, so it runs
+// to its end before the grant
+task automatic test_table_hold();
+  packet_t packet;
+  logic [31:0] data;
+  logic [63:0] expected [$];
+  int waited;
+  $display("test: table load while a descriptor arrives");
+  packet = make_run(85, 11, 8, 1, 4);
+  model_run(packet);
+  job_word_limit = job_words_sent + 3;
+  job_queue.push_back(packet);
+  while (dut.u_lane0.state != dut.u_lane0.LOAD) begin
+    cycles(1);
+  end
+  reg_write(12'h008, 32'd1, OKAY);
+  reg_read(12'h00C, data, OKAY);
+  if (data[0]) begin
+    fail("TBL_GRANT while a descriptor was being handed to its lane");
+  end
+  job_word_limit = -1;
+  waited = 0;
+  do begin
+    reg_read(12'h00C, data, OKAY);
+    waited++;
+  end while (data[0] != 1'b1 && waited < 100);
+  if (data != 32'h1) begin
+    fail($sformatf("STATUS %h at the grant", data));
+  end
+  if (records.size() != 1 || records[0][0] !== done_record(85, 11, 0)) begin
+    fail("the descriptor arriving at TBL_LOAD had not run to its end at the grant");
+  end
+  reg_write(12'h808, 32'h1234, OKAY);
+  reg_write(12'h80C, 32'h5678, OKAY);
+  reg_write(12'h008, 32'd0, OKAY);
+  expected.push_back(done_record(85, 11, 0));
+  job_queue.push_back(make_drain(93, 11, 1, 1'b1));
+  expect_records(expected, 11, 1, 1'b1, 93);
+endtask
+
 // AXI reset, core reset or both, landing k core cycles into a CTRL write
 task automatic test_reset_sweep();
   logic [31:0] old_value;
   logic [31:0] new_value;
   logic [31:0] value;
   int served;
+  int released;
   $display("test: resets across an AXI write");
   res_stall = 1'b0;
   for (int kind = 0; kind < 3; kind++) begin
@@ -390,6 +438,7 @@ task automatic test_reset_sweep();
       if (kind != 0) begin
         rst_n = 1'b1;
       end
+      released = cycle;
       if (kind != 1) begin
         axi_rst_n = 1'b1;
       end
@@ -426,7 +475,12 @@ task automatic test_reset_sweep();
         fail($sformatf("reset kind %0d offset %0d: read new_value the reset failed", kind, offset));
       end else begin
         new_value = axi_responses[axi_responses.size() - 1].data;
-        if (kind != 0 && new_value != 32'd0) begin
+        // With the core reset alone the write can still be taken after it.
+        if (kind == 1 && write_taken_cycle > released) begin
+          if (new_value != value || axi_responses[0].resp != OKAY) begin
+            fail($sformatf("core reset offset %0d: write taken after the reset left CTRL %h", offset, new_value));
+          end
+        end else if (kind != 0 && new_value != 32'd0) begin
           fail($sformatf("core reset offset %0d: CTRL %h", offset, new_value));
         end
         if (kind == 0 && new_value != ((served == 2) ? value : old_value)) begin
@@ -504,6 +558,7 @@ initial begin
   test_drain();
   test_faults();
   test_table();
+  test_table_hold();
   test_reset_sweep();
   test_one_bank();
 
