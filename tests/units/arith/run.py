@@ -2,7 +2,6 @@
 """Run the arithmetic unit benches under Verilator against the FP32 model."""
 
 import argparse
-import os
 import random
 import shutil
 import subprocess
