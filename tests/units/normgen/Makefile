@@ -43,9 +43,9 @@ clean:
 	rm -rf $(BUILD)
 
 # The benches must reject each of these broken copies of the generator: a lane served every
-# three cycles, tbl_busy blind to words in flight, the factor sums never cleared, and FP32
-# ties rounded away from zero.
-BROKEN := cooldown busy clear
+# three cycles, tbl_busy blind to words in flight, the factor sums never cleared, four credits
+# per lane instead of 16, and FP32 ties rounded away from zero.
+BROKEN := cooldown busy clear credits
 broken: $(addprefix broken-,$(BROKEN)) broken-rounding
 
 broken-rounding: vectors
@@ -54,9 +54,9 @@ broken-rounding: vectors
 	! cmp -s $(ROOT)/rtl/mcg_ng_q21.sv $(BUILD)/$@/mcg_ng_q21.sv
 	$(VERILATOR) $(FLAGS) --top-module tb_ng_q21 --Mdir $(BUILD)/$@/obj -I$(BUILD)/vectors \
 	  $(BUILD)/$@/mcg_ng_q21.sv tb_ng_q21.sv > $(BUILD)/$@/build.log
-	if $(BUILD)/$@/obj/Vtb_ng_q21 +vectors=$(BUILD)/vectors > $(BUILD)/$@/run.log 2>&1; then \
+	@if $(BUILD)/$@/obj/Vtb_ng_q21 +vectors=$(BUILD)/vectors > $(BUILD)/$@/run.log 2>&1; then \
 	  echo "$@: bench passed a broken converter"; exit 1; fi
-	grep -m 3 ERROR $(BUILD)/$@/run.log
+	@grep -m 3 ERROR $(BUILD)/$@/run.log | sed "s/^/  $@ as expected: /"
 	@echo "$@: rejected as it should be"
 
 broken-cooldown: EDIT := s/cooldown\[l\] <= 2'd3;/cooldown[l] <= 2'd2;/
@@ -65,6 +65,8 @@ broken-busy: EDIT := s/started != 4'd0 || pipeline_count != 6'd0/started != 4'd0
 broken-busy: FILE := mcg_ng_ctrl.sv
 broken-clear: EDIT := s/assign first = in_underlying == 3'd0;/assign first = 1'b0;/
 broken-clear: FILE := mcg_ng_corr.sv
+broken-credits: EDIT := s/localparam int CREDITS = 16;/localparam int CREDITS = 4;/
+broken-credits: FILE := mcg_ng_ctrl.sv
 
 broken-%: vectors
 	mkdir -p $(BUILD)/$@
@@ -72,7 +74,7 @@ broken-%: vectors
 	! cmp -s $(ROOT)/rtl/$(FILE) $(BUILD)/$@/$(FILE)
 	$(VERILATOR) $(FLAGS) --top-module tb_normgen --Mdir $(BUILD)/$@/obj -I$(BUILD)/vectors \
 	  $(MODELS) $(filter-out %/$(FILE),$(RTL)) $(BUILD)/$@/$(FILE) tb_normgen.sv > $(BUILD)/$@/build.log
-	if $(BUILD)/$@/obj/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED) \
+	@if $(BUILD)/$@/obj/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED) \
 	  > $(BUILD)/$@/run.log 2>&1; then echo "$@: bench passed a broken generator"; exit 1; fi
-	grep -m 3 ERROR $(BUILD)/$@/run.log
+	@grep -m 3 ERROR $(BUILD)/$@/run.log | sed "s/^/  $@ as expected: /"
 	@echo "$@: rejected as it should be"

@@ -71,6 +71,8 @@ module tb_normgen;
   int consume_percent [LANES];
   int idle_cycles = 0;
   int checked = 0;
+  int window_cycles = 0;
+  int window_words = 0;
   int job = 0;
   int cfg_index = 0;
   bit sending = 1'b0;
@@ -88,6 +90,15 @@ module tb_normgen;
 
   function automatic bit lane_free(input int lane);
     return received[lane] == word_end[lane];
+  endfunction
+
+  function automatic bit full_rate();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!started[lane] || word_end[lane] - received[lane] < 32 || cycle - start_cycle[lane] < 64) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit all_free();
@@ -127,6 +138,9 @@ module tb_normgen;
     end
     reset_lane = -1;
     resets++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      consume_percent[lane] = 100;
+    end
   endtask
 
   // outputs seen at one clock edge
@@ -159,6 +173,12 @@ module tb_normgen;
     end
     if (served > 1) begin
       fail($sformatf("%0d lanes served in one cycle", served));
+    end
+
+    // sustained rate once all four lanes run at full speed, away from the ends of their jobs
+    if (resets == 1 && full_rate()) begin
+      window_cycles++;
+      window_words += served;
     end
 
     // tbl_busy follows started contexts and words in flight
@@ -363,6 +383,12 @@ module tb_normgen;
     if (resets != 1) begin
       fail("the reset in mid-traffic did not happen");
     end
+    if (window_cycles < 200) begin
+      fail($sformatf("full-rate window of %0d cycles is too short to measure", window_cycles));
+    end else if (window_words * 100 < window_cycles * 99) begin
+      fail($sformatf("%0d words in %0d cycles with four lanes at full rate", window_words, window_cycles));
+    end
+    $display("normgen: %0d words in %0d cycles with four lanes at full rate", window_words, window_cycles);
     $display("normgen: %0d words checked in %0d cycles, %0d reset in mid-traffic", checked, cycle, resets);
     if (errors != 0) begin
       $fatal(1, "normgen: %0d errors", errors);

@@ -16,7 +16,8 @@ COMMAND = 63
 
 # lane, U, N, B, T, start (False discards the context after writing it), the number of words
 # after which the bench resets the generator in the middle of the job (0 for none), and the
-# coefficients: a real correlation, any 16-bit words, or the most negative word everywhere
+# coefficients: a real correlation, any 16-bit words, or the most negative word everywhere.
+# The last four jobs run together at full rate after the reset.
 JOBS = [
     (0, 1, 8, 2, 5, True, 0, "real"),
     (1, 3, 64, 2, 2, True, 0, "real"),
@@ -29,6 +30,10 @@ JOBS = [
     (3, 3, 64, 2, 2, True, 45, "real"),
     (3, 2, 8, 2, 2, True, 0, "any"),
     (0, 1, 8, 1, 1, True, 0, "real"),
+    (0, 8, 64, 1, 2, True, 0, "real"),
+    (1, 8, 64, 1, 2, True, 0, "real"),
+    (2, 8, 64, 1, 2, True, 0, "real"),
+    (3, 8, 64, 1, 2, True, 0, "real"),
 ]
 
 
