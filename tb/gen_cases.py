@@ -237,8 +237,11 @@ def table_load(table):
     case.send(job(2, 32, 1, 16, tag=0x71, position=60, seed=0x7100))
     case.engine.load_table(second)
     moved = case.send(job(1, 8, 1, 4, tag=0x72, position=61, seed=0x7200))
-    case.engine.load_table(table)
+
+    # The third descriptor is partly received when the second load begins, so
+    # it has started and runs on the table of that time.
     case.send(job(2, 8, 1, 3, tag=0x73, position=62, seed=0x7300))
+    case.engine.load_table(table)
     case.send(job(1, 8, 1, 3, tag=0x74, position=63, seed=0x7400))
     case.send(drain(60, 4, tag=0xD8))
 

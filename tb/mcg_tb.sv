@@ -707,9 +707,14 @@ module mcg_tb;
   int core_window_axi_edges = 0;
   bit axi_reset_window = 1'b0;
   longint unsigned core_release_cycle = 0;
+  longint unsigned core_reset_edge = 0;
+  longint unsigned axi_reset_edge = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (!core_reset_window || core_release_cycles != 0) begin
+        core_reset_edge <= cycle + 1;
+      end
       if (!core_reset_window) begin
         core_window_axi_edges <= 0;
       end else if (axi_clk_en) begin
@@ -731,21 +736,25 @@ module mcg_tb;
     end
     if (axi_clk_en) begin
       axi_reset_window <= !axi_rst_n;
+      if (!axi_rst_n && !axi_reset_window) begin
+        axi_reset_edge <= cycle + 1;
+      end
     end
   end
 
   always @(negedge clk) begin
     if (monitors_on) begin
       if (core_reset_window) begin
-        if (job_ready !== 1'b0) begin
-          fail("job_ready not low during the core reset or bank clear");
-        end
-        if (res_valid !== 1'b0) begin
-          fail("res_valid not low during the core reset or bank clear");
+        if (job_ready !== 1'b0 || res_valid !== 1'b0) begin
+          fail($sformatf("job_ready %b res_valid %b in core cycle %0d of the core reset (%0d after it ended)",
+                         job_ready, res_valid, cycle - core_reset_edge + 1,
+                         core_release_cycles == 0 ? 0 : cycle - core_release_cycle));
         end
         if (core_window_axi_edges >= 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0
                                            || s_axi_arready !== 1'b0)) begin
-          fail("an AXI ready not low during the core reset or bank clear");
+          fail($sformatf("awready %b wready %b arready %b in core cycle %0d of the core reset (%0d after it ended)",
+                         s_axi_awready, s_axi_wready, s_axi_arready, cycle - core_reset_edge + 1,
+                         core_release_cycles == 0 ? 0 : cycle - core_release_cycle));
         end
       end else begin
         if ($isunknown(job_ready) || $isunknown(res_valid)) begin
@@ -757,7 +766,9 @@ module mcg_tb;
       end
       if (axi_reset_window) begin
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
-          fail("an AXI ready or valid not low during the AXI reset");
+          fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b in core cycle %0d of the AXI reset",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                         cycle - axi_reset_edge + 1));
         end
       end else if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
         fail("an AXI ready or valid unknown after reset");
@@ -1054,12 +1065,15 @@ module mcg_tb;
 
   task automatic wait_grant();
     logic [31:0] status;
+    logic [31:0] previous;
     int polls;
     polls = 0;
     do begin
+      previous = status;
       read_register(REG_STATUS, status);
       if (status[0] && (status[7:4] != 4'd0 || status[8])) begin
-        fail($sformatf("STATUS %08h grants the table while a lane or the generator is busy", status));
+        fail($sformatf("STATUS %08h grants the table while a lane or the generator is busy (poll %0d, %08h before)",
+                       status, polls, previous));
       end
       polls++;
     end while (!status[0]);
@@ -1283,7 +1297,8 @@ module mcg_tb;
 
   // Packets: a long job, a job that arrives during the first load, a job
   // whose words are still arriving when the second load begins, a last job
-  // and a drain. The model runs the second job on the perturbed table and the
+  // and a drain. A descriptor has started once its first word is taken, so
+  // the model runs the second and third jobs on the perturbed table and the
   // others on the table of the start.
   task automatic run_table_load();
     logic [31:0] status;
@@ -1350,8 +1365,11 @@ module mcg_tb;
       fail($sformatf("the third descriptor (%0d words) was handed over before TBL_LOAD was set", third_words));
     end
     wait_grant();
-    if (done_seen > 2) begin
-      fail("the descriptor arriving at TBL_LOAD ran before the load");
+    for (int i = 0; i < 64 && done_seen < 3; i++) begin
+      core_cycle();
+    end
+    if (done_seen != 3) begin
+      fail($sformatf("%0d done records at the second TBL_GRANT, expected the first three jobs'", done_seen));
     end
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       table_memory[i] = first_table[i];
@@ -1428,7 +1446,8 @@ module mcg_tb;
     wait_lanes_busy(4'hF);
     core_cycles(int'(descriptor_steps(packet_start(0)) / 4));
 
-    // reset with a read and a write in flight
+    // Reset with a read and a write in flight. The register file may take
+    // one request at a time, so the write may still be waiting for its turn.
     axi_align();
     ar_fired = 1'b0;
     w_both_fired = 1'b0;
@@ -1436,12 +1455,16 @@ module mcg_tb;
     axi_ready_percent = 0;
     fork
       axi_read(REG_STEP_COUNT, read_data, read_response, read_abandoned);
-      axi_write(REG_CTRL, 32'h1, 4'hF, write_response, write_abandoned);
+      axi_write(REG_CTRL, 32'h0, 4'hF, write_response, write_abandoned);
       begin
-        while (!(ar_fired && w_both_fired)) begin
+        while (!ar_fired) begin
+          core_cycle();
+        end
+        for (int i = 0; i < 8 && !w_both_fired; i++) begin
           core_cycle();
         end
         rst_n = 1'b0;
+        $display("core reset: rst_n low at cycle %0d with a read and a write in flight", cycle);
         axi_ready_percent = saved_ready;
         job_restart = 1;
         start_phase(1, 1'b0);
@@ -1452,6 +1475,7 @@ module mcg_tb;
         release_cycle = cycle;
       end
     join
+    $display("core reset: cut read answered %0d, cut write answered %0d", read_response, write_response);
     check_cut_read(read_data, read_response, 0, 1'b1, "STEP_COUNT read cut by the core reset");
     check_cut_write(write_response, "CTRL write cut by the core reset");
 
@@ -1506,11 +1530,15 @@ module mcg_tb;
     w_both_fired = 1'b0;
     saved_ready = axi_ready_percent;
     axi_ready_percent = 0;
+    $display("AXI reset: read of %03h and write to %03h cut at cycle %0d", read_address, write_address, cycle);
     fork
       axi_read(read_address, read_data, read_response, read_abandoned);
       axi_write(write_address, write_value, 4'hF, write_response, write_abandoned);
       begin
-        while (!(ar_fired && w_both_fired)) begin
+        while (!ar_fired) begin
+          axi_cycle();
+        end
+        for (int i = 0; i < 4 && !w_both_fired; i++) begin
           axi_cycle();
         end
         axi_cycles(delay);
@@ -1609,6 +1637,7 @@ module mcg_tb;
     string name;
     longint unsigned release_cycle;
     name = $sformatf("%0s reset at offset %0d", mode == 0 ? "core" : (mode == 1 ? "AXI" : "both"), offset);
+    $display("%0s, cycle %0d", name, cycle);
     axi_align();
     ar_fired = 1'b0;
     w_both_fired = 1'b0;
