@@ -127,7 +127,7 @@ $(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_scan_stitch.odb $(RESULTS_DIR)/
 picture: $(RESULTS_DIR)/placed.png
 
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -gui -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_splash -exit flow/picture.tcl \
 	  > $(RESULTS_DIR)/picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/picture.log; exit 1; }
 
 equivalence: $(RESULTS_DIR)/placed.def

@@ -44,11 +44,11 @@ def pin_sides(path, macro):
             x1, y1, x2, y2 = map(float, rect.groups())
             if x1 <= 0.05:
                 sides.add("left")
-            if x2 >= width - 0.05:
+            elif x2 >= width - 0.05:
                 sides.add("right")
-            if y1 <= 0.05:
+            elif y1 <= 0.05:
                 sides.add("bottom")
-            if y2 >= height - 0.05:
+            elif y2 >= height - 0.05:
                 sides.add("top")
     return sides
 

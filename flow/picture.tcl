@@ -4,7 +4,9 @@ foreach lef [concat $::env(LEF_FILES) [lsearch -all -inline $::env(PARTITION_VIE
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::fit
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+# cells and macros, without the supply grid above them
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.25 {*}$options $::env(IMAGE_FILE)
