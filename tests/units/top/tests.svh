@@ -35,6 +35,50 @@ always @(posedge clk) begin
   end
 end
 
+// edges from a lane's update handshake to its bank write, per bank
+int accept_cycles [8][$];
+int latency_low = 1000;
+int latency_high = 0;
+
+always @(posedge clk) begin
+  for (int l = 0; l < 4; l++) begin
+    if (dut.lane_upd_valid[l] && dut.lane_upd_ready[l]) begin
+      accept_cycles[dut.lane_upd_greek[l]].push_back(cycle);
+    end
+  end
+end
+
+for (genvar b = 0; b < 8; b++) begin : g_latency
+  always @(posedge clk) begin
+    if (dut.g_bank[b].u_bank.hold_valid && !dut.g_bank[b].u_bank.hold_drain && accept_cycles[b].size() != 0) begin
+      int latency;
+      latency = cycle - accept_cycles[b].pop_front();
+      latency_low = (latency < latency_low) ? latency : latency_low;
+      latency_high = (latency > latency_high) ? latency : latency_high;
+    end
+  end
+end
+
+// One job alone: its eight updates go to eight banks without contention, and
+// the lane's output register is loaded one edge before the handshake.
+task automatic test_latency();
+  packet_t packet;
+  logic [63:0] expected [$];
+  $display("test: update latency without contention");
+  latency_low = 1000;
+  latency_high = 0;
+  packet = make_run(30, 40, 1, 2, 4);
+  job_queue.push_back(packet);
+  model_run(packet);
+  expected.push_back(done_record(30, 40, 0));
+  job_queue.push_back(make_drain(92, 40, 1, 1'b0));
+  expect_records(expected, 40, 1, 1'b0, 92);
+  $display("lane output register to bank write: %0d to %0d cycles", latency_low + 1, latency_high + 1);
+  if (latency_high + 1 != 5 || latency_low + 1 != 5) begin
+    fail("uncontended update does not reach its bank write in 5 cycles");
+  end
+endtask
+
 task automatic wait_hold(input int lanes);
   int waited;
   waited = 0;
@@ -98,7 +142,13 @@ task automatic test_one_bank();
   logic [63:0] expected [$];
   int updates;
   int contention;
+  logic [31:0] jobs_before;
+  logic [31:0] updates_before;
+  logic [31:0] steps_before;
   $display("test: four lanes into one bank");
+  reg_read(12'h010, jobs_before, OKAY);
+  reg_read(12'h020, updates_before, OKAY);
+  reg_read(12'h01C, steps_before, OKAY);
   release_updates = 1'b0;
   updates = 0;
   for (int l = 0; l < 4; l++) begin
@@ -116,9 +166,9 @@ task automatic test_one_bank();
   if (same_bank_cycles == contention) begin
     fail("no two lanes ever offered an update to one bank together");
   end
-  reg_check(12'h010, 32'd4);
-  reg_check(12'h020, 32'(updates));
-  reg_check(12'h01C, 32'(2 * NORMALS * 4));
+  reg_check(12'h010, jobs_before + 32'd4);
+  reg_check(12'h020, updates_before + 32'(updates));
+  reg_check(12'h01C, steps_before + 32'(2 * NORMALS * 4));
 endtask
 
 task automatic test_drain();
@@ -554,6 +604,7 @@ initial begin
   wait_core_up();
 
   test_registers();
+  test_latency();
   test_one_bank();
   test_drain();
   test_faults();
