@@ -44,8 +44,9 @@ clean:
 
 # The benches must reject each of these broken copies of the generator: a lane served every
 # three cycles, tbl_busy blind to words in flight, the factor sums never cleared, four credits
-# per lane instead of 16, and FP32 ties rounded away from zero.
-BROKEN := cooldown busy clear credits
+# per lane instead of 16, context words taken while their lane has words in flight, and FP32
+# ties rounded away from zero.
+BROKEN := cooldown busy clear credits hold
 broken: $(addprefix broken-,$(BROKEN)) broken-rounding
 
 broken-rounding: vectors
@@ -67,6 +68,8 @@ broken-clear: EDIT := s/assign first = in_underlying == 3'd0;/assign first = 1'b
 broken-clear: FILE := mcg_ng_corr.sv
 broken-credits: EDIT := s/localparam int CREDITS = 16;/localparam int CREDITS = 4;/
 broken-credits: FILE := mcg_ng_ctrl.sv
+broken-hold: EDIT := s/assign word_ready = command || in_flight\[word_lane\] == 4'd0;/assign word_ready = 1'b1;/
+broken-hold: FILE := mcg_ng_ctrl.sv
 
 broken-%: vectors
 	mkdir -p $(BUILD)/$@

@@ -54,7 +54,7 @@ module tb_normgen;
   // vectors
   logic [63:0]  table_words [128];
   logic [71:0]  cfg_words [CFG_COUNT];
-  logic [161:0] jobs [JOB_COUNT];
+  logic [193:0] jobs [JOB_COUNT];
   logic [63:0]  expected [EXPECTED_COUNT];
   string        directory;
   string        table_file;
@@ -78,6 +78,14 @@ module tb_normgen;
   bit sending = 1'b0;
   int seed = 1;
   int reset_lane = -1;
+  int stop_lane = -1;
+  int stop_at = 0;
+  bit stopping = 1'b0;
+  int stops = 0;
+  int old_next [LANES];
+  int old_end [LANES];
+  int old_words = 0;
+  bit fast_cfg = 1'b0;
   int reset_at = 0;
   int resets = 0;
 
@@ -161,6 +169,17 @@ module tb_normgen;
           fail($sformatf("lane %0d got a word without a credit", lane));
         end
         buffered[lane]++;
+
+        // words of a discarded job that were issued before the discard still arrive
+        if (old_next[lane] < old_end[lane]) begin
+          if (nrm_data === expected[old_next[lane]]) begin
+            old_next[lane]++;
+            old_words++;
+            continue;
+          end
+          old_next[lane] = old_end[lane];
+        end
+
         if (received[lane] >= word_end[lane]) begin
           fail($sformatf("lane %0d got a word beyond its job", lane));
         end else if (nrm_data !== expected[received[lane]]) begin
@@ -230,7 +249,16 @@ module tb_normgen;
     int count;
     logic [71:0] word;
 
-    if (taken) begin
+    if (taken && stopping) begin
+      old_next[stop_lane] = received[stop_lane];
+      old_end[stop_lane] = word_end[stop_lane];
+      word_end[stop_lane] = received[stop_lane];
+      started[stop_lane] = 1'b0;
+      stopping = 1'b0;
+      stop_lane = -1;
+      stops++;
+      fast_cfg = 1'b1;
+    end else if (taken) begin
       word = cfg_words[cfg_index];
       if (word[69:64] == 6'd63) begin
         lane = int'(word[71:70]);
@@ -242,30 +270,45 @@ module tb_normgen;
       end
       cfg_index++;
     end
+    // discard in the middle of a job
+    if (!sending && stop_lane >= 0 && received[stop_lane] >= stop_at) begin
+      stopping = 1'b1;
+    end
+
     // a job that ends in a reset runs alone, and nothing follows it until the reset
-    if (!sending && job < JOB_COUNT && reset_lane < 0) begin
-      lane = int'(jobs[job][161:160]);
-      if (lane_free(lane) && (jobs[job][31:0] == 0 || all_free())) begin
-        first = int'(jobs[job][159:128]);
-        count = int'(jobs[job][127:96]);
+    if (!sending && !stopping && job < JOB_COUNT && reset_lane < 0 && stop_lane < 0) begin
+      lane = int'(jobs[job][193:192]);
+      if (lane_free(lane) && (jobs[job][63:32] == 0 || all_free())) begin
+        first = int'(jobs[job][191:160]);
+        count = int'(jobs[job][159:128]);
         if (cfg_index != first) begin
           fail("job vectors out of order");
         end
-        received[lane] = int'(jobs[job][95:64]);
-        word_end[lane] = received[lane] + int'(jobs[job][63:32]);
+        received[lane] = int'(jobs[job][127:96]);
+        word_end[lane] = received[lane] + int'(jobs[job][95:64]);
         started[lane] = 1'b0;
-        if (jobs[job][31:0] != 0) begin
+        if (jobs[job][63:32] != 0) begin
           reset_lane = lane;
-          reset_at = received[lane] + int'(jobs[job][31:0]);
+          reset_at = received[lane] + int'(jobs[job][63:32]);
+        end
+        if (jobs[job][31:0] != 0) begin
+          stop_lane = lane;
+          stop_at = received[lane] + int'(jobs[job][31:0]);
         end
         sending = 1'b1;
       end
     end
-    if (sending && cfg_index == int'(jobs[job][159:128]) + int'(jobs[job][127:96])) begin
+    if (sending && cfg_index == int'(jobs[job][191:160]) + int'(jobs[job][159:128])) begin
       sending = 1'b0;
+      fast_cfg = 1'b0;
       job++;
     end
-    if (sending && $urandom_range(99) < 70) begin
+    if (stopping) begin
+      cfg_valid = 1'b1;
+      cfg_lane = 2'(stop_lane);
+      cfg_addr = 6'd63;
+      cfg_data = 64'd0;
+    end else if (sending && (fast_cfg || $urandom_range(99) < 70)) begin
       word = cfg_words[cfg_index];
       cfg_valid = 1'b1;
       cfg_lane = word[71:70];
@@ -306,6 +349,8 @@ module tb_normgen;
     for (int lane = 0; lane < LANES; lane++) begin
       received[lane] = 0;
       word_end[lane] = 0;
+      old_next[lane] = 0;
+      old_end[lane] = 0;
       started[lane] = 1'b0;
       last_served[lane] = -100;
       buffered[lane] = 0;
@@ -383,6 +428,13 @@ module tb_normgen;
     if (resets != 1) begin
       fail("the reset in mid-traffic did not happen");
     end
+    if (stops != 1) begin
+      fail("the discard in mid-job did not happen");
+    end
+    if (old_words > 8) begin
+      fail($sformatf("%0d words of a discarded job arrived after the discard", old_words));
+    end
+    $display("normgen: %0d words of the discarded job arrived after the discard", old_words);
     if (window_cycles < 200) begin
       fail($sformatf("full-rate window of %0d cycles is too short to measure", window_cycles));
     end else if (window_words * 100 < window_cycles * 99) begin

@@ -15,25 +15,27 @@ TABLE = ROOT / "tests" / "cases" / "icdf_table.hex"
 COMMAND = 63
 
 # lane, U, N, B, T, start (False discards the context after writing it), the number of words
-# after which the bench resets the generator in the middle of the job (0 for none), and the
-# coefficients: a real correlation, any 16-bit words, or the most negative word everywhere.
-# The last four jobs run together at full rate after the reset.
+# after which the bench discards the running job (0 for none) and starts the next one on the
+# same lane at once, the number of words after which it resets the generator in the middle of
+# the job (0 for none), and the coefficients: a real correlation, any 16-bit words, or the most
+# negative word everywhere. The last four jobs run together at full rate after the reset.
 JOBS = [
-    (0, 1, 8, 2, 5, True, 0, "real"),
-    (1, 3, 64, 2, 2, True, 0, "real"),
-    (2, 8, 8, 2, 3, True, 0, "any"),
-    (3, 8, 64, 1, 1, True, 0, "real"),
-    (0, 3, 8, 2, 2, False, 0, "real"),
-    (0, 8, 64, 2, 1, True, 0, "real"),
-    (2, 1, 64, 2, 2, True, 0, "real"),
-    (1, 5, 8, 3, 2, True, 0, "most negative"),
-    (3, 3, 64, 2, 2, True, 45, "real"),
-    (3, 2, 8, 2, 2, True, 0, "any"),
-    (0, 1, 8, 1, 1, True, 0, "real"),
-    (0, 8, 64, 1, 2, True, 0, "real"),
-    (1, 8, 64, 1, 2, True, 0, "real"),
-    (2, 8, 64, 1, 2, True, 0, "real"),
-    (3, 8, 64, 1, 2, True, 0, "real"),
+    (0, 1, 8, 2, 5, True, 0, 0, "real"),
+    (1, 3, 64, 2, 2, True, 0, 0, "real"),
+    (2, 8, 8, 2, 3, True, 0, 0, "any"),
+    (3, 8, 64, 1, 1, True, 0, 0, "real"),
+    (0, 3, 8, 2, 2, False, 0, 0, "real"),
+    (0, 8, 64, 2, 1, True, 0, 0, "real"),
+    (2, 1, 64, 2, 2, True, 50, 0, "real"),
+    (2, 3, 8, 2, 2, True, 0, 0, "real"),
+    (1, 5, 8, 3, 2, True, 0, 0, "most negative"),
+    (3, 3, 64, 2, 2, True, 0, 45, "real"),
+    (3, 2, 8, 2, 2, True, 0, 0, "any"),
+    (0, 1, 8, 1, 1, True, 0, 0, "real"),
+    (0, 8, 64, 1, 2, True, 0, 0, "real"),
+    (1, 8, 64, 1, 2, True, 0, 0, "real"),
+    (2, 8, 64, 1, 2, True, 0, 0, "real"),
+    (3, 8, 64, 1, 2, True, 0, 0, "real"),
 ]
 
 
@@ -93,7 +95,7 @@ def main():
     job_lines = []
     expected_lines = []
 
-    for number, (lane, count_u, count_n, count_b, count_t, start, reset_after, kind) in enumerate(JOBS):
+    for number, (lane, count_u, count_n, count_b, count_t, start, stop_after, reset_after, kind) in enumerate(JOBS):
         seed = generator.getrandbits(64)
         tag = generator.getrandbits(8)
         if kind == "real":
@@ -109,7 +111,12 @@ def main():
             low = (a0 & 0xFFFF) | (a1 & 0xFFFF) << 16 | (own & 0xFFFF) << 32 | (g0 & 0xFFFF) << 48
             words.append((16 + 2 * u, low))
             words.append((17 + 2 * u, g1 & 0xFFFF))
-        generator.shuffle(words)
+        # Context words come in any order, but the job that follows a discard writes its seed
+        # first, while words of the discarded job are still in flight.
+        if number > 0 and JOBS[number - 1][6] and JOBS[number - 1][0] == lane:
+            words = [words[0]] + list(reversed(words[1:]))
+        else:
+            generator.shuffle(words)
         words.append((COMMAND, 1 if start else 0))
         cfg_lines += [f"{lane << 70 | addr << 64 | data:018x}" for addr, data in words]
 
@@ -119,7 +126,7 @@ def main():
             expected_lines += [f"{word:016x}" for word in expected]
         count = len(expected_lines) - first_expected
         job_lines.append(f"{lane:02x}_{first_cfg:08x}_{len(words):08x}_{first_expected:08x}_{count:08x}"
-                         f"_{reset_after:08x}")
+                         f"_{reset_after:08x}_{stop_after:08x}")
         print(f"job {number}: lane {lane}, U={count_u} N={count_n} B={count_b} T={count_t}, {kind}, {count} words")
 
     args.output.mkdir(parents=True, exist_ok=True)
