@@ -123,7 +123,7 @@ class Case:
 def workload(table):
     case = Case("workload", table)
     for number in range(8):
-        case.send(job(4, 64, 2, 12, tag=number + 1, position=10 + number, seed=0x5EED0000 + number))
+        case.send(job(4, 64, 3, 16, tag=number + 1, position=10 + number, seed=0x5EED0000 + number))
     case.send(drain(10, 8, clear=True, tag=0xD0))
     return case
 

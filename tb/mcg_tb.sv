@@ -118,6 +118,15 @@ module mcg_tb;
   bit monitors_on = 1'b0;
   int fma_pipes = 0;
 
+  // reset windows, see the reset monitors
+  bit core_reset_window = 1'b0;
+  int core_release_cycles = 0;
+  int core_window_axi_edges = 0;
+  bit axi_reset_window = 1'b0;
+  longint unsigned core_release_cycle = 0;
+  longint unsigned core_reset_edge = 0;
+  longint unsigned axi_reset_edge = 0;
+
   // traffic shape
   int job_gap_percent = 20;
   int job_gap_longest = 4;
@@ -702,13 +711,6 @@ module mcg_tb;
   // after that edge and until the bank clear has had its 256 cycles. The AXI
   // readies are given one AXI edge to see the core reset, which is why its
   // minimum length is four core cycles.
-  bit core_reset_window = 1'b0;
-  int core_release_cycles = 0;
-  int core_window_axi_edges = 0;
-  bit axi_reset_window = 1'b0;
-  longint unsigned core_release_cycle = 0;
-  longint unsigned core_reset_edge = 0;
-  longint unsigned axi_reset_edge = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
