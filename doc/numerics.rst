@@ -239,7 +239,8 @@ discount factor ``df`` and maturity ``Tm`` to the sums: price is
 ``df*(G0 + G1)``, delta ``df*(G2 + G5)``, vega ``df*(G3 + G6)`` and rho
 ``df*(G4 - Tm*G0 + G7 - Tm*G1)``, each divided by the number of paths.
 
-``exp32(x)`` for ``x < 0`` is evaluated in fixed point:
+``exp32(x)`` is used only for ``x < 0`` (its result for other inputs is not
+defined) and is evaluated in fixed point:
 
 1. If ``x <= -80``, the result is ``+0``.
 2. ``xf = trunc(x * 2^20)`` (28-bit signed),
