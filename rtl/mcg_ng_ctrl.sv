@@ -55,6 +55,8 @@ module mcg_ng_ctrl (
   logic [5:0]  word_addr;
   logic [63:0] word_data;
 
+  // The skid's own ready is high in reset, so the port's ready also waits for this flag,
+  // which rises in the second cycle after the reset.
   always_ff @(posedge clk) begin
     running <= rst_n;
   end

@@ -1,4 +1,4 @@
-// Normal generator testbench: every bus word against the model, lane spacing, credits and tbl_busy.
+// Unit testbench of the normal generator, checked word by word against the model.
 `timescale 1ns / 1ps
 
 module tb_normgen;
