@@ -1,11 +1,12 @@
 // AXI4-Lite slave on axi_clk and the register file on clk.
 //
-// The slave takes one transaction at a time and passes it to the register
-// file with a four-phase request and acknowledge: req stays up until ack,
-// ack drops after req, and no new req rises while ack is up, so neither
-// reset alone can make or repeat a request. The slave answers SLVERR when it
-// sees the core down with a request open. The clocks are synchronous and
-// every path between them is timed.
+// The read and the write channel each hold one transaction, and the two
+// reach the register file one at a time in order of acceptance, through a
+// four-phase request and acknowledge: req stays up until ack, ack drops
+// after req, and no new req rises while ack is up, so neither reset alone
+// can make or repeat a request. Whatever is accepted and unanswered when the
+// slave sees the core down gets SLVERR. The clocks are synchronous and every
+// path between them is timed.
 module mcg_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -288,7 +289,7 @@ module mcg_axi (
   end
 
   always_ff @(posedge clk) begin
-    if (serve && req_write && in_table && grant) begin
+    if (serve && req_write && req_wstrb == 4'hF && aligned && in_table && grant) begin
       if (req_addr[2]) begin
         tbl_addr <= req_addr[9:3];
         tbl_data <= {req_wdata, held_low};

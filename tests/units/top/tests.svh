@@ -400,6 +400,23 @@ task automatic test_table();
       fail($sformatf("table entry %0d holds %h", e * 37, dut.u_normgen.table_mem[e * 37]));
     end
   end
+  // a refused low word leaves the held one
+  reg_write(12'h828, 32'h1111_1111, OKAY);
+  begin
+    axi_response_t response;
+    axi_access(1'b1, 12'h828, 32'h2222_2222, 4'h3, response);
+    if (response.resp != SLVERR) begin
+      fail("partial-strobe table write not refused");
+    end
+    axi_access(1'b1, 12'h829, 32'h4444_4444, 4'hF, response);
+    if (response.resp != SLVERR) begin
+      fail("unaligned table write not refused");
+    end
+  end
+  reg_write(12'h82C, 32'h3333_3333, OKAY);
+  if (dut.u_normgen.table_mem[5] !== 64'h3333_3333_1111_1111) begin
+    fail($sformatf("table entry 5 holds %h after a refused low word", dut.u_normgen.table_mem[5]));
+  end
   reg_read(12'h800, data, SLVERR);
   reg_read(12'h804, data, SLVERR);
   if (dut.u_lane0.state != dut.u_lane0.IDLE || dut.u_lane1.state != dut.u_lane1.IDLE) begin
@@ -407,7 +424,7 @@ task automatic test_table();
   end
   reg_write(12'h008, 32'd0, OKAY);
   reg_write(12'h804, 32'd1, SLVERR);
-  if (dut.u_normgen.table_writes != 4) begin
+  if (dut.u_normgen.table_writes != 5) begin
     fail($sformatf("%0d table writes reached the generator", dut.u_normgen.table_writes));
   end
   expected.push_back(done_record(80, 9, 0));
