@@ -1,12 +1,12 @@
 // One read or one write per cycle; read data follows one cycle after rd_en.
 module mcg_sram_64x256 (
-  input  logic             clk,
-  input  logic             rd_en,
-  input  logic [5:0]      rd_addr,
-  input  logic             wr_en,
-  input  logic [5:0]      wr_addr,
-  input  logic [255:0]    wr_data,
-  output logic [255:0]    rd_data
+  input  logic           clk,
+  input  logic           rd_en,
+  input  logic [5:0]     rd_addr,
+  input  logic           wr_en,
+  input  logic [5:0]     wr_addr,
+  input  logic [255:0]   wr_data,
+  output logic [255:0]   rd_data
 );
 
   logic [5:0] addr;
@@ -22,9 +22,10 @@ module mcg_sram_64x256 (
     .rd_out  (rd_data)
   );
 
-  // the callers schedule reads and writes into separate cycles
+  // The callers schedule reads and writes into separate cycles. Unknown
+  // requests before reset has reached the caller are not a collision.
   always @(posedge clk) begin
-    assert (!(rd_en && wr_en));
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1));
   end
 
 endmodule

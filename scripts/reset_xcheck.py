@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Four-state reset check of the top in the simulator.
+
+Runs tests/xcheck/mcg_reset_xcheck.sv from an unknown start and fails unless it
+prints XCHECK PASS. --self-test runs the same bench on a top with an unreset
+output flop, which must fail.
+"""
+import argparse
+import glob
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = "tests/xcheck/mcg_reset_xcheck.sv"
+BAD_TOP = "tests/cases/xcheck/mcg_top_unreset.sv"
+
+
+def design_files():
+    rtl = sorted(glob.glob("rtl/*.sv"))
+    rtl.remove("rtl/mcg_pkg.sv")
+    return ["rtl/mcg_pkg.sv"] + rtl + sorted(glob.glob("models/*.sv"))
+
+
+def run(files, build, timeout):
+    build.mkdir(parents=True, exist_ok=True)
+    file_list = build / "files.f"
+    file_list.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
+    command = ["poppy", "sim", "-f", str(file_list), "--top", "mcg_reset_xcheck", "--seed", "1"]
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, "time-out"
+    output = result.stdout + result.stderr
+    (build / "xcheck.log").write_text(output)
+    passed = result.returncode == 0 and "XCHECK PASS" in output and "XCHECK FAIL" not in output
+    lines = [line for line in output.splitlines() if "XCHECK" in line]
+    return passed, "\n".join(lines[-10:]) or output[-2000:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--build", default="build/xcheck")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    build = ROOT / args.build
+
+    if args.self_test:
+        passed, text = run([BAD_TOP, BENCH], build / "self_test", args.timeout)
+        print(text)
+        if passed:
+            print("reset check: the unreset top was not caught")
+            return 1
+        print("reset check: the unreset top was caught")
+        return 0
+
+    passed, text = run(design_files() + [BENCH], build, args.timeout)
+    print(text)
+    print("reset check:", "pass" if passed else "FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
