@@ -789,6 +789,9 @@ module mcg_tb;
   longint unsigned r_fire_cycle = 0;
   longint unsigned aw_fire_cycle = 0;
   longint unsigned b_fire_cycle = 0;
+  longint unsigned w_fire_cycle = 0;
+  longint unsigned r_raised_cycle = 0;
+  longint unsigned b_raised_cycle = 0;
   bit ar_fired = 1'b0;
   bit w_both_fired = 1'b0;
 
@@ -863,6 +866,9 @@ module mcg_tb;
       if (b_held && !axi_reset_window && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp)) begin
         fail($sformatf("write response to %03h withdrawn or changed before it was accepted", address));
       end
+      if (s_axi_bvalid === 1'b1 && !b_held) begin
+        b_raised_cycle = cycle;
+      end
       b_held = s_axi_bvalid === 1'b1 && !s_axi_bready;
       b_held_resp = s_axi_bresp;
       if (b_fire) begin
@@ -880,6 +886,7 @@ module mcg_tb;
         s_axi_wvalid = 1'b0;
         s_axi_wdata = step_random(write_random);
         w_done = 1'b1;
+        w_fire_cycle = cycle;
       end
       if (aw_done && w_done) begin
         w_both_fired = 1'b1;
@@ -943,6 +950,9 @@ module mcg_tb;
       end
       if (r_held && !axi_reset_window && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_held_word)) begin
         fail($sformatf("read response to %03h withdrawn or changed before it was accepted", address));
+      end
+      if (s_axi_rvalid === 1'b1 && !r_held) begin
+        r_raised_cycle = cycle;
       end
       r_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
       r_held_word = {s_axi_rresp, s_axi_rdata};
@@ -1413,21 +1423,24 @@ module mcg_tb;
     end
   endtask
 
-  // A run response cut by a core reset is SLVERR, otherwise it is correct.
-  task automatic check_cut_read(input logic [31:0] data, input logic [1:0] response, input logic [31:0] value,
-                                input bit any_value, input string name);
-    if (response === RESP_SLVERR) begin
-      return;
-    end
-    if (response !== RESP_OKAY) begin
-      fail($sformatf("%0s: response %0d", name, response));
-    end else if (!any_value && data !== value) begin
-      fail($sformatf("%0s: expected %08h, got %08h", name, value, data));
-    end
-  endtask
-
-  task automatic check_cut_write(input logic [1:0] response, input string name);
-    if (response !== RESP_SLVERR && response !== RESP_OKAY) begin
+  // Edges are numbered as cycle counts them. A transaction accepted before
+  // the edge that first sampled rst_n low and answered after it gets SLVERR.
+  // One answered before it keeps its answer, and one accepted after the bank
+  // clear is an ordinary access. At the reset edge itself either is allowed.
+  task automatic check_cut(input string name, input logic [1:0] response, input bit data_correct,
+                           input longint unsigned accepted, input longint unsigned raised);
+    bit ordinary;
+    bit cut;
+    ordinary = (accepted < core_reset_edge && raised < core_reset_edge)
+            || accepted > core_release_cycle + CLEAR_CYCLES;
+    cut = accepted < core_reset_edge && raised > core_reset_edge;
+    $display("%0s: accepted at edge %0d, answered at %0d, reset from edge %0d, response %0d", name, accepted,
+             raised, core_reset_edge, response);
+    if (ordinary && (response !== RESP_OKAY || !data_correct)) begin
+      fail($sformatf("%0s: expected a correct OKAY, got response %0d", name, response));
+    end else if (cut && response !== RESP_SLVERR) begin
+      fail($sformatf("%0s: expected SLVERR, got response %0d", name, response));
+    end else if (response !== RESP_OKAY && response !== RESP_SLVERR) begin
       fail($sformatf("%0s: response %0d", name, response));
     end
   endtask
@@ -1477,9 +1490,9 @@ module mcg_tb;
         release_cycle = cycle;
       end
     join
-    $display("core reset: cut read answered %0d, cut write answered %0d", read_response, write_response);
-    check_cut_read(read_data, read_response, 0, 1'b1, "STEP_COUNT read cut by the core reset");
-    check_cut_write(write_response, "CTRL write cut by the core reset");
+    check_cut("STEP_COUNT read cut by the core reset", read_response, 1'b1, ar_fire_cycle, r_raised_cycle);
+    check_cut("CTRL write cut by the core reset", write_response, 1'b1,
+              aw_fire_cycle > w_fire_cycle ? aw_fire_cycle : w_fire_cycle, b_raised_cycle);
 
     // The first descriptor word has been offered since the reset, so it is
     // taken in the first cycle that job_ready is high.
@@ -1679,8 +1692,9 @@ module mcg_tb;
     join
 
     if (mode == 0) begin
-      check_cut_read(read_data, read_response, ID_VALUE, 1'b0, {name, ": ID read"});
-      check_cut_write(write_response, {name, ": CTRL write"});
+      check_cut({name, ": ID read"}, read_response, read_data === ID_VALUE, ar_fire_cycle, r_raised_cycle);
+      check_cut({name, ": CTRL write"}, write_response, 1'b1,
+                aw_fire_cycle > w_fire_cycle ? aw_fire_cycle : w_fire_cycle, b_raised_cycle);
     end
     if (mode == 0) begin
       axi_align();
