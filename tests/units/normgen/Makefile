@@ -11,8 +11,8 @@ MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 
-.PHONY: all rng vectors q21 normgen poppy broken clean
-all: rng q21 normgen broken
+.PHONY: all rng vectors icdf q21 normgen poppy broken clean
+all: rng icdf q21 normgen broken
 
 rng:
 	mkdir -p $(BUILD)
@@ -21,6 +21,11 @@ rng:
 
 vectors:
 	$(PYTHON) vectors.py $(BUILD)/vectors --seed $(SEED)
+
+icdf: vectors
+	$(VERILATOR) $(FLAGS) --top-module tb_ng_icdf --Mdir $(BUILD)/icdf -I$(BUILD)/vectors \
+	  $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/rtl/mcg_sram_128x64.sv $(ROOT)/rtl/mcg_ng_icdf.sv tb_ng_icdf.sv
+	$(BUILD)/icdf/Vtb_ng_icdf +vectors=$(BUILD)/vectors +table=$(TABLE)
 
 q21: vectors
 	$(VERILATOR) $(FLAGS) --top-module tb_ng_q21 --Mdir $(BUILD)/q21 -I$(BUILD)/vectors \
@@ -44,10 +49,22 @@ clean:
 
 # The benches must reject each of these broken copies of the generator: a lane served every
 # three cycles, tbl_busy blind to words in flight, the factor sums never cleared, four credits
-# per lane instead of 16, context words taken while their lane has words in flight, and FP32
-# ties rounded away from zero.
+# per lane instead of 16, context words taken while their lane has words in flight, the two
+# innermost tail segments merged, and FP32 ties rounded away from zero.
 BROKEN := cooldown busy clear credits hold
-broken: $(addprefix broken-,$(BROKEN)) broken-rounding
+broken: $(addprefix broken-,$(BROKEN)) broken-segment broken-rounding
+
+broken-segment: vectors
+	mkdir -p $(BUILD)/$@
+	sed -e "s/if (distance < 31'd4) begin/if (distance < 31'd2) begin/" $(ROOT)/rtl/mcg_ng_icdf.sv > $(BUILD)/$@/mcg_ng_icdf.sv
+	! cmp -s $(ROOT)/rtl/mcg_ng_icdf.sv $(BUILD)/$@/mcg_ng_icdf.sv
+	$(VERILATOR) $(FLAGS) --top-module tb_ng_icdf --Mdir $(BUILD)/$@/obj -I$(BUILD)/vectors \
+	  $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/rtl/mcg_sram_128x64.sv $(BUILD)/$@/mcg_ng_icdf.sv tb_ng_icdf.sv \
+	  > $(BUILD)/$@/build.log
+	@if $(BUILD)/$@/obj/Vtb_ng_icdf +vectors=$(BUILD)/vectors +table=$(TABLE) > $(BUILD)/$@/run.log 2>&1; then \
+	  echo "$@: bench passed a broken inverse CDF"; exit 1; fi
+	@grep -m 3 ERROR $(BUILD)/$@/run.log | sed "s/^/  $@ as expected: /"
+	@echo "$@: rejected as it should be"
 
 broken-rounding: vectors
 	mkdir -p $(BUILD)/$@

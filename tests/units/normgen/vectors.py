@@ -83,6 +83,21 @@ def q21_cases(generator, count=4000):
     return [f"{value & ((1 << 33) - 1):09x}_{fp32.q21(value):08x}" for value in values]
 
 
+def icdf_cases(generator, table, per_segment=6):
+    """Uniforms that reach every segment of both signs, at its ends and inside, with the model's normal."""
+    distances = [0, 1, 2, 3]
+    for seg in range(4, 120):
+        e = seg // 4 + 1
+        low = (1 << e) + (seg % 4) * (1 << (e - 2))
+        high = low + (1 << (e - 2)) - 1
+        distances += [low, high] + [generator.randint(low, high) for _ in range(per_segment - 2)]
+    lines = []
+    for d in distances:
+        for uniform in (d, (1 << 31) | (~d & 0x7FFFFFFF)):
+            lines.append(f"{uniform:08x}_{icdf.icdf(uniform, table) & 0x1FFFFFF:07x}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output", type=pathlib.Path)
@@ -134,13 +149,16 @@ def main():
     (args.output / "cfg.hex").write_text(header + "\n".join(cfg_lines) + "\n")
     (args.output / "jobs.hex").write_text(header + "\n".join(job_lines) + "\n")
     (args.output / "expected.hex").write_text(header + "\n".join(expected_lines) + "\n")
+    icdf_lines = icdf_cases(generator, table)
+    (args.output / "icdf.hex").write_text(header + "\n".join(icdf_lines) + "\n")
     q21_lines = q21_cases(generator)
     (args.output / "q21.hex").write_text(header + "\n".join(q21_lines) + "\n")
     (args.output / "counts.svh").write_text(
         header + f"localparam int JOB_COUNT = {len(job_lines)};\n"
         f"localparam int CFG_COUNT = {len(cfg_lines)};\n"
         f"localparam int EXPECTED_COUNT = {len(expected_lines)};\n"
-        f"localparam int Q21_COUNT = {len(q21_lines)};\n")
+        f"localparam int Q21_COUNT = {len(q21_lines)};\n"
+        f"localparam int ICDF_COUNT = {len(icdf_lines)};\n")
 
 
 if __name__ == "__main__":
