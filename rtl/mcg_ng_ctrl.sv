@@ -185,6 +185,8 @@ module mcg_ng_ctrl (
     assign eligible[l] = started[l] && credit[l] != 5'd0 && cooldown[l] == 2'd0;
   end
 
+  // Round robin from the lane after the last grant. The loop runs backwards, so the nearest
+  // eligible lane is assigned last and wins.
   always_comb begin
     grant = 4'd0;
     grant_lane = 2'd0;
