@@ -1,8 +1,8 @@
 // Segmented quadratic inverse CDF of one channel, from a 32-bit uniform to a normal with 21
 // fraction bits. The tail distance is normalized to find its segment (two bits per octave)
 // and a 16-bit offset, the segment's coefficients are read from the table, and the quadratic
-// is evaluated in fixed point. Latency is five cycles; table writes come from the controller
-// and never meet a read, because the table is only loaded while the generator is empty.
+// is evaluated in fixed point. Latency is five cycles. Table writes come from the controller
+// and never meet a read, because the table is loaded only while the generator is empty.
 module mcg_ng_icdf (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,9 +47,9 @@ module mcg_ng_icdf (
     end
   end
 
-  logic       valid_1;
-  logic       positive_1;
-  logic [6:0] segment_1;
+  logic        valid_1;
+  logic        positive_1;
+  logic [6:0]  segment_1;
   logic [15:0] offset_1;
 
   always_ff @(posedge clk) begin
@@ -152,8 +152,8 @@ module mcg_ng_icdf (
   always_ff @(posedge clk) begin
     positive_4 <= positive_3;
     c0_4 <= entry_3[23:0];
-    linear_4 <= 23'(linear >>> 16);
-    quadratic_4 <= 19'(quadratic >>> 16);
+    linear_4 <= linear[38:16];
+    quadratic_4 <= quadratic[34:16];
   end
 
   // sum, clamp and sign
