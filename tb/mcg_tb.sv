@@ -118,7 +118,7 @@ module mcg_tb;
   bit monitors_on = 1'b0;
   int fma_pipes = 0;
 
-  // reset windows, see the reset monitors
+  // reset windows
   bit core_reset_window = 1'b0;
   int core_release_cycles = 0;
   int core_window_axi_edges = 0;
@@ -267,9 +267,7 @@ module mcg_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------
-  // Input files
-  // ---------------------------------------------------------------------
+  // input files
 
   logic [135:0] job_memory [JOB_ENTRIES];
   logic [71:0] expect_memory [EXPECT_ENTRIES];
@@ -385,9 +383,7 @@ module mcg_tb;
     return phase;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Descriptor driver
-  // ---------------------------------------------------------------------
+  // descriptor driver
 
   int job_index = 1;
   int job_phase = 0;
@@ -396,7 +392,6 @@ module mcg_tb;
   int job_words = 0;
   int job_wait = 0;
   int job_restart = -1;
-  longint unsigned job_last_handover = 0;
   longint unsigned job_first_handover = 0;
 
   function automatic int phase_start(input int phase);
@@ -444,7 +439,6 @@ module mcg_tb;
         job_words++;
         if (job_last) begin
           job_sent++;
-          job_last_handover = cycle;
         end
         job_index++;
         job_valid = 1'b0;
@@ -487,9 +481,7 @@ module mcg_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------
-  // Result collection and checking
-  // ---------------------------------------------------------------------
+  // result collection and checking
 
   int check_phase = 0;
   bit check_loose = 1'b0;
@@ -499,7 +491,6 @@ module mcg_tb;
   int error_seen = 0;
   logic [63:0] received [MAX_RECORD_WORDS];
   int received_length = 0;
-  longint unsigned record_cycle [MAX_RECORDS];
 
   task automatic start_phase(input int phase, input bit loose);
     check_phase = phase;
@@ -548,7 +539,6 @@ module mcg_tb;
     end
     if (match >= 0) begin
       record_matched[match] = 1'b1;
-      record_cycle[match] = cycle;
       done_seen++;
       return;
     end
@@ -576,7 +566,6 @@ module mcg_tb;
       return;
     end
     record_matched[match] = 1'b1;
-    record_cycle[match] = cycle;
     error_seen++;
     if (received_length != 1 || head !== expected_word(match, 0)) begin
       fail($sformatf("error record: expected %016h, got %016h (%0d words)", expected_word(match, 0), head,
@@ -616,7 +605,6 @@ module mcg_tb;
     end
 
     record_matched[match] = 1'b1;
-    record_cycle[match] = cycle;
     check_segment++;
     if (head !== expected_word(match, 0)) begin
       fail($sformatf("drain header: expected %016h, got %016h", expected_word(match, 0), head));
@@ -702,9 +690,7 @@ module mcg_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------
-  // Reset monitors
-  // ---------------------------------------------------------------------
+  // reset monitors
 
   // The windows follow the design's edges: a window opens with the first
   // edge that samples its reset low. Core outputs must be low in the cycle
@@ -778,9 +764,7 @@ module mcg_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // AXI4-Lite master
-  // ---------------------------------------------------------------------
 
   bit write_active = 1'b0;
   bit read_active = 1'b0;
@@ -1036,9 +1020,7 @@ module mcg_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------
-  // Common sequences
-  // ---------------------------------------------------------------------
+  // common sequences
 
   task automatic power_up();
     rst_n = 1'b0;
@@ -1150,9 +1132,7 @@ module mcg_tb;
     share = steps_per_cycle / (real'(lanes) * real'(fma_pipes) / 4.0);
   endtask
 
-  // ---------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------
+  // runs
 
   task automatic start_run();
     start_files();
@@ -1358,7 +1338,7 @@ module mcg_tb;
     if (done_seen > 1) begin
       fail("the job that arrived during the load ran before it");
     end
-    load_table_entries("tests/cases/bench/table_load.table.hex", 1'b1);
+    load_table_entries("tests/cases/bench/table_load.table.hex");
     write_register(REG_CTRL, 32'h0);
     wait_any_lane_busy();
 
@@ -1393,8 +1373,8 @@ module mcg_tb;
     finish_checks(1'b1);
   endtask
 
-  // A whole table, under a load the caller has opened
-  task automatic load_table_entries(input string path, input bit whole);
+  // a whole table, under a load the caller has opened
+  task automatic load_table_entries(input string path);
     read_table(path);
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       write_table_entry(i, table_memory[i]);
@@ -1452,7 +1432,6 @@ module mcg_tb;
     bit read_abandoned;
     bit write_abandoned;
     longint unsigned release_cycle;
-    int first_words;
     int saved_ready;
     res_ready_percent = 70;
     start_run();
@@ -1484,7 +1463,6 @@ module mcg_tb;
         job_restart = 1;
         start_phase(1, 1'b0);
         allow_packets(1);
-        first_words = job_words;
         core_cycles(10);
         rst_n = 1'b1;
         release_cycle = cycle;
