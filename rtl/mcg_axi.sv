@@ -70,6 +70,7 @@ module mcg_axi (
 
   // AXI side
   logic        core_up_seen;
+  logic        core_down;
 
   logic        write_ready;
   logic        write_waiting;
@@ -161,9 +162,12 @@ module mcg_axi (
   end
 
   // one request at a time to the register file
-  assign launch = !req && !ack && core_up_seen && (write_waiting || read_waiting);
+  // The first retiming register of rst_n also counts here, so anything
+  // answered after the edge that first samples the core reset is refused.
+  assign core_down = !core_up_seen || !core_rst_seen_n;
+  assign launch = !req && !ack && !core_down && (write_waiting || read_waiting);
   assign launch_write = write_waiting && (!read_waiting || write_first);
-  assign answer = req && (ack || !core_up_seen);
+  assign answer = req && (ack || core_down);
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -192,8 +196,8 @@ module mcg_axi (
 
   assign answer_write = answer && req_write;
   assign answer_read = answer && !req_write;
-  assign refuse_write = !core_up_seen && write_waiting;
-  assign refuse_read = !core_up_seen && read_waiting;
+  assign refuse_write = core_down && write_waiting;
+  assign refuse_read = core_down && read_waiting;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -206,7 +210,7 @@ module mcg_axi (
       end else if (answer_write || refuse_write) begin
         write_waiting <= 1'b0;
         write_valid   <= 1'b1;
-        write_resp    <= (answer_write && ack && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+        write_resp    <= (answer_write && ack && !ack_error && !core_down) ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axi_bvalid && s_axi_bready) begin
         write_valid <= 1'b0;
       end
@@ -224,7 +228,7 @@ module mcg_axi (
       end else if (answer_read || refuse_read) begin
         read_waiting <= 1'b0;
         read_valid   <= 1'b1;
-        read_resp    <= (answer_read && ack && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+        read_resp    <= (answer_read && ack && !ack_error && !core_down) ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axi_rvalid && s_axi_rready) begin
         read_valid <= 1'b0;
       end
@@ -233,7 +237,7 @@ module mcg_axi (
 
   always_ff @(posedge axi_clk) begin
     if (answer_read) begin
-      read_data <= ack ? ack_rdata : 32'd0;
+      read_data <= (ack && !core_down) ? ack_rdata : 32'd0;
     end else if (refuse_read) begin
       read_data <= 32'd0;
     end
@@ -256,7 +260,7 @@ module mcg_axi (
 
   // Requests are served only once the banks are cleared, so one left open
   // across a core reset is refused by the slave instead of taken twice.
-  assign serve = req && !ack && core_up;
+  assign serve = req && !ack && core_up && core_rst_seen_n;
   assign aligned = req_addr[1:0] == 2'd0;
   assign in_table = req_addr[11:10] == 2'b10;
   assign status = {23'd0, tbl_busy_seen, lane_busy, 3'd0, grant};
