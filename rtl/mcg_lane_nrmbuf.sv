@@ -1,0 +1,72 @@
+// Normal word buffer, credit based: one credit returned per word taken.
+module mcg_lane_nrmbuf #(
+  parameter int NRM_DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        nrm_valid,
+  input  logic [63:0] nrm_data,
+  output logic        nrm_credit,
+  input  logic        pop,
+  output logic        empty,
+  output logic [63:0] head
+);
+
+  localparam int AW = $clog2(NRM_DEPTH);
+
+  logic             in_valid;
+  logic [63:0]      in_data;
+  logic [63:0]      words [NRM_DEPTH];
+  logic [AW-1:0]    write_ptr;
+  logic [AW-1:0]    read_ptr;
+  logic [AW:0]      count;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      nrm_credit <= 1'b0;
+    end else begin
+      in_valid <= nrm_valid;
+      nrm_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= nrm_data;
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      words[write_ptr] <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (in_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (AW+1)'(in_valid) - (AW+1)'(pop);
+    end
+  end
+
+  assign empty = count == '0;
+  assign head = words[read_ptr];
+
+  // the generator never sends more words than it holds credits for
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && count == (AW+1)'(NRM_DEPTH) && !pop));
+    end
+  end
+
+endmodule
