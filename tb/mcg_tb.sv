@@ -1302,8 +1302,10 @@ module mcg_tb;
       first_table[i] = table_memory[i];
     end
 
-    // refused accesses
-    expect_write_error(REG_TABLE, 32'h0, 4'hF, "table write without TBL_LOAD");
+    // Refused table writes go to entry 117, which an eighth of all uniforms
+    // use, so a write that took effect would show in the sums.
+    expect_write_error(REG_TABLE + 12'h3A8, 32'h0, 4'hF, "table write without TBL_LOAD");
+    expect_write_error(REG_TABLE + 12'h3AC, 32'h0, 4'hF, "table write without TBL_LOAD");
     expect_read_error(REG_TABLE, "table read");
     expect_read_error(REG_TABLE + 12'h104, "table read");
     expect_write_error(REG_ID, 32'h0, 4'hF, "write to ID");
@@ -1325,8 +1327,8 @@ module mcg_tb;
     if (status[0]) begin
       fail($sformatf("TBL_GRANT high with the first job just dispatched (STATUS %08h)", status));
     end
-    expect_write_error(REG_TABLE + 12'h028, 32'h0, 4'hF, "table write before TBL_GRANT");
-    expect_write_error(REG_TABLE + 12'h02C, 32'h0, 4'hF, "table write before TBL_GRANT");
+    expect_write_error(REG_TABLE + 12'h3A8, 32'hFFFF_FFFF, 4'hF, "table write before TBL_GRANT");
+    expect_write_error(REG_TABLE + 12'h3AC, 32'hFFFF_FFFF, 4'hF, "table write before TBL_GRANT");
     allow_packets(2);
     wait_grant();
     for (int i = 0; i < 64 && done_seen < 1; i++) begin
