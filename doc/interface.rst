@@ -204,8 +204,8 @@ Registers
 
 Registers are 32 bits at byte addresses. Only full-word writes
 (``s_axi_wstrb = 4'hF``) are accepted. A write with another strobe, a
-write to a read-only register, and any access to an unmapped address
-return ``SLVERR`` and change nothing.
+write to a read-only register, an address that is not a multiple of 4 and
+any access to an unmapped address return ``SLVERR`` and change nothing.
 
 =========  ===========  ====  ===============================================
 Address    Name         Type  Fields
@@ -225,7 +225,9 @@ Address    Name         Type  Fields
 0x800      TABLE        WO    inverse-CDF table window, see below
 =========  ===========  ====  ===============================================
 
-Counters wrap at ``2^32`` and reset to 0. ``CTRL`` resets to 0.
+Counters wrap at ``2^32`` and reset to 0. ``JOBS_DONE``, ``ERRORS`` and
+``LAST_ERROR`` change when the record leaves the result port. ``CTRL`` and
+``LAST_ERROR`` reset to 0.
 
 Table load. Software writes the inverse-CDF table (128 entries of 64 bits)
 through the window at ``0x800``: entry ``i`` has its low word at
@@ -259,8 +261,11 @@ Requests that meet
   the grant, and the grant needs an empty generator, so no job sees a
   partly loaded table.
 * AXI against the core: register reads and writes take effect in the
-  order the AXI port accepts them, one at a time. A counter read returns
-  its value at some cycle between the request and the response.
+  order the AXI port accepts them, one at a time, and a write accepted in
+  the same cycle as a read takes effect first. A counter read returns its
+  value at some cycle between the request and the response.
+* Drains against a table load: while ``TBL_LOAD`` is set no descriptor
+  starts, drains included.
 
 Resets
 ------
@@ -270,11 +275,12 @@ crossbar, bank control and the registers. It must stay low for at least 4
 core cycles, so that the AXI side sees it. Jobs in flight and a partly
 received descriptor are dropped without records, and the first word after
 the reset is taken as the start of a descriptor. After ``rst_n`` rises the
-core clears all eight banks in 256 cycles. While ``rst_n`` is low and until
-the clear ends, ``job_ready``, ``res_valid``, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` stay low. An AXI transaction that
-was accepted but not yet answered when the core reset began gets
-``SLVERR``; a response already raised stays until it is accepted.
+core clears all eight banks in 256 cycles. From the cycle after the first
+edge that samples ``rst_n`` low until the clear ends, ``job_ready`` and
+``res_valid`` are low, and ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low from the next AXI edge. An AXI transaction that
+was accepted but not yet answered at that first edge gets ``SLVERR``; a
+response already raised stays until it is accepted.
 
 ``axi_rst_n`` resets the AXI side alone. It must stay low for at least 2
 AXI cycles, with ``axi_clk_en`` toggling. The transaction in progress is
