@@ -4,8 +4,9 @@ BUILD ?= $(ROOT)/build/lane/units
 SEED ?= 1
 VERILATOR ?= verilator
 PYTHON ?= python3
+RTL_DIR ?= $(ROOT)/rtl
 
-RTL := $(addprefix $(ROOT)/rtl/,mcg_pkg.sv mcg_skid.sv mcg_sram_256x128.sv mcg_sram_64x256.sv \
+RTL := $(addprefix $(RTL_DIR)/,mcg_pkg.sv mcg_skid.sv mcg_sram_256x128.sv mcg_sram_64x256.sv \
   mcg_fp32_fma.sv mcg_fma_pipe.sv mcg_fp32_zq.sv mcg_fp32_i2f.sv mcg_fp32_fix64.sv mcg_exp32.sv \
   mcg_lane_ctrl.sv mcg_lane_nrmbuf.sv mcg_lane_path.sv mcg_lane_score.sv mcg_lane_payoff.sv \
   mcg_lane_emit.sv mcg_lane.sv)

@@ -7,6 +7,7 @@ module tb_lane;
 
   localparam int NRM_CREDITS = 16;
   localparam int TIMEOUT = 200000;
+  localparam int WATCHDOG = 1000000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -86,6 +87,10 @@ module tb_lane;
   // sees is the one the lane sees at the next rising edge.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle > WATCHDOG) begin
+      $display("LANE TEST FAILED: watchdog at cycle %0d in job %0d", cycle, job_index);
+      $fatal(1);
+    end
   end
 
   // normal source: credits, at most one word every four cycles
