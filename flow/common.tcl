@@ -31,9 +31,14 @@ proc read_lefs {} {
 proc load_stage {odb} {
   read_libraries
   read_db $odb
+  read_constraints
+  source $::env(SET_RC_TCL)
+}
+
+# The functional constraints with scan_en free
+proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-  source $::env(SET_RC_TCL)
 }
 
 # Every endpoint and port is constrained, and every clock reaches its registers.

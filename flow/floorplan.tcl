@@ -5,8 +5,7 @@ read_lefs
 read_libraries
 read_verilog $results/1_synth.v
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+read_constraints
 
 # die, tracks, macros and pin regions as derived by flow/floorplan.py
 source $results/2_floorplan.plan.tcl

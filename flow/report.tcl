@@ -46,3 +46,7 @@ report_worst_slack -max
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $results/placed.ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $results/placed.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $results/placed.hold.rpt
+
+# register to register, which the scan enable's port budget does not reach
+report_checks -path_delay max -from [all_registers] -group_path_count 20 -endpoint_path_count 1 -format end > $results/placed.internal.rpt
+report_checks -path_delay max -from [all_registers] -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $results/placed.internal.rpt
