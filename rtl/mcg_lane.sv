@@ -120,6 +120,7 @@ module mcg_lane
   ) u_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_last          (job_last),
     .job_start_bit     (job_data[0]),

@@ -13,6 +13,7 @@ module mcg_lane_ctrl
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // job port handshake, and the accepted word one cycle later
   input  logic          job_valid,
@@ -114,6 +115,8 @@ module mcg_lane_ctrl
   logic        issue;
   logic        frame_end;
   logic        job_start;
+  logic [9:0]  word_clk;
+  logic [7:0][3:0] under_clk;
 
   // frame phase
   always_ff @(posedge clk) begin
@@ -150,78 +153,108 @@ module mcg_lane_ctrl
     end
   end
 
-  // scalar parameters
-  always_ff @(posedge clk) begin
-    if (job_word_valid && !job_word_last) begin
-      case (word_index)
-        4'd0: begin
-          tag <= job_word_data[15:8];
-          position <= job_word_data[23:16];
-          under_max <= job_word_data[26:24] - 3'd1;
-          pair_max <= 5'(job_word_data[38:33] - 6'd1);
-          batch_max <= job_word_data[55:40] - 16'd1;
-          step_max <= job_word_data[61:56] - 6'd1;
-        end
-        4'd2: begin
-          coupon_mask <= job_word_data;
-        end
-        4'd3: begin
-          coupon <= job_word_data[31:0];
-          level_barrier <= job_word_data[63:32];
-        end
-        4'd4: begin
-          level_coupon <= job_word_data[31:0];
-          sqrt_dt <= job_word_data[63:32];
-        end
-        4'd5: begin
-          dt <= job_word_data[31:0];
-          scale_delta <= job_word_data[63:32];
-        end
-        4'd6: begin
-          m_price <= job_word_data[31:0];
-          m_spot <= job_word_data[63:32];
-        end
-        4'd7: begin
-          m_vol <= job_word_data[31:0];
-          m_rate <= job_word_data[63:32];
-        end
-        4'd8: begin
-          scale_rho <= job_word_data[31:0];
-          scale_vega <= job_word_data[63:32];
-        end
-        4'd9: begin
-          k_vega <= job_word_data[47:0];
-          shift_y <= job_word_data[52:48];
-          shift_e <= job_word_data[60:56];
-        end
-        default: begin
-        end
-      endcase
+  // Parameter registers load through one clock gate per job word instead of
+  // an enable on every flop. The gates open in reset as every gate must.
+  for (genvar word = 0; word < 10; word++) begin : g_word_gate
+    mcg_icg u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (job_word_valid && !job_word_last && word_index == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[word])
+    );
+  end
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_under_gate
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      mcg_icg u_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (job_word_valid && !job_word_last && word_index == 4'd10
+                                 && word_under == 3'(entry) && word_part == 3'(part))),
+        .test_enable (scan_en),
+        .gated_clk   (under_clk[entry][part])
+      );
     end
   end
 
+  // scalar parameters; the seed in word 1 is not kept
+  always_ff @(posedge word_clk[0]) begin
+    tag <= job_word_data[15:8];
+    position <= job_word_data[23:16];
+    under_max <= job_word_data[26:24] - 3'd1;
+    pair_max <= 5'(job_word_data[38:33] - 6'd1);
+    batch_max <= job_word_data[55:40] - 16'd1;
+    step_max <= job_word_data[61:56] - 6'd1;
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    coupon_mask <= job_word_data;
+  end
+
+  always_ff @(posedge word_clk[3]) begin
+    coupon <= job_word_data[31:0];
+    level_barrier <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[4]) begin
+    level_coupon <= job_word_data[31:0];
+    sqrt_dt <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[5]) begin
+    dt <= job_word_data[31:0];
+    scale_delta <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[6]) begin
+    m_price <= job_word_data[31:0];
+    m_spot <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[7]) begin
+    m_vol <= job_word_data[31:0];
+    m_rate <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[8]) begin
+    scale_rho <= job_word_data[31:0];
+    scale_vega <= job_word_data[63:32];
+  end
+
+  always_ff @(posedge word_clk[9]) begin
+    k_vega <= job_word_data[47:0];
+    shift_y <= job_word_data[52:48];
+    shift_e <= job_word_data[60:56];
+  end
+
   // per-underlying parameters; the generator's E2 words are not kept
-  always_ff @(posedge clk) begin
-    if (job_word_valid && !job_word_last && word_index == 4'd10) begin
-      case (word_part)
-        3'd0: begin
-          x_start[word_under] <= job_word_data[31:0];
-          a_price[word_under] <= job_word_data[63:32];
-        end
-        3'd1: begin
-          b_price[word_under] <= job_word_data[31:0];
-          b_vol[word_under] <= job_word_data[63:32];
-        end
-        3'd2: begin
-          score_linear[word_under] <= job_word_data;
-        end
-        3'd3: begin
-          score_cross[word_under] <= job_word_data;
-        end
-        default: begin
-        end
-      endcase
+  for (genvar entry = 0; entry < 8; entry++) begin : g_under
+    logic [63:0] price_q;
+    logic [63:0] drift_q;
+    logic [63:0] linear_q;
+    logic [63:0] cross_q;
+
+    always_ff @(posedge under_clk[entry][0]) begin
+      price_q <= job_word_data;
     end
+
+    always_ff @(posedge under_clk[entry][1]) begin
+      drift_q <= job_word_data;
+    end
+
+    always_ff @(posedge under_clk[entry][2]) begin
+      linear_q <= job_word_data;
+    end
+
+    always_ff @(posedge under_clk[entry][3]) begin
+      cross_q <= job_word_data;
+    end
+
+    assign x_start[entry] = price_q[31:0];
+    assign a_price[entry] = price_q[63:32];
+    assign b_price[entry] = drift_q[31:0];
+    assign b_vol[entry] = drift_q[63:32];
+    assign score_linear[entry] = linear_q;
+    assign score_cross[entry] = cross_q;
   end
 
   // job state

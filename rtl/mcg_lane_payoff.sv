@@ -1,7 +1,7 @@
 // Payoff and per-path Greeks, one path every 8 cycles.
 //
-// Finished paths wait in a small record queue. A path starts in phase 0 of a
-// free-running 8-cycle count and its operations sit in fixed phases on one
+// Finished paths wait in a small record queue. A path starts in slot 0 of a
+// free-running 8-cycle count and its operations sit in fixed slots on one
 // exp32, one i2f and two FMA units, so paths overlap without ever meeting on a
 // unit. The eight Greek values leave one per cycle in fixed phases for the
 // emitter. A path that ends a batch stops the next path from starting until
@@ -35,8 +35,8 @@ module mcg_lane_payoff #(
   localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
   localparam logic [31:0] FP_MINUS_ONE = 32'hBF80_0000;
-  // the path's Greek 7 leaves 21 cycles after its start
-  localparam int LAST_OFFSET = 20;
+  // the path's Greek 7 leaves 22 cycles after its start
+  localparam int LAST_OFFSET = 21;
 
   logic [281:0]   records [RECORD_SLOTS];
   logic [AW-1:0]  write_ptr;
@@ -65,7 +65,9 @@ module mcg_lane_payoff #(
 
   logic [47:0]    convert_in;
   logic [31:0]    converted;
+  logic [31:0]    power_in;
   logic [31:0]    power;
+  logic [31:0]    held_tr;
   logic [31:0]    float_n;
   logic [31:0]    float_s;
   logic [31:0]    float_v;
@@ -153,19 +155,23 @@ module mcg_lane_payoff #(
     live_job_end <= {live_job_end[LAST_OFFSET-1:0], head[280] && head[281]};
   end
 
-  // exp32 of x in slot 0, i2f of n, aS, aV and aR in slots 0 to 3
+  // exp32 of x from slot 1, i2f of aS, aV, aR and n in slots 0 to 3
+  always_ff @(posedge clk) begin
+    power_in <= head_x;
+  end
+
   mcg_exp32 u_exp (
     .clk    (clk),
-    .x      (head_x),
+    .x      (power_in),
     .result (power)
   );
 
   always_comb begin
     case (slot)
-      3'd0: convert_in = {41'd0, head_n};
-      3'd1: convert_in = head_s;
-      3'd2: convert_in = head_v;
-      default: convert_in = head_r;
+      3'd0: convert_in = head_s;
+      3'd1: convert_in = head_v;
+      3'd2: convert_in = head_r;
+      default: convert_in = {41'd0, head_n};
     endcase
   end
 
@@ -179,41 +185,46 @@ module mcg_lane_payoff #(
 
   assign negative = head_x[31] && head_x[30:0] != 31'd0 && !(head_x[30:23] == 8'hFF && head_x[22:0] != 23'd0);
 
+  // The record leaves the queue after slot 7, so tr and H are kept for the
+  // operations that come later.
   always_ff @(posedge clk) begin
     case (slot)
-      3'd2: float_n <= converted;
-      3'd3: float_s <= converted;
-      3'd4: begin
-        float_v <= converted;
+      3'd2: float_s <= converted;
+      3'd3: float_v <= converted;
+      3'd4: float_r <= converted;
+      3'd5: begin
+        float_n <= converted;
         c_part <= negative ? power : FP_ONE;
         slope <= negative ? power : FP_ZERO;
       end
-      3'd5: float_r <= converted;
-      3'd7: knocked <= head_h;
+      3'd7: begin
+        knocked <= head_h;
+        held_tr <= head_tr;
+      end
       default: begin
       end
     endcase
   end
 
-  // FMA A: 1 - c_part in slot 5, d_part in 2, d_part times S, V, R in 7, 0, 1
+  // FMA A: 1 - c_part in slot 6, d_part in 3, d_part times S, V, R in 0, 1, 2
   always_comb begin
     case (slot)
-      3'd5: begin
+      3'd6: begin
         fma_a_a = c_part;
         fma_a_b = FP_MINUS_ONE;
         fma_a_c = FP_ONE;
       end
-      3'd2: begin
+      3'd3: begin
         fma_a_a = float_n;
         fma_a_b = coupon;
         fma_a_c = knocked ? FP_ZERO : one_minus;
       end
-      3'd7: begin
+      3'd0: begin
         fma_a_a = d_part;
         fma_a_b = score_s;
         fma_a_c = FP_MINUS_ZERO;
       end
-      3'd0: begin
+      3'd1: begin
         fma_a_a = d_part;
         fma_a_b = score_v;
         fma_a_c = FP_MINUS_ZERO;
@@ -234,26 +245,26 @@ module mcg_lane_payoff #(
     .result (fma_a_result)
   );
 
-  // FMA B: S in slot 4, the pathwise Greeks in 5 to 7, V in 0 and R in 1
+  // FMA B: S in slot 4, the pathwise Greeks in 6, 7 and 0, V in 1 and R in 2
   always_comb begin
     case (slot)
       3'd4: begin
         fma_b_a = float_s;
         fma_b_b = scale_delta;
       end
-      3'd5: begin
+      3'd6: begin
         fma_b_a = slope;
         fma_b_b = head_ts;
       end
-      3'd6: begin
+      3'd7: begin
         fma_b_a = slope;
         fma_b_b = head_tv;
       end
-      3'd7: begin
-        fma_b_a = slope;
-        fma_b_b = head_tr;
-      end
       3'd0: begin
+        fma_b_a = slope;
+        fma_b_b = held_tr;
+      end
+      3'd1: begin
         fma_b_a = float_v;
         fma_b_b = scale_vega;
       end
@@ -276,69 +287,69 @@ module mcg_lane_payoff #(
   always_ff @(posedge clk) begin
     case (slot)
       3'd0: score_s <= fma_b_result;
-      3'd1: one_minus <= fma_a_result;
-      3'd3: greek4 <= fma_b_result;
-      3'd4: score_v <= fma_b_result;
-      3'd5: score_r <= fma_b_result;
-      3'd6: d_part <= fma_a_result;
+      3'd2: one_minus <= fma_a_result;
+      3'd4: greek4 <= fma_b_result;
+      3'd5: score_v <= fma_b_result;
+      3'd6: score_r <= fma_b_result;
+      3'd7: d_part <= fma_a_result;
       default: begin
       end
     endcase
   end
 
-  // Greeks in slot order 4, 2, 3, 5, 6, 7, 0, 1
+  // Greeks in slot order 1, 4, 2, 3, 5, 6, 7, 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       greek_valid <= 1'b0;
     end else begin
       case (slot)
         3'd0: greek_valid <= live[15];
-        3'd1: greek_valid <= live[8];
+        3'd1: greek_valid <= live[16];
         3'd2: greek_valid <= live[9];
-        3'd3: greek_valid <= live[18];
+        3'd3: greek_valid <= live[10];
         3'd4: greek_valid <= live[19];
         3'd5: greek_valid <= live[20];
-        3'd6: greek_valid <= live[5];
-        default: greek_valid <= live[14];
+        3'd6: greek_valid <= live[21];
+        default: greek_valid <= live[6];
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    greek_batch_end <= slot == 3'd5 && live_batch_end[LAST_OFFSET];
-    greek_job_end <= slot == 3'd5 && live_job_end[LAST_OFFSET];
+    greek_batch_end <= slot == 3'd6 && live_batch_end[LAST_OFFSET];
+    greek_job_end <= slot == 3'd6 && live_job_end[LAST_OFFSET];
     case (slot)
       3'd0: begin
+        greek_index <= 3'd1;
+        greek_value <= d_part;
+      end
+      3'd1: begin
         greek_index <= 3'd4;
         greek_value <= greek4;
       end
-      3'd1: begin
+      3'd2: begin
         greek_index <= 3'd2;
         greek_value <= fma_b_result;
       end
-      3'd2: begin
+      3'd3: begin
         greek_index <= 3'd3;
         greek_value <= fma_b_result;
       end
-      3'd3: begin
+      3'd4: begin
         greek_index <= 3'd5;
         greek_value <= fma_a_result;
       end
-      3'd4: begin
+      3'd5: begin
         greek_index <= 3'd6;
         greek_value <= fma_a_result;
       end
-      3'd5: begin
+      3'd6: begin
         greek_index <= 3'd7;
         greek_value <= fma_a_result;
       end
-      3'd6: begin
+      default: begin
         greek_index <= 3'd0;
         greek_value <= c_part;
-      end
-      default: begin
-        greek_index <= 3'd1;
-        greek_value <= d_part;
       end
     endcase
   end

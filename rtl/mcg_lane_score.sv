@@ -2,8 +2,8 @@
 //
 // The normals of a frame are converted to Q3.12 and held for two frames, so
 // the score work of a pair lines up with the barrier and coupon folds of the
-// path-state loop. The even path's products are formed in phase 1 and the odd
-// path's in phase 2 on one set of multipliers, and summed over the
+// path-state loop. The even path's products are formed in phases 0 and 1 and
+// the odd path's in phases 1 and 2 on one set of multipliers, and summed over the
 // underlyings of the path-step. After the last underlying each path's 64x256
 // word is read, updated with the sums, the cross term, the knock-in flag and
 // the coupon count, and written back two cycles later.
@@ -40,7 +40,6 @@ module mcg_lane_score (
   logic signed [15:0] z_now_odd;
   logic signed [15:0] z_held_even;
   logic signed [15:0] z_held_odd;
-  logic signed [15:0] z_even;
   logic signed [15:0] z_odd;
   logic signed [15:0] z;
 
@@ -78,6 +77,7 @@ module mcg_lane_score (
   logic        linear_first;
   logic        linear_step0;
   logic        quad_odd;
+  logic        cross_odd;
   logic        quad_valid;
 
   logic signed [15:0] sat_y0;
@@ -127,47 +127,54 @@ module mcg_lane_score (
     if (phase == 2'd3) begin
       z_held_even <= z_now_even;
       z_held_odd <= z_now_odd;
-      z_even <= z_held_even;
       z_odd <= z_held_odd;
     end
   end
 
-  // products, even path in phase 1 and odd path in phase 2
-  assign z = phase == 2'd1 ? z_even : z_odd;
-  assign under_now = token_under[2];
-  assign coef_s = score_linear[under_now][15:0];
-  assign coef_r = score_linear[under_now][31:16];
-  assign coef_q = score_linear[under_now][47:32];
-  assign coef_g = score_linear[under_now][63:48];
-  assign coef_p0 = score_cross[under_now][15:0];
-  assign coef_p1 = score_cross[under_now][31:16];
-  assign coef_h0 = score_cross[under_now][47:32];
-  assign coef_h1 = score_cross[under_now][63:48];
+  // Operands for the two-stage multipliers: the even path's in phase 0 and the
+  // odd path's in phase 1, so the products land in phases 2 and 3.
+  assign under_now = phase == 2'd3 ? token_under[1] : token_under[2];
 
   always_ff @(posedge clk) begin
-    prod_zz <= z * z;
-    prod_s <= coef_s * z;
-    prod_r <= coef_r * z;
-    prod_q <= coef_q * z;
-    prod_p0 <= coef_p0 * z;
-    prod_p1 <= coef_p1 * z;
-    prod_h0 <= coef_h0 * z;
-    prod_h1 <= coef_h1 * z;
+    z <= phase == 2'd3 ? z_held_even : z_odd;
+    coef_s <= score_linear[under_now][15:0];
+    coef_r <= score_linear[under_now][31:16];
+    coef_q <= score_linear[under_now][47:32];
+    coef_g <= score_linear[under_now][63:48];
+    coef_p0 <= score_cross[under_now][15:0];
+    coef_p1 <= score_cross[under_now][31:16];
+    coef_h0 <= score_cross[under_now][47:32];
+    coef_h1 <= score_cross[under_now][63:48];
   end
+
+  mcg_lane_mul u_mul_zz (.clk(clk), .a(z), .b(z), .product(prod_zz));
+  mcg_lane_mul u_mul_s (.clk(clk), .a(coef_s), .b(z), .product(prod_s));
+  mcg_lane_mul u_mul_r (.clk(clk), .a(coef_r), .b(z), .product(prod_r));
+  mcg_lane_mul u_mul_q (.clk(clk), .a(coef_q), .b(z), .product(prod_q));
+  mcg_lane_mul u_mul_p0 (.clk(clk), .a(coef_p0), .b(z), .product(prod_p0));
+  mcg_lane_mul u_mul_p1 (.clk(clk), .a(coef_p1), .b(z), .product(prod_p1));
+  mcg_lane_mul u_mul_h0 (.clk(clk), .a(coef_h0), .b(z), .product(prod_h0));
+  mcg_lane_mul u_mul_h1 (.clk(clk), .a(coef_h1), .b(z), .product(prod_h1));
 
   assign zz = 20'(prod_zz >>> 12);
 
-  always_ff @(posedge clk) begin
-    prod_gzz <= coef_g * zz;
-  end
+  mcg_lane_mul #(
+    .WIDTH_B (20)
+  ) u_mul_gzz (
+    .clk     (clk),
+    .a       (coef_g),
+    .b       (zz),
+    .product (prod_gzz)
+  );
 
   // sums over the underlyings of the path-step
   assign linear_odd = phase == 2'd3;
   assign linear_valid = (phase == 2'd2 || phase == 2'd3) && token_valid[2];
   assign linear_first = token_first_under[2];
   assign linear_step0 = token_first_step[2];
-  assign quad_odd = phase == 2'd0;
-  assign quad_valid = phase == 2'd3 ? token_valid[2] : phase == 2'd0 && token_valid[3];
+  assign quad_odd = phase == 2'd1;
+  assign quad_valid = (phase == 2'd0 || phase == 2'd1) && token_valid[3];
+  assign cross_odd = phase == 2'd0;
 
   always_ff @(posedge clk) begin
     if (linear_valid) begin
@@ -186,10 +193,10 @@ module mcg_lane_score (
 
   // cross term, even path in phases 3 and 0, odd path in phases 0 and 1
   always_ff @(posedge clk) begin
-    sat_y0 <= sat16(sum_y0[quad_odd], shift_y);
-    sat_y1 <= sat16(sum_y1[quad_odd], shift_y);
-    sat_e0 <= sat16(sum_e0[quad_odd], shift_e);
-    sat_e1 <= sat16(sum_e1[quad_odd], shift_e);
+    sat_y0 <= sat16(sum_y0[cross_odd], shift_y);
+    sat_y1 <= sat16(sum_y1[cross_odd], shift_y);
+    sat_e0 <= sat16(sum_e0[cross_odd], shift_e);
+    sat_e1 <= sat16(sum_e1[cross_odd], shift_e);
     cross_term <= 33'(cross_0) + 33'(cross_1);
   end
 
