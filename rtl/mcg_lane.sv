@@ -190,7 +190,6 @@ module mcg_lane
     .token_pair        (token_pair),
     .token_under       (token_under),
     .token_first_step  (token_first_step),
-    .token_last_step   (token_last_step),
     .token_first_under (token_first_under),
     .token_normal      (token_normal),
     .level_barrier     (level_barrier),

@@ -4,9 +4,9 @@
 // path's from array 1 in phase 2. The four values of an entry pass through the
 // two pipes in two cycles (x and tv on pipe 0, ts and tr on pipe 1) and are
 // written back 14 cycles after their read, in the phase that the array does
-// not read. In the last time step the entry with the smallest new x of each
-// path is kept for the payoff, and the barrier and coupon comparisons of the
-// new x are folded over the underlyings for the score unit.
+// not read. The entry with the smallest new x of each path-step is kept for
+// the barrier and coupon observations and, in the last time step, for the
+// payoff.
 module mcg_lane_path
   import mcg_pkg::*;
 (
@@ -18,7 +18,6 @@ module mcg_lane_path
   input  logic [4:0][4:0] token_pair,
   input  logic [4:0][2:0] token_under,
   input  logic [4:0]      token_first_step,
-  input  logic [4:0]      token_last_step,
   input  logic [4:0]      token_first_under,
   input  logic [63:0]     token_normal,
 
@@ -35,11 +34,11 @@ module mcg_lane_path
   input  logic [7:0][31:0] b_price,
   input  logic [7:0][31:0] b_vol,
 
-  // worst underlying of the last step, {tr, tv, ts, x}
+  // underlying with the smallest new x, {tr, tv, ts, x}
   output logic [127:0]    worst_even,
   output logic [127:0]    worst_odd,
 
-  // barrier (x <= lb) and coupon (x >= lc) folds over the underlyings
+  // barrier and coupon observations of the path-step
   output logic            below_even,
   output logic            above_even,
   output logic            below_odd,
@@ -107,8 +106,6 @@ module mcg_lane_path
   logic         take_odd;
   logic         take_even_q;
   logic         take_odd_q;
-  logic         below_now;
-  logic         above_now;
 
   // state arrays
   mcg_sram_256x128 u_state_even (
@@ -214,7 +211,9 @@ module mcg_lane_path
     endcase
   end
 
-  // worst underlying of the last step, ties to the lowest underlying
+  // Smallest new x of each path-step, ties to the lowest underlying. It is
+  // kept in every step because the barrier and coupon observations use it,
+  // and in the last step it also chooses the payoff's worst underlying.
   assign take_even = token_first_under[2] || fp_less(result0, worst_even[31:0]);
   assign take_odd = token_first_under[3] || fp_less(result0, worst_odd[31:0]);
 
@@ -224,22 +223,22 @@ module mcg_lane_path
       take_odd_q <= 1'b0;
     end else begin
       if (phase == 2'd3) begin
-        take_even_q <= token_valid[2] && token_last_step[2] && take_even;
+        take_even_q <= token_valid[2] && take_even;
       end
       if (phase == 2'd1) begin
-        take_odd_q <= token_valid[3] && token_last_step[3] && take_odd;
+        take_odd_q <= token_valid[3] && take_odd;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3 && token_valid[2] && token_last_step[2] && take_even) begin
+    if (phase == 2'd3 && token_valid[2] && take_even) begin
       worst_even[63:0] <= {result1, result0};
     end
     if (phase == 2'd0 && take_even_q) begin
       worst_even[127:64] <= {result1, result0};
     end
-    if (phase == 2'd1 && token_valid[3] && token_last_step[3] && take_odd) begin
+    if (phase == 2'd1 && token_valid[3] && take_odd) begin
       worst_odd[63:0] <= {result1, result0};
     end
     if (phase == 2'd2 && take_odd_q) begin
@@ -247,19 +246,10 @@ module mcg_lane_path
     end
   end
 
-  // barrier and coupon folds
-  assign below_now = fp_less_equal(result0, level_barrier);
-  assign above_now = fp_less_equal(level_coupon, result0);
-
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3 && token_valid[2]) begin
-      below_even <= below_now || (!token_first_under[2] && below_even);
-      above_even <= above_now && (token_first_under[2] || above_even);
-    end
-    if (phase == 2'd1 && token_valid[3]) begin
-      below_odd <= below_now || (!token_first_under[3] && below_odd);
-      above_odd <= above_now && (token_first_under[3] || above_odd);
-    end
-  end
+  // barrier (xmin <= lb) and coupon (xmin >= lc) observations
+  assign below_even = fp_less_equal(worst_even[31:0], level_barrier);
+  assign above_even = fp_less_equal(level_coupon, worst_even[31:0]);
+  assign below_odd = fp_less_equal(worst_odd[31:0], level_barrier);
+  assign above_odd = fp_less_equal(level_coupon, worst_odd[31:0]);
 
 endmodule
