@@ -38,7 +38,10 @@ include flow/$(LEVEL).mk
 DESIGN = $(LEVEL)
 RESULTS_DIR = $(BUILD)/$(DESIGN)
 STAMP = python3 flow/stamp.py
-RTL_FILES = rtl/mcg_pkg.sv $(filter-out rtl/mcg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(shell python3 flow/rtl_files.py $(DESIGN) rtl $(SYNTH_BLACKBOXES))
+ifeq ($(RTL_FILES),)
+$(error no RTL files found for $(DESIGN))
+endif
 SDC_FILE = constraints/$(DESIGN).func.sdc
 SETTINGS = flow/$(DESIGN).mk flow/asap7.mk
 SCAN_OUTPUTS = scan_out
