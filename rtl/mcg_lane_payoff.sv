@@ -3,7 +3,7 @@
 // Finished paths wait in a small record queue. A path starts in slot 0 of a
 // free-running 8-cycle count and its operations sit in fixed slots on one
 // exp32, one i2f and two FMA units, so paths overlap without ever meeting on a
-// unit. The eight Greek values leave one per cycle in fixed phases for the
+// unit. The eight Greek values leave one per cycle in fixed slots for the
 // emitter. A path that ends a batch stops the next path from starting until
 // the emitter has handed out the batch sums.
 module mcg_lane_payoff #(

@@ -1,7 +1,7 @@
 // Likelihood-ratio scores, knock-in flag and coupon count per path.
 //
 // The normals of a frame are converted to Q3.12 and held for two frames, so
-// the score work of a pair lines up with the barrier and coupon folds of the
+// the score work of a pair lines up with the barrier and coupon observations of the
 // path-state loop. The even path's products are formed in phases 0 and 1 and
 // the odd path's in phases 1 and 2 on one set of multipliers, and summed over the
 // underlyings of the path-step. After the last underlying each path's 64x256
@@ -86,7 +86,6 @@ module mcg_lane_score (
   logic signed [15:0] sat_e1;
   logic signed [31:0] cross_0;
   logic signed [31:0] cross_1;
-  logic signed [32:0] cross_term;
 
   logic         final_odd;
   logic [255:0] old_word;
@@ -197,11 +196,9 @@ module mcg_lane_score (
     sat_y1 <= sat16(sum_y1[cross_odd], shift_y);
     sat_e0 <= sat16(sum_e0[cross_odd], shift_e);
     sat_e1 <= sat16(sum_e1[cross_odd], shift_e);
-    cross_term <= 33'(cross_0) + 33'(cross_1);
+    cross_0 <= sat_y0 * sat_e0;
+    cross_1 <= sat_y1 * sat_e1;
   end
-
-  assign cross_0 = sat_y0 * sat_e0;
-  assign cross_1 = sat_y1 * sat_e1;
 
   // path word update, even path in phase 1 and odd path in phase 2
   mcg_sram_64x256 u_score (
@@ -220,7 +217,7 @@ module mcg_lane_score (
   assign above = final_odd ? above_odd : above_even;
   assign new_s = base[47:0] + sum_s[final_odd];
   assign new_r = base[95:48] + sum_r[final_odd];
-  assign new_v = base[143:96] + sum_v[final_odd] - 48'(cross_term) + k_vega;
+  assign new_v = base[143:96] + sum_v[final_odd] - 48'(cross_0) - 48'(cross_1) + k_vega;
   assign new_n = base[150:144] + ((token_observe[3] && above) ? 7'd1 : 7'd0);
 
   always_ff @(posedge clk) begin
