@@ -252,6 +252,13 @@ def top(plan, stats, netlist, sizes):
             plan.macro(name, snap(x, SITE_WIDTH), snap(y, ROW_HEIGHT), "MY" if index % 2 == 0 else "R0",
                        (bank_w, bank_h))
 
+    # The front end and sequencer keep to the band between u_lane0 and u_lane1, beside the
+    # fabric pins. The band reaches the centre column, so their lane-side ends can sit near it.
+    band_box = (margin, round(margin + lane_h + channel, 3), round(column_x, 3),
+                round(height - margin - lane_h - reserve / 2 - channel, 3))
+    plan.lines.append(f"set front_band {{{' '.join(str(value) for value in band_box)}}}")
+    plan.note(f"front band {band_box[2] - band_box[0]:.1f} x {band_box[3] - band_box[1]:.1f} um")
+
     # Corner keep-out for the thermal diode and process monitor: no cells, no wires up to M7.
     x1, y1 = round(width - keepout, 3), round(height - keepout, 3)
     plan.lines.append(f"create_blockage -region {{{x1} {y1} {width} {height}}}")

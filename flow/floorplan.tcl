@@ -35,6 +35,25 @@ if {[info exists keepout]} {
   }
 }
 
+# The front end and sequencer are held to the band between the western lanes.
+if {[info exists front_band]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block front_band]
+  odb::dbBox_create $region {*}[lmap value $front_band {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region front_band]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach prefix $::env(FRONT_BAND_INSTANCES) {
+      if {[string match $prefix.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "front band: $members cells"
+}
+
 # well taps and end caps, with rows kept clear of the macros' edges
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -11,6 +11,7 @@ export LANE_STACK_CHANNEL = 6
 export KEEPOUT_SIZE = 30
 export FRONT_BAND_MIN = 24
 export SRAM_CHANNEL = 10
+export FRONT_BAND_INSTANCES = u_front u_seq
 export MAX_ROUTING_LAYER = M7
 
 # scan chains through the partitions, round the die from the south-west

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$flop findITerm SE] connect $enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops"

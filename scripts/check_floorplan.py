@@ -38,6 +38,7 @@ SPEC = {
     "utilisation": 54.0,
     "keepout": 30.0,
     "chains": 4,
+    "slvt_share": 35.0,
 }
 
 
@@ -163,6 +164,15 @@ class Checker:
             # the floorplan is sized at the target; placement repair may add a few points
             if not target - 1.0 <= share <= target + 6.0:
                 self.fault(f"utilisation {share:.1f}% is off the starting {target}% by more than the repair allows")
+
+    # SLVT share of the standard cells, taps aside
+    def thresholds(self):
+        cells = [item["master"] for item in self.layout.components.values()
+                 if "_ASAP7_75t_" in item["master"] and not item["master"].startswith("TAPCELL")]
+        share = 100 * sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
+        self.note(f"{len(cells)} cells, {share:.1f}% SLVT")
+        if share > SPEC["slvt_share"]:
+            self.fault(f"SLVT share {share:.1f}% is over the specification's {SPEC['slvt_share']}%")
 
     # routing and supply layers against the specification
     def layers(self):
@@ -440,6 +450,7 @@ def main():
     if args.level != "mcg_top":
         check.utilisation()
     check.layers()
+    check.thresholds()
     {"mcg_lane": lane_rules, "mcg_normgen": normgen_rules, "mcg_top": top_rules}[args.level](check)
     check.chains()
 
