@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
-from model import engine  # noqa: E402
+from model import engine, fp32  # noqa: E402
+from model.descriptor import pack_run  # noqa: E402
 from model.driver import RunParameters, build_run  # noqa: E402
 from model.icdf_table import read_hex  # noqa: E402
 
@@ -17,7 +18,8 @@ TABLE = ROOT / "tests" / "cases" / "icdf_table.hex"
 
 # U, N, B, T, mode
 # mode bits: 1 random update back-pressure, 2 slow normal feed, 4 discard instead of start,
-# 8 reset in the middle of the run (its updates are not checked), 16 throughput window
+# 8 reset in the middle of the run (its updates are not checked), 16 throughput window,
+# 32 underlyings 0 and 1 with equal log prices, so the worst underlying is chosen by a tie
 JOBS = [
     (1, 8, 3, 4, 0),
     (3, 8, 1, 5, 1),
@@ -35,6 +37,7 @@ JOBS = [
     (6, 16, 1, 3, 2),
     (1, 8, 6, 1, 1),
     (2, 8, 1, 64, 0),
+    (3, 8, 2, 2, 32),
 ]
 
 
@@ -87,6 +90,11 @@ def main():
 
     for index, (count, paths, batches, steps, mode) in enumerate(JOBS):
         run = build_run(run_parameters(generator, count, paths, batches, steps, index + 1))
+        if mode & 32:
+            # no price noise, so x stays equal while the tangents still differ
+            for e in run.underlyings[:2]:
+                e.update(x0=run.underlyings[0]["x0"], a_price=fp32.POS_ZERO, b_price=run.underlyings[0]["b_price"])
+            run.words = pack_run(run.job, run.underlyings)
         start = not mode & 4
         words = lane_words(run.words, start)
         normals = []
