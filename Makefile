@@ -2,6 +2,7 @@
 #
 #   make place-mcg_lane          synthesis through placement and scan stitch of one level
 #   make place                   all three levels, partitions first
+#   make early                   sign-off's early checks on every level
 #   make equivalence-mcg_lane    placed netlist against the RTL
 #   make early-mcg_lane          sign-off's early checks on the placed DEF
 #   make check-mcg_lane          floorplan and scan targets on the placed DEF
@@ -21,9 +22,11 @@ include tools/tools.mk
 
 ifeq ($(LEVEL),)
 
-.PHONY: place $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: place early $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
 place: $(addprefix place-,$(LEVELS))
+
+early: $(addprefix early-,$(LEVELS))
 
 place-mcg_top: $(addprefix views-,$(PARTITIONS))
 
@@ -50,7 +53,6 @@ PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).le
 
 export DESIGN_NAME = $(DESIGN)
 export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
-LEVEL_ENV =
 
 .PHONY: synth floorplan power scan_swap place scan_stitch views picture equivalence early check run FORCE
 
