@@ -7,25 +7,22 @@ SYNTH_CMD = gatesyn --run-record $(RESULTS_DIR)/1_synth.record.json tools/synth.
 
 define run_synth
 	mkdir -p $(RESULTS_DIR)
-	$(LEVEL_ENV) THREADS=$(THREADS) SIGNOFF_SDC_DIR=/opt/signoff \
+	THREADS=$(THREADS) SIGNOFF_SDC_DIR=/opt/signoff \
 	  $(SYNTH_CMD) > $(RESULTS_DIR)/1_synth.log 2>&1 \
 	  || { tail -40 $(RESULTS_DIR)/1_synth.log; exit 1; }
 endef
 
-# place and route: laypnr takes the OpenROAD scripts of flow/, with the threads fixed
-# so runs repeat exactly; tools/pnr_checks.tcl turns the run's own checks into failures
+# place and route: laypnr runs the OpenROAD scripts of flow/ through tools/pnr_stage.tcl,
+# which picks the run's own end checks, with the threads fixed so runs repeat exactly.
 # --no-guess stops a stage at whatever laypnr would drop or guess, such as a constraint
 # that matches nothing. The turned SRAMs are placed on the flow's own grid, so the
 # note that place_macro cannot snap them (MPL-0036) is let pass.
-PNR_ALLOW = MPL-0036
-comma = ,
+PNR_CMD = laypnr --no-guess --allow MPL-0036 -threads $(THREADS) -no_splash -exit
 
-PNR_CMD = laypnr --no-guess --allow $(PNR_ALLOW) -threads $(THREADS) -no_splash -exit
-
-# $(1) stage script, $(2) log name, $(3) further codes to let pass in this stage
+# $(1) stage script, $(2) log name
 define run_pnr
-	$(LEVEL_ENV) THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
-	  $(PNR_CMD)$(if $(3),$(comma)$(3)) -log $(RESULTS_DIR)/$(2).log tools/pnr_stage.tcl > /dev/null 2>&1 \
+	THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
+	  $(PNR_CMD) -log $(RESULTS_DIR)/$(2).log tools/pnr_stage.tcl > /dev/null 2>&1 \
 	  || { tail -40 $(RESULTS_DIR)/$(2).log; exit 1; }
 endef
 
@@ -35,7 +32,7 @@ EQ_DIR = $(realpath $(BUILD))/$(DESIGN)/eqcheck
 
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(LEVEL_ENV) gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --findings $(EQ_DIR)/in/ref.findings \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 flow/remove_ports.py $(RESULTS_DIR)/placed.v $(DESIGN) $(SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
