@@ -2,7 +2,7 @@
 //
 // The controller issues one frame token per pair of paths and underlying.
 // The path unit steps the pair's two entries through the FMA pipes, the score
-// unit follows the same tokens two frames later, and at the end of the last
+// unit follows the same tokens a few cycles later, and at the end of the last
 // time step each path's record goes to the payoff, whose Greeks the emitter
 // sums over the batch.
 module mcg_lane
@@ -48,7 +48,7 @@ module mcg_lane
   logic [281:0] record_data;
   logic        record_release;
 
-  logic [1:0]      phase;
+  logic [$clog2(FRAME_CYCLES)-1:0] phase;
   logic [4:0]      token_valid;
   logic [4:0][4:0] token_pair;
   logic [4:0][2:0] token_under;
@@ -91,6 +91,9 @@ module mcg_lane
   logic            below_odd;
   logic            above_odd;
   logic [151:0]    score_word;
+  logic            record_odd;
+  logic            record_last_pair;
+  logic            record_last_batch;
 
   logic        greek_valid;
   logic [2:0]  greek_index;
@@ -220,7 +223,10 @@ module mcg_lane
     .token_under       (token_under),
     .token_first_step  (token_first_step),
     .token_first_under (token_first_under),
+    .token_last_step   (token_last_step),
     .token_last_under  (token_last_under),
+    .token_last_pair   (token_last_pair),
+    .token_last_batch  (token_last_batch),
     .token_observe     (token_observe),
     .token_normal      (token_normal),
     .k_vega            (k_vega),
@@ -232,14 +238,17 @@ module mcg_lane
     .above_even        (above_even),
     .below_odd         (below_odd),
     .above_odd         (above_odd),
-    .score_word        (score_word)
+    .score_word        (score_word),
+    .record_valid      (record_valid),
+    .record_odd        (record_odd),
+    .record_last_pair  (record_last_pair),
+    .record_last_batch (record_last_batch)
   );
 
-  // path records, even path in phase 2 and odd path in phase 3
-  assign record_valid = phase[1] && token_valid[3] && token_last_step[3] && token_last_under[3];
-  assign record_data = phase[0]
-    ? {token_last_batch[3], token_last_pair[3], score_word, worst_odd}
-    : {token_last_batch[3], 1'b0, score_word, worst_even};
+  // path records
+  assign record_data = record_odd
+    ? {record_last_batch, record_last_pair, score_word, worst_odd}
+    : {record_last_batch, 1'b0, score_word, worst_even};
 
   mcg_lane_payoff #(
     .RECORD_SLOTS (RECORD_SLOTS)

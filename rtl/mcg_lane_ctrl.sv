@@ -38,7 +38,7 @@ module mcg_lane_ctrl
   output logic [7:0]    tag,
 
   // frame phase and tokens, depth 0 is the frame now being read
-  output logic [1:0]    phase,
+  output logic [$clog2(FRAME_CYCLES)-1:0] phase,
   output logic [4:0]    token_valid,
   output logic [4:0][4:0] token_pair,
   output logic [4:0][2:0] token_under,
@@ -108,6 +108,8 @@ module mcg_lane_ctrl
   logic        final_token;
 
   localparam int SW = $clog2(RECORD_SLOTS + 1);
+  localparam int HAZARD_FRAMES = FMA_PIPES == 2 ? 3 : 1;
+  localparam int PB = $clog2(FRAME_CYCLES);
 
   logic [SW-1:0] slots;
   logic        slots_ok;
@@ -123,11 +125,11 @@ module mcg_lane_ctrl
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= phase + 2'd1;
+      phase <= phase + 1'b1;
     end
   end
 
-  assign frame_end = phase == 2'd3;
+  assign frame_end = phase == PB'(FRAME_CYCLES - 1);
 
   // job intake
   assign command = job_word_valid && job_word_last;
@@ -344,11 +346,12 @@ module mcg_lane_ctrl
   end
 
   // Hold issue while an entry of the candidate is still between its read and
-  // its write-back. The loop is 14 cycles, so frames issued one to three
-  // frames back are still in flight.
+  // its write-back. The loop is 14 cycles with two pipes and 15 with one, so
+  // frames issued up to three (two pipes) or one (one pipe) frames back are
+  // still in flight.
   always_comb begin
     hazard = 1'b0;
-    for (int depth = 0; depth < 3; depth++) begin
+    for (int depth = 0; depth < HAZARD_FRAMES; depth++) begin
       if (token_valid[depth] && token_pair[depth] == pair && token_under[depth] == under) begin
         hazard = 1'b1;
       end
@@ -356,8 +359,9 @@ module mcg_lane_ctrl
   end
 
   // Path ends take two payoff record slots per pair. With fewer than four
-  // underlyings the payoff (one path per 8 cycles) is slower than the last
-  // time step, so issue waits here for whole frames until slots free up.
+  // underlyings (two with one pipe) the payoff, at one path per 8 cycles, is
+  // slower than the last time step, so issue waits here for whole frames
+  // until slots free up.
   assign slots_ok = !(last_step && last_under) || slots >= 2;
 
   assign issue = frame_end && state == S_RUN && !nrm_empty && !hazard && slots_ok;

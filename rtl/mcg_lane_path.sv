@@ -1,18 +1,18 @@
-// Path-state loop: two state arrays split by path parity and two FMA pipes.
+// Path-state loop: two state arrays split by path parity and the FMA pipes.
 //
 // Each frame reads the even path's entry from array 0 in phase 0 and the odd
-// path's from array 1 in phase 2. The four values of an entry pass through the
-// two pipes in two cycles (x and tv on pipe 0, ts and tr on pipe 1) and are
-// written back 14 cycles after their read, in the phase that the array does
-// not read. The entry with the smallest new x of each path-step is kept for
-// the barrier and coupon observations and, in the last time step, for the
-// payoff.
+// path's from array 1 half a frame later. The four values of an entry pass
+// through the pipes in 4 / FMA_PIPES cycles (with two pipes, x and tv on pipe 0
+// and ts and tr on pipe 1) and are written back 14 or 15 cycles after their
+// read, in a phase that the array does not read. The entry with the smallest
+// new x of each path-step is kept for the barrier and coupon observations
+// and, in the last time step, for the payoff.
 module mcg_lane_path
   import mcg_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [1:0]      phase,
+  input  logic [$clog2(FRAME_CYCLES)-1:0] phase,
 
   input  logic [4:0]      token_valid,
   input  logic [4:0][4:0] token_pair,
@@ -47,9 +47,22 @@ module mcg_lane_path
 
   localparam logic [31:0] FP_ZERO = 32'h0000_0000;
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+  localparam int F = FRAME_CYCLES;
+  localparam int PB = $clog2(FRAME_CYCLES);
 
-  if (FMA_PIPES != 2) begin : g_pipes
-    $error("mcg_lane_path schedules exactly two FMA pipes per lane");
+  // cycles an entry spends entering the pipes, and the schedule in cycles
+  // from the even read; the odd side runs SPAN cycles later
+  localparam int SPAN = 4 / FMA_PIPES;
+  localparam int READ_ODD = SPAN;
+  localparam int ENTRY_EVEN = 1;
+  localparam int ENTRY_ODD = SPAN + 1;
+  localparam int OPERAND = 2;
+  localparam int RESULT = 11;
+  localparam int WRITE_EVEN = FMA_PIPES == 2 ? 14 : 15;
+  localparam int WRITE_ODD = WRITE_EVEN + (FMA_PIPES == 2 ? 2 : 4);
+
+  if (FMA_PIPES != 1 && FMA_PIPES != 2) begin : g_pipes
+    $error("mcg_lane_path schedules one or two FMA pipes per lane");
   end
 
   // order key of a real value: -0 and +0 meet, NaN is handled by the callers
@@ -75,174 +88,200 @@ module mcg_lane_path
     return !is_nan(left) && !is_nan(right) && order_key(left) <= order_key(right);
   endfunction
 
+  function automatic logic at(input logic [PB-1:0] now, input int cycle);
+    return now == PB'(cycle % F);
+  endfunction
+
   logic [127:0] read_data_even;
   logic [127:0] read_data_odd;
   logic [127:0] entry_even;
   logic [127:0] entry_odd;
   logic [31:0]  normal_odd;
+  logic [2:0]   under_odd;
+  logic         start_odd;
 
-  logic [127:0] state_now;
-  logic [2:0]   under_now;
-  logic         start_now;
-  logic [31:0]  normal_now;
-  logic         second_half;
+  logic [PB-1:0] offset;
+  logic          side;
+  logic [1:0]    group;
+  logic [127:0]  state_now;
+  logic [2:0]    under_now;
+  logic          start_now;
+  logic [31:0]   normal_now;
 
-  logic [31:0]  op0_v;
-  logic [31:0]  op0_m;
-  logic [31:0]  op0_a;
-  logic [31:0]  op0_z;
-  logic [31:0]  op0_b;
-  logic [31:0]  op1_v;
-  logic [31:0]  op1_m;
-  logic [31:0]  op1_a;
-  logic [31:0]  op1_z;
-  logic [31:0]  op1_b;
-  logic [31:0]  result0;
-  logic [31:0]  result1;
+  logic [FMA_PIPES-1:0][31:0] op_v;
+  logic [FMA_PIPES-1:0][31:0] op_m;
+  logic [FMA_PIPES-1:0][31:0] op_a;
+  logic [FMA_PIPES-1:0][31:0] op_z;
+  logic [FMA_PIPES-1:0][31:0] op_b;
+  logic [FMA_PIPES-1:0][31:0] result;
+  logic [31:0]  result_x;
 
-  logic [127:0] pack_even;
-  logic [127:0] pack_odd;
-  logic         take_even;
-  logic         take_odd;
-  logic         take_even_q;
-  logic         take_odd_q;
+  logic [PB-1:0] result_offset;
+  logic          result_side;
+  logic [1:0]    result_group;
+  logic [127:0]  pack_even;
+  logic [127:0]  pack_odd;
+  logic          take_even;
+  logic          take_odd;
+  logic          take_even_q;
+  logic          take_odd_q;
+  logic          first_even;
+  logic          first_odd;
+  logic          valid_even;
+  logic          valid_odd;
 
   // state arrays
   mcg_sram_256x128 u_state_even (
     .clk     (clk),
-    .rd_en   (phase == 2'd0 && token_valid[0] && !token_first_step[0]),
+    .rd_en   (at(phase, 0) && token_valid[0] && !token_first_step[0]),
     .rd_addr ({token_pair[0], token_under[0]}),
-    .wr_en   (phase == 2'd2 && token_valid[3]),
-    .wr_addr ({token_pair[3], token_under[3]}),
+    .wr_en   (at(phase, WRITE_EVEN) && token_valid[WRITE_EVEN / F]),
+    .wr_addr ({token_pair[WRITE_EVEN / F], token_under[WRITE_EVEN / F]}),
     .wr_data (pack_even),
     .rd_data (read_data_even)
   );
 
   mcg_sram_256x128 u_state_odd (
     .clk     (clk),
-    .rd_en   (phase == 2'd2 && token_valid[0] && !token_first_step[0]),
+    .rd_en   (at(phase, READ_ODD) && token_valid[0] && !token_first_step[0]),
     .rd_addr ({token_pair[0], token_under[0]}),
-    .wr_en   (phase == 2'd0 && token_valid[4]),
-    .wr_addr ({token_pair[4], token_under[4]}),
+    .wr_en   (at(phase, WRITE_ODD) && token_valid[WRITE_ODD / F]),
+    .wr_addr ({token_pair[WRITE_ODD / F], token_under[WRITE_ODD / F]}),
     .wr_data (pack_odd),
     .rd_data (read_data_odd)
   );
 
-  // read registers
+  // read registers; the odd side's token fields are held past the frame end
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (at(phase, ENTRY_EVEN)) begin
       entry_even <= read_data_even;
     end
-    if (phase == 2'd3) begin
+    if (at(phase, ENTRY_ODD)) begin
       entry_odd <= read_data_odd;
+    end
+    if (at(phase, 3)) begin
       normal_odd <= token_normal[63:32];
+      under_odd <= token_under[0];
+      start_odd <= token_first_step[0];
     end
   end
 
-  // operand select: even entry in phases 2 and 3, odd entry in 0 and 1
-  assign second_half = phase[0];
+  // operand select: the even entry from phase 2 for SPAN cycles, then the odd
+  assign offset = phase - PB'(OPERAND);
+  assign side = offset >= PB'(SPAN);
+  assign group = 2'(offset % PB'(SPAN));
 
   always_comb begin
-    if (phase[1]) begin
+    if (!side) begin
       state_now = entry_even;
       under_now = token_under[0];
       start_now = token_first_step[0];
       normal_now = token_normal[31:0];
     end else begin
       state_now = entry_odd;
-      under_now = token_under[1];
-      start_now = token_first_step[1];
+      under_now = under_odd;
+      start_now = start_odd;
       normal_now = normal_odd;
     end
   end
 
-  always_ff @(posedge clk) begin
-    op0_z <= normal_now;
-    op1_z <= normal_now;
-    if (!second_half) begin
-      op0_v <= start_now ? x_start[under_now] : state_now[31:0];
-      op0_m <= m_price;
-      op0_a <= a_price[under_now];
-      op0_b <= b_price[under_now];
-      op1_v <= start_now ? FP_ONE : state_now[63:32];
-      op1_m <= m_spot;
-      op1_a <= FP_ZERO;
-      op1_b <= FP_ZERO;
-    end else begin
-      op0_v <= start_now ? FP_ZERO : state_now[95:64];
-      op0_m <= m_vol;
-      op0_a <= sqrt_dt;
-      op0_b <= b_vol[under_now];
-      op1_v <= start_now ? FP_ZERO : state_now[127:96];
-      op1_m <= m_rate;
-      op1_a <= FP_ZERO;
-      op1_b <= dt;
+  // Value v of the entry goes to pipe v % FMA_PIPES in group v / FMA_PIPES.
+  for (genvar pipe = 0; pipe < FMA_PIPES; pipe++) begin : g_pipe
+    logic [1:0] value;
+
+    assign value = 2'(int'(group) * FMA_PIPES + pipe);
+
+    always_ff @(posedge clk) begin
+      op_z[pipe] <= normal_now;
+      case (value)
+        2'd0: begin
+          op_v[pipe] <= start_now ? x_start[under_now] : state_now[31:0];
+          op_m[pipe] <= m_price;
+          op_a[pipe] <= a_price[under_now];
+          op_b[pipe] <= b_price[under_now];
+        end
+        2'd1: begin
+          op_v[pipe] <= start_now ? FP_ONE : state_now[63:32];
+          op_m[pipe] <= m_spot;
+          op_a[pipe] <= FP_ZERO;
+          op_b[pipe] <= FP_ZERO;
+        end
+        2'd2: begin
+          op_v[pipe] <= start_now ? FP_ZERO : state_now[95:64];
+          op_m[pipe] <= m_vol;
+          op_a[pipe] <= sqrt_dt;
+          op_b[pipe] <= b_vol[under_now];
+        end
+        default: begin
+          op_v[pipe] <= start_now ? FP_ZERO : state_now[127:96];
+          op_m[pipe] <= m_rate;
+          op_a[pipe] <= FP_ZERO;
+          op_b[pipe] <= dt;
+        end
+      endcase
     end
+
+    mcg_fma_pipe u_pipe (
+      .clk    (clk),
+      .v      (op_v[pipe]),
+      .m      (op_m[pipe]),
+      .a      (op_a[pipe]),
+      .z      (op_z[pipe]),
+      .b      (op_b[pipe]),
+      .result (result[pipe])
+    );
   end
 
-  mcg_fma_pipe u_pipe0 (
-    .clk    (clk),
-    .v      (op0_v),
-    .m      (op0_m),
-    .a      (op0_a),
-    .z      (op0_z),
-    .b      (op0_b),
-    .result (result0)
-  );
+  // write-back registers, filled group by group as the results leave the pipes
+  assign result_offset = phase - PB'(RESULT);
+  assign result_side = result_offset >= PB'(SPAN);
+  assign result_group = 2'(result_offset % PB'(SPAN));
+  assign result_x = result[0];
 
-  mcg_fma_pipe u_pipe1 (
-    .clk    (clk),
-    .v      (op1_v),
-    .m      (op1_m),
-    .a      (op1_a),
-    .z      (op1_z),
-    .b      (op1_b),
-    .result (result1)
-  );
-
-  // write-back registers: even results leave the pipes in phases 3 and 0,
-  // odd ones in phases 1 and 2
   always_ff @(posedge clk) begin
-    case (phase)
-      2'd3: pack_even[63:0] <= {result1, result0};
-      2'd0: pack_even[127:64] <= {result1, result0};
-      2'd1: pack_odd[63:0] <= {result1, result0};
-      default: pack_odd[127:64] <= {result1, result0};
-    endcase
+    if (!result_side) begin
+      pack_even[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+    end else begin
+      pack_odd[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+    end
   end
 
   // Smallest new x of each path-step, ties to the lowest underlying. It is
   // kept in every step because the barrier and coupon observations use it,
   // and in the last step it also chooses the payoff's worst underlying.
-  assign take_even = token_first_under[2] || fp_less(result0, worst_even[31:0]);
-  assign take_odd = token_first_under[3] || fp_less(result0, worst_odd[31:0]);
+  assign first_even = token_first_under[RESULT / F];
+  assign first_odd = token_first_under[(RESULT + SPAN) / F];
+  assign valid_even = token_valid[RESULT / F];
+  assign valid_odd = token_valid[(RESULT + SPAN) / F];
+  assign take_even = first_even || fp_less(result_x, worst_even[31:0]);
+  assign take_odd = first_odd || fp_less(result_x, worst_odd[31:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_even_q <= 1'b0;
       take_odd_q <= 1'b0;
     end else begin
-      if (phase == 2'd3) begin
-        take_even_q <= token_valid[2] && take_even;
+      if (at(phase, RESULT)) begin
+        take_even_q <= valid_even && take_even;
       end
-      if (phase == 2'd1) begin
-        take_odd_q <= token_valid[3] && take_odd;
+      if (at(phase, RESULT + SPAN)) begin
+        take_odd_q <= valid_odd && take_odd;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3 && token_valid[2] && take_even) begin
-      worst_even[63:0] <= {result1, result0};
+    if (at(phase, RESULT) && valid_even && take_even) begin
+      worst_even[32 * FMA_PIPES - 1:0] <= result;
     end
-    if (phase == 2'd0 && take_even_q) begin
-      worst_even[127:64] <= {result1, result0};
+    if (!result_side && result_group != 2'd0 && take_even_q) begin
+      worst_even[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
     end
-    if (phase == 2'd1 && token_valid[3] && take_odd) begin
-      worst_odd[63:0] <= {result1, result0};
+    if (at(phase, RESULT + SPAN) && valid_odd && take_odd) begin
+      worst_odd[32 * FMA_PIPES - 1:0] <= result;
     end
-    if (phase == 2'd2 && take_odd_q) begin
-      worst_odd[127:64] <= {result1, result0};
+    if (result_side && result_group != 2'd0 && take_odd_q) begin
+      worst_odd[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
     end
   end
 

@@ -113,7 +113,7 @@ module mcg_lane_payoff #(
     end
   end
 
-  assign head = records[read_ptr];
+  assign head = records[read_ptr < AW'(RECORD_SLOTS) ? read_ptr : '0];
   assign head_x = head[31:0];
   assign head_ts = head[63:32];
   assign head_tv = head[95:64];

@@ -1,22 +1,27 @@
 // Likelihood-ratio scores, knock-in flag and coupon count per path.
 //
-// The normals of a frame are converted to Q3.12 and held for two frames, so
-// the score work of a pair lines up with the barrier and coupon observations of the
-// path-state loop. The even path's products are formed in phases 0 and 1 and
-// the odd path's in phases 1 and 2 on one set of multipliers, and summed over the
-// underlyings of the path-step. After the last underlying each path's 64x256
-// word is read, updated with the sums, the cross term, the knock-in flag and
-// the coupon count, and written back two cycles later.
-module mcg_lane_score (
+// The normals of a frame are converted to Q3.12 and held, so the score work
+// of a pair lines up with the barrier and coupon observations of the
+// path-state loop. The even and the odd path take turns on one set of
+// two-stage multipliers, and their products are summed over the underlyings
+// of the path-step. After the last underlying each path's 64x256 word is
+// read, updated with the sums, the cross term, the knock-in flag and the
+// coupon count, and written back two cycles later.
+module mcg_lane_score
+  import mcg_pkg::*;
+(
   input  logic            clk,
-  input  logic [1:0]      phase,
+  input  logic [$clog2(FRAME_CYCLES)-1:0] phase,
 
   input  logic [4:0]      token_valid,
   input  logic [4:0][4:0] token_pair,
   input  logic [4:0][2:0] token_under,
   input  logic [4:0]      token_first_step,
   input  logic [4:0]      token_first_under,
+  input  logic [4:0]      token_last_step,
   input  logic [4:0]      token_last_under,
+  input  logic [4:0]      token_last_pair,
+  input  logic [4:0]      token_last_batch,
   input  logic [4:0]      token_observe,
   input  logic [63:0]     token_normal,
 
@@ -31,10 +36,39 @@ module mcg_lane_score (
   input  logic            below_odd,
   input  logic            above_odd,
 
-  // updated word, even path in phase 2 and odd path in phase 3:
-  // {H, n[6:0], aV, aR, aS}
-  output logic [151:0]    score_word
+  // updated word {H, n[6:0], aV, aR, aS}, and the path record it ends
+  output logic [151:0]    score_word,
+  output logic            record_valid,
+  output logic            record_odd,
+  output logic            record_last_pair,
+  output logic            record_last_batch
 );
+
+  localparam int F = FRAME_CYCLES;
+  localparam int PB = $clog2(FRAME_CYCLES);
+
+  // Cycles from the path-state read of the frame at which each side's
+  // multiplier operands are loaded. The rest of the schedule follows them:
+  // products 3 cycles on, cross-term operands 4, path word read 5, update 6
+  // and write 7. The odd side is placed so that its update comes after the
+  // path-state loop has found its smallest x.
+  localparam int LOAD_EVEN = FMA_PIPES == 2 ? 7 : 9;
+  localparam int LOAD_ODD = FMA_PIPES == 2 ? 8 : 13;
+  localparam int LINEAR_EVEN = LOAD_EVEN + 3;
+  localparam int LINEAR_ODD = LOAD_ODD + 3;
+  localparam int SAT_ODD = LOAD_ODD + 4;
+  localparam int QUAD_EVEN = LOAD_EVEN + 5;
+  localparam int QUAD_ODD = LOAD_ODD + 5;
+  localparam int READ_EVEN = LOAD_EVEN + 5;
+  localparam int READ_ODD = LOAD_ODD + 5;
+  localparam int FINAL_EVEN = LOAD_EVEN + 6;
+  localparam int FINAL_ODD = LOAD_ODD + 6;
+  localparam int WRITE_EVEN = LOAD_EVEN + 7;
+  localparam int WRITE_ODD = LOAD_ODD + 7;
+
+  function automatic logic at(input logic [PB-1:0] now, input int cycle);
+    return now == PB'(cycle % F);
+  endfunction
 
   logic signed [15:0] z_now_even;
   logic signed [15:0] z_now_odd;
@@ -88,6 +122,13 @@ module mcg_lane_score (
   logic signed [31:0] cross_1;
 
   logic         final_odd;
+  logic [2:0]   final_depth;
+  logic         read_odd;
+  logic [2:0]   read_depth;
+  logic         read_en;
+  logic         write_odd;
+  logic [2:0]   write_depth;
+  logic         write_en;
   logic [255:0] old_word;
   logic [151:0] base;
   logic         below;
@@ -109,7 +150,7 @@ module mcg_lane_score (
     end
   endfunction
 
-  // Q3.12 normals, held until the frame two frames on
+  // Q3.12 normals, held for two frames
   mcg_fp32_zq u_zq_even (
     .clk    (clk),
     .a      (token_normal[31:0]),
@@ -123,19 +164,18 @@ module mcg_lane_score (
   );
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (at(phase, 3)) begin
       z_held_even <= z_now_even;
       z_held_odd <= z_now_odd;
       z_odd <= z_held_odd;
     end
   end
 
-  // Operands for the two-stage multipliers: the even path's in phase 0 and the
-  // odd path's in phase 1, so the products land in phases 2 and 3.
-  assign under_now = phase == 2'd3 ? token_under[1] : token_under[2];
+  // multiplier operands, even side then odd side
+  assign under_now = at(phase, LOAD_EVEN) ? token_under[LOAD_EVEN / F] : token_under[LOAD_ODD / F];
 
   always_ff @(posedge clk) begin
-    z <= phase == 2'd3 ? z_held_even : z_odd;
+    z <= at(phase, LOAD_EVEN) ? z_held_even : z_odd;
     coef_s <= score_linear[under_now][15:0];
     coef_r <= score_linear[under_now][31:16];
     coef_q <= score_linear[under_now][47:32];
@@ -167,13 +207,13 @@ module mcg_lane_score (
   );
 
   // sums over the underlyings of the path-step
-  assign linear_odd = phase == 2'd3;
-  assign linear_valid = (phase == 2'd2 || phase == 2'd3) && token_valid[2];
-  assign linear_first = token_first_under[2];
-  assign linear_step0 = token_first_step[2];
-  assign quad_odd = phase == 2'd1;
-  assign quad_valid = (phase == 2'd0 || phase == 2'd1) && token_valid[3];
-  assign cross_odd = phase == 2'd0;
+  assign linear_odd = at(phase, LINEAR_ODD);
+  assign linear_valid = at(phase, LINEAR_EVEN) ? token_valid[LINEAR_EVEN / F] : linear_odd && token_valid[LINEAR_ODD / F];
+  assign linear_first = linear_odd ? token_first_under[LINEAR_ODD / F] : token_first_under[LINEAR_EVEN / F];
+  assign linear_step0 = linear_odd ? token_first_step[LINEAR_ODD / F] : token_first_step[LINEAR_EVEN / F];
+  assign quad_odd = at(phase, QUAD_ODD);
+  assign quad_valid = at(phase, QUAD_EVEN) ? token_valid[QUAD_EVEN / F] : quad_odd && token_valid[QUAD_ODD / F];
+  assign cross_odd = at(phase, SAT_ODD);
 
   always_ff @(posedge clk) begin
     if (linear_valid) begin
@@ -190,7 +230,7 @@ module mcg_lane_score (
     end
   end
 
-  // cross term, even path in phases 3 and 0, odd path in phases 0 and 1
+  // cross term
   always_ff @(posedge clk) begin
     sat_y0 <= sat16(sum_y0[cross_odd], shift_y);
     sat_y1 <= sat16(sum_y1[cross_odd], shift_y);
@@ -200,28 +240,43 @@ module mcg_lane_score (
     cross_1 <= sat_y1 * sat_e1;
   end
 
-  // path word update, even path in phase 1 and odd path in phase 2
+  // path word update
+  assign read_odd = at(phase, READ_ODD);
+  assign read_depth = read_odd ? 3'(READ_ODD / F) : 3'(READ_EVEN / F);
+  assign read_en = (at(phase, READ_EVEN) || read_odd) && token_valid[read_depth]
+                   && token_last_under[read_depth] && !token_first_step[read_depth];
+  assign write_odd = at(phase, WRITE_ODD);
+  assign write_depth = write_odd ? 3'(WRITE_ODD / F) : 3'(WRITE_EVEN / F);
+  assign write_en = (at(phase, WRITE_EVEN) || write_odd) && token_valid[write_depth] && token_last_under[write_depth];
+
   mcg_sram_64x256 u_score (
     .clk     (clk),
-    .rd_en   ((phase == 2'd0 || phase == 2'd1) && token_valid[3] && token_last_under[3] && !token_first_step[3]),
-    .rd_addr ({token_pair[3], phase[0]}),
-    .wr_en   ((phase == 2'd2 || phase == 2'd3) && token_valid[3] && token_last_under[3]),
-    .wr_addr ({token_pair[3], phase[0]}),
+    .rd_en   (read_en),
+    .rd_addr ({token_pair[read_depth], read_odd}),
+    .wr_en   (write_en),
+    .wr_addr ({token_pair[write_depth], write_odd}),
     .wr_data ({104'd0, score_word}),
     .rd_data (old_word)
   );
 
-  assign final_odd = phase == 2'd2;
-  assign base = token_first_step[3] ? 152'd0 : old_word[151:0];
+  assign final_odd = at(phase, FINAL_ODD);
+  assign final_depth = final_odd ? 3'(FINAL_ODD / F) : 3'(FINAL_EVEN / F);
+  assign base = token_first_step[final_depth] ? 152'd0 : old_word[151:0];
   assign below = final_odd ? below_odd : below_even;
   assign above = final_odd ? above_odd : above_even;
   assign new_s = base[47:0] + sum_s[final_odd];
   assign new_r = base[95:48] + sum_r[final_odd];
   assign new_v = base[143:96] + sum_v[final_odd] - 48'(cross_0) - 48'(cross_1) + k_vega;
-  assign new_n = base[150:144] + ((token_observe[3] && above) ? 7'd1 : 7'd0);
+  assign new_n = base[150:144] + ((token_observe[final_depth] && above) ? 7'd1 : 7'd0);
 
   always_ff @(posedge clk) begin
     score_word <= {base[151] || below, new_n, new_v, new_r, new_s};
   end
+
+  // the word written in the last time step ends the path
+  assign record_valid = write_en && token_last_step[write_depth];
+  assign record_odd = write_odd;
+  assign record_last_pair = token_last_pair[write_depth];
+  assign record_last_batch = token_last_batch[write_depth];
 
 endmodule

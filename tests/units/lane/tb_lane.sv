@@ -154,7 +154,11 @@ module tb_lane;
 
   // path-state loop: cycles from the read of an entry to its write-back
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      foreach (read_pending[side, address]) begin
+        read_pending[side][address] = 1'b0;
+      end
+    end else begin
       if (dut.u_path.u_state_even.rd_en) begin
         read_cycle[0][dut.u_path.u_state_even.rd_addr] = cycle;
         read_pending[0][dut.u_path.u_state_even.rd_addr] = 1'b1;
@@ -315,8 +319,9 @@ module tb_lane;
       if (job_mode[4]) begin
         window = 1'b0;
         $display("FIGURE steps_per_cycle %0.4f (%0d frames issued in %0d cycles, %0d stalled frames)",
-                 2.0 * window_issues / (window_last - window_first + 4), window_issues,
-                 window_last - window_first + 4, stall_frames);
+                 2.0 * window_issues / (window_last - window_first + mcg_pkg::FRAME_CYCLES), window_issues,
+                 window_last - window_first + mcg_pkg::FRAME_CYCLES, stall_frames);
+        $display("FIGURE fma_pipes %0d", mcg_pkg::FMA_PIPES);
       end
 
       feeding = 1'b0;
