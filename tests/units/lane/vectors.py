@@ -19,7 +19,8 @@ TABLE = ROOT / "tests" / "cases" / "icdf_table.hex"
 # U, N, B, T, mode
 # mode bits: 1 random update back-pressure, 2 slow normal feed, 4 discard instead of start,
 # 8 reset in the middle of the run (its updates are not checked), 16 throughput window,
-# 32 underlyings 0 and 1 with equal log prices, so the worst underlying is chosen by a tie
+# 32 underlyings 0 and 1 with equal log prices, so the worst underlying is chosen by a tie,
+# 64 normals of any FP32 value (wide, infinite, NaN, subnormal), checked against lane_reference
 JOBS = [
     (1, 8, 3, 4, 0),
     (3, 8, 1, 5, 1),
@@ -38,7 +39,12 @@ JOBS = [
     (1, 8, 6, 1, 1),
     (2, 8, 1, 64, 0),
     (3, 8, 2, 2, 32),
+    (2, 8, 2, 3, 64),
+    (5, 16, 1, 2, 65),
 ]
+
+SPECIAL_NORMALS = [0x7F800000, 0xFF800000, 0x7FC00000, 0x00000001, 0x80400000, 0x80000000, 0x00000000,
+                   0x41000000, 0xC1000000, 0x40FFFFFF, 0x42C80000, 0xC2C80000]
 
 
 def run_parameters(generator, count, paths, batches, steps, tag):
@@ -62,6 +68,86 @@ def run_parameters(generator, count, paths, batches, steps, tag):
         tag=tag,
         position=generator.randrange(256),
     )
+
+
+def lane_reference(job, underlyings, normals):
+    """Update words of a job whose normal words (lane order, odd path in the high half) are given."""
+    count = job["underlyings"]
+    paths = job["paths"]
+    steps = job["steps"]
+    words = iter(normals)
+    updates = []
+    for _ in range(job["batches"]):
+        state = [[(e["x0"], fp32.ONE, fp32.POS_ZERO, fp32.POS_ZERO) for e in underlyings] for _ in range(paths)]
+        knocked = [False] * paths
+        coupons = [0] * paths
+        scores = [[0, 0, 0] for _ in range(paths)]
+        for t in range(steps):
+            for pair in range(paths // 2):
+                pair_words = [next(words) for _ in range(count)]
+                for side in range(2):
+                    p = 2 * pair + side
+                    z_values = [(word >> (32 * side)) & 0xFFFFFFFF for word in pair_words]
+                    new_state = []
+                    for u, e in enumerate(underlyings):
+                        x, ts, tv, tr = state[p][u]
+                        z_bits = z_values[u]
+                        new_state.append((
+                            fp32.fma(x, job["m_price"], fp32.fma(e["a_price"], z_bits, e["b_price"])),
+                            fp32.fma(ts, job["m_spot"], fp32.fma(fp32.POS_ZERO, z_bits, fp32.POS_ZERO)),
+                            fp32.fma(tv, job["m_vol"], fp32.fma(job["sqrt_dt"], z_bits, e["b_vol"])),
+                            fp32.fma(tr, job["m_rate"], fp32.fma(fp32.POS_ZERO, z_bits, job["dt"]))))
+                    state[p] = new_state
+
+                    worst = 0
+                    for u in range(1, count):
+                        if fp32.less(new_state[u][0], new_state[worst][0]):
+                            worst = u
+                    xmin = new_state[worst][0]
+                    knocked[p] = knocked[p] or fp32.le(xmin, job["lb"])
+                    if (job["coupon_mask"] >> t) & 1 and fp32.ge(xmin, job["lc"]):
+                        coupons[p] += 1
+
+                    a_s, a_r, a_v = scores[p]
+                    y0 = y1 = e0 = e1 = 0
+                    for u, e in enumerate(underlyings):
+                        z = fp32.zq(z_values[u])
+                        zz = (z * z) >> 12
+                        if t == 0:
+                            a_s = engine.wrap(a_s + e["cS"] * z, 48)
+                        a_r = engine.wrap(a_r + e["cR"] * z, 48)
+                        a_v = engine.wrap(a_v + e["cQ"] * z + e["g"] * zz, 48)
+                        y0 = engine.wrap(y0 + e["p0"] * z, 40)
+                        y1 = engine.wrap(y1 + e["p1"] * z, 40)
+                        e0 = engine.wrap(e0 + e["h0"] * z, 40)
+                        e1 = engine.wrap(e1 + e["h1"] * z, 40)
+                    cross = (engine.sat16(y0 >> job["sY"]) * engine.sat16(e0 >> job["sE"])
+                             + engine.sat16(y1 >> job["sY"]) * engine.sat16(e1 >> job["sE"]))
+                    scores[p] = [a_s, a_r, engine.wrap(a_v - cross + job["kV"], 48)]
+
+        sums = [0] * 8
+        for p in range(paths):
+            worst = 0
+            for u in range(1, count):
+                if fp32.less(state[p][u][0], state[p][worst][0]):
+                    worst = u
+            greeks = engine.payoff(*state[p][worst], knocked[p], coupons[p], job, *scores[p])
+            for g in range(8):
+                sums[g] = (sums[g] + fp32.fix64(greeks[g])) & ((1 << 64) - 1)
+        updates += sums
+    return updates
+
+
+def wild_normal(generator):
+    """An FP32 normal from a mix of ordinary, wide and special values."""
+    pick = generator.random()
+    if pick < 0.7:
+        return fp32.f2b(generator.gauss(0.0, 1.0))
+    if pick < 0.85:
+        return fp32.f2b(generator.gauss(0.0, 1.0) * generator.choice((8.0, 100.0, 1e30)))
+    if pick < 0.95:
+        return generator.choice(SPECIAL_NORMALS)
+    return generator.getrandbits(32)
 
 
 def lane_words(words, start):
@@ -99,7 +185,13 @@ def main():
         words = lane_words(run.words, start)
         normals = []
         updates = []
-        if start:
+        if mode & 64:
+            total = batches * steps * (paths // 2) * count
+            normals = [wild_normal(generator) << 32 | wild_normal(generator) for _ in range(total)]
+            position = run.job["position"]
+            updates = [g % 8 << 72 | position << 64 | value
+                       for g, value in enumerate(lane_reference(run.job, run.underlyings, normals))]
+        elif start:
             trace = engine.run_job(run.job, run.underlyings, table, detail=2)
             for batch in trace.batches:
                 for t in range(steps):
