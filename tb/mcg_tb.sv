@@ -1414,7 +1414,7 @@ module mcg_tb;
     bit ordinary;
     bit cut;
     ordinary = (accepted < core_reset_edge && raised < core_reset_edge)
-            || accepted > core_release_cycle + CLEAR_CYCLES;
+            || (core_release_cycle > core_reset_edge && accepted > core_release_cycle + CLEAR_CYCLES);
     cut = accepted < core_reset_edge && raised > core_reset_edge;
     $display("%0s: accepted at edge %0d, answered at %0d, reset from edge %0d, response %0d", name, accepted,
              raised, core_reset_edge, response);
