@@ -267,6 +267,15 @@ module tb_lane;
       feeding = 1'b1;
       window = job_mode[4];
 
+      if (job_mode[7]) begin
+        // reset half way through the job words
+        send_words(word_first, int'(word_count) / 2);
+        reset_lane(4);
+        word_first += int'(word_count);
+        feeding = 1'b0;
+        $display("job %0d dropped by a reset during intake", j);
+        continue;
+      end
       send_words(word_first, int'(word_count));
       word_first += int'(word_count);
       @(negedge clk);

@@ -20,7 +20,8 @@ TABLE = ROOT / "tests" / "cases" / "icdf_table.hex"
 # mode bits: 1 random update back-pressure, 2 slow normal feed, 4 discard instead of start,
 # 8 reset in the middle of the run (its updates are not checked), 16 throughput window,
 # 32 underlyings 0 and 1 with equal log prices, so the worst underlying is chosen by a tie,
-# 64 normals of any FP32 value (wide, infinite, NaN, subnormal), checked against lane_reference
+# 64 normals of any FP32 value (wide, infinite, NaN, subnormal), checked against lane_reference,
+# 128 reset while the job words are still arriving (nothing of the job is checked)
 JOBS = [
     (1, 8, 3, 4, 0),
     (3, 8, 1, 5, 1),
@@ -41,6 +42,8 @@ JOBS = [
     (3, 8, 2, 2, 32),
     (2, 8, 2, 3, 64),
     (5, 16, 1, 2, 65),
+    (4, 8, 1, 2, 128),
+    (4, 8, 1, 2, 1),
 ]
 
 SPECIAL_NORMALS = [0x7F800000, 0xFF800000, 0x7FC00000, 0x00000001, 0x80400000, 0x80000000, 0x00000000,
@@ -181,7 +184,7 @@ def main():
             for e in run.underlyings[:2]:
                 e.update(x0=run.underlyings[0]["x0"], a_price=fp32.POS_ZERO, b_price=run.underlyings[0]["b_price"])
             run.words = pack_run(run.job, run.underlyings)
-        start = not mode & 4
+        start = not mode & (4 | 128)
         words = lane_words(run.words, start)
         normals = []
         updates = []
