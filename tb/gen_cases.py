@@ -82,7 +82,13 @@ def job(underlyings, paths, batches, steps, tag, position, seed, loadings=None, 
 
 
 class Case:
-    """Descriptor packets in phases; a core reset starts a new phase with empty banks."""
+    """Descriptor packets in phases; a core reset starts a new phase with empty banks.
+
+    Each line of the files is a flag byte and a word. Bit 0 of the flags marks the last word of a
+    packet or record and bits 7:4 give the phase. The first line holds FE and the number of lines
+    that follow, and the expected file has an FD line with the final phase's STEP_COUNT (high half)
+    and UPDATES (low half).
+    """
 
     def __init__(self, name, table):
         self.name = name
