@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of one level, derived from its synthesised netlist and written as OpenROAD commands.
-
-Macros and partitions are found in the netlist by their masters and placed by the data flow of
-each level. Sizes come from the synthesised cell area (counted with scan flops) and the LEF views,
-so every figure below follows the netlist when the RTL changes.
-"""
+"""Floorplan of one level from its synthesised netlist, written as OpenROAD commands."""
 import argparse
 import json
 import math

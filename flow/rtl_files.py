@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""RTL files of one level: the package, then every file whose modules the top reaches.
-
-A black box brings its own file, for its ports, but not the modules below it.
-"""
+"""RTL files that one level's top reaches; a black box brings its own file alone."""
 import pathlib
 import re
 import sys

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write a stage's input hash to a stamp file, touching it only when the hash changes.
-
-make then redoes a stage when the content of its inputs changes, not their dates.
-"""
+"""Stage stamp: the hash of its inputs, rewritten only when it changes."""
 import hashlib
 import pathlib
 import sys

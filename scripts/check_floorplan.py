@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets.
-
-Reads the placed DEF, the level's settings and the LEF views, and checks utilisation, the
-corner keep-out, pin sides, macro orientation and pin facing, the scan chains when they are
-stitched, and the routing and supply layers. Exits 1 with the list of faults.
-"""
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
 import argparse
 import collections
 import os
@@ -308,7 +303,6 @@ class Checker:
         for name, item in self.layout.components.items():
             if item["at"] is None:
                 continue
-            size_x, size_y = self.sizes.get(item["master"], (0, 0))[:2]
             bx1, by1, bx2, by2 = self.box(name) if item["master"] in self.sizes else (*item["at"], *item["at"])
             if bx1 < area[2] and area[0] < bx2 and by1 < area[3] and area[1] < by2:
                 self.fault(f"{name} lies in the corner keep-out")
