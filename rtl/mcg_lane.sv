@@ -177,6 +177,7 @@ module mcg_lane
   mcg_lane_nrmbuf u_nrmbuf (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .nrm_valid  (nrm_valid),
     .nrm_data   (nrm_data),
     .nrm_credit (nrm_credit),
@@ -255,6 +256,7 @@ module mcg_lane
   ) u_payoff (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record_data     (record_data),
     .record_release  (record_release),
@@ -273,6 +275,7 @@ module mcg_lane
   mcg_lane_emit u_emit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .position        (position),
     .greek_valid     (greek_valid),
     .greek_index     (greek_index),

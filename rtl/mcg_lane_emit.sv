@@ -2,6 +2,7 @@
 module mcg_lane_emit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  position,
 
   input  logic        greek_valid,
@@ -58,11 +59,24 @@ module mcg_lane_emit (
     add_job_end <= {add_job_end[0], greek_job_end};
   end
 
-  // wrap-around sums, restarted by the first add after a readout
-  always_ff @(posedge clk) begin
-    if (add_valid[1]) begin
-      sums[add_index[1]] <= (fresh[add_index[1]] ? 64'd0 : sums[add_index[1]]) + fixed;
+  // wrap-around sums, restarted by the first add after a readout, one clock
+  // gate per Greek
+  for (genvar greek = 0; greek < 8; greek++) begin : g_sum
+    logic        sum_clk;
+    logic [63:0] sum_q;
+
+    mcg_icg u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (add_valid[1] && add_index[1] == 3'(greek))),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_q <= (fresh[greek] ? 64'd0 : sum_q) + fixed;
     end
+
+    assign sums[greek] = sum_q;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module mcg_lane_nrmbuf #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        nrm_valid,
   input  logic [63:0] nrm_data,
   output logic        nrm_credit,
@@ -36,11 +37,23 @@ module mcg_lane_nrmbuf #(
     in_data <= nrm_data;
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      words[write_ptr] <= in_data;
+  // storage, one clock gate per word
+  for (genvar entry = 0; entry < NRM_DEPTH; entry++) begin : g_word
+    logic        word_clk;
+    logic [63:0] word_q;
+
+    mcg_icg u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (in_valid && write_ptr == AW'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= in_data;
     end
+
+    assign words[entry] = word_q;
   end
 
   always_ff @(posedge clk) begin

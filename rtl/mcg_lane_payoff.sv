@@ -11,6 +11,7 @@ module mcg_lane_payoff #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // {last batch, last path of batch, H, n, aV, aR, aS, tr, tv, ts, x}
   input  logic         record_valid,
@@ -90,11 +91,23 @@ module mcg_lane_payoff #(
   logic [31:0]    fma_b_b;
   logic [31:0]    fma_b_result;
 
-  // record queue
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      records[write_ptr] <= record_data;
+  // record queue, one clock gate per slot
+  for (genvar entry = 0; entry < RECORD_SLOTS; entry++) begin : g_slot
+    logic         slot_clk;
+    logic [281:0] record_q;
+
+    mcg_icg u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (record_valid && write_ptr == AW'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      record_q <= record_data;
     end
+
+    assign records[entry] = record_q;
   end
 
   always_ff @(posedge clk) begin
