@@ -11,7 +11,7 @@ MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 
-.PHONY: all rng vectors icdf q21 normgen poppy broken clean
+.PHONY: all rng vectors icdf q21 normgen poppy gates broken clean
 all: rng icdf q21 normgen broken
 
 rng:
@@ -43,6 +43,22 @@ poppy: vectors
 	mkdir -p $(BUILD)/poppy
 	cd $(BUILD)/poppy && $(POPPY) sim --top tb_normgen -I$(BUILD)/vectors $(MODELS) $(RTL) $(CURDIR)/tb_normgen.sv \
 	  +vectors=$(BUILD)/vectors +table=$(TABLE) --seed $(SEED)
+
+# The same bench on a synthesized netlist: make gates NETLIST=path/to/netlist.v
+# Cells are renamed to the kit's RVT models, which share their functions. Flip-flops come from
+# the flow's dff.v and the clock gate from the project's model, because Verilator cannot run
+# the kit's UDP tables.
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+gates: vectors
+	test -n "$(NETLIST)" && test -f "$(NETLIST)"
+	mkdir -p $(BUILD)/gates
+	sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' -e 's/ICGx2_ASAP7_75t_R /ICGx2_ASAP7_75t_L /' \
+	  $(NETLIST) > $(BUILD)/gates/netlist.v
+	$(VERILATOR) $(FLAGS) -Wno-lint -Wno-style --x-initial unique --x-assign unique -CFLAGS -O1 \
+	  --top-module tb_normgen --Mdir $(BUILD)/gates/obj -I$(BUILD)/vectors \
+	  $(addprefix $(CELLS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+	  SIMPLE_RVT_TT_201020.v) $(CELLS)/dff.v $(MODELS) $(BUILD)/gates/netlist.v tb_normgen.sv
+	$(BUILD)/gates/obj/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED) +verilator+rand+reset+2
 
 clean:
 	rm -rf $(BUILD)
