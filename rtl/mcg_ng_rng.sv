@@ -84,7 +84,7 @@ module mcg_ng_rng (
     return {key_word(key, injection + 1) + 32'(injection), key_word(key, injection)};
   endfunction
 
-  // one operation on {x1, x0}; a keyed one adds the stage's key words
+  // one operation on {x1, x0}, where a keyed one adds the key words of its stage
   function automatic logic [63:0] apply(input int code, input logic [63:0] state, input logic [63:0] words);
     logic [31:0] x0;
     logic [31:0] x1;
