@@ -39,7 +39,7 @@ module tb_ng_rng;
     .out_x1         (out_x1)
   );
 
-  // counter, key and output of each known answer; the key is the seed {k1, k0} of lane i
+  // counter, key and output of each known answer, with the key as the seed {k1, k0} of lane i
   logic [63:0] counters [CASES];
   logic [63:0] answers [CASES];
 

@@ -356,7 +356,7 @@ module tb_normgen;
       buffered[lane] = 0;
     end
 
-    // reset: nothing accepted, generator reported busy
+    // nothing accepted in reset, and the generator reported busy
     repeat (4) begin
       @(posedge clk);
       cycle++;
@@ -410,7 +410,7 @@ module tb_normgen;
       end
     end
 
-    // drain: no further word, generator idle
+    // no further word, and the generator idle
     repeat (50) begin
       @(posedge clk);
       cycle++;
