@@ -73,7 +73,7 @@ module mcg_lane_emit (
     );
 
     always_ff @(posedge sum_clk) begin
-      sum_q <= (fresh[greek] ? 64'd0 : sum_q) + fixed;
+      sum_q <= fresh[greek] ? fixed : sum_q + fixed;
     end
 
     assign sums[greek] = sum_q;

@@ -122,7 +122,8 @@ module mcg_lane_score
   logic signed [31:0] cross_1;
 
   logic         final_odd;
-  logic [2:0]   final_depth;
+  logic         final_start;
+  logic         final_observe;
   logic         read_odd;
   logic [2:0]   read_depth;
   logic         read_en;
@@ -259,15 +260,23 @@ module mcg_lane_score
     .rd_data (old_word)
   );
 
-  assign final_odd = at(phase, FINAL_ODD);
-  assign final_depth = final_odd ? 3'(FINAL_ODD / F) : 3'(FINAL_EVEN / F);
-  assign base = token_first_step[final_depth] ? 152'd0 : old_word[151:0];
+  // The update's side and token fields are registered a cycle ahead to keep
+  // the phase decode out of the 48-bit sums.
+  always_ff @(posedge clk) begin
+    final_odd <= at(phase, FINAL_ODD - 1);
+    final_start <= at(phase, FINAL_ODD - 1)
+      ? token_first_step[(FINAL_ODD - 1) / F] : token_first_step[(FINAL_EVEN - 1) / F];
+    final_observe <= at(phase, FINAL_ODD - 1)
+      ? token_observe[(FINAL_ODD - 1) / F] : token_observe[(FINAL_EVEN - 1) / F];
+  end
+
+  assign base = final_start ? 152'd0 : old_word[151:0];
   assign below = final_odd ? below_odd : below_even;
   assign above = final_odd ? above_odd : above_even;
   assign new_s = base[47:0] + sum_s[final_odd];
   assign new_r = base[95:48] + sum_r[final_odd];
   assign new_v = base[143:96] + sum_v[final_odd] - 48'(cross_0) - 48'(cross_1) + k_vega;
-  assign new_n = base[150:144] + ((token_observe[final_depth] && above) ? 7'd1 : 7'd0);
+  assign new_n = base[150:144] + ((final_observe && above) ? 7'd1 : 7'd0);
 
   always_ff @(posedge clk) begin
     score_word <= {base[151] || below, new_n, new_v, new_r, new_s};
