@@ -41,7 +41,7 @@ Conversions
     ``[-32768, 32767]``. A NaN gives 0.
 
 ``i2f(n)``
-    A signed integer (48 bits in the lane, 32 bits in the generator) to
+    A signed integer (48 bits in the lane, 33 bits in the generator) to
     FP32, rounded to nearest, ties to even. Zero gives ``+0``.
 
 ``fix64(a)``
@@ -125,8 +125,8 @@ underlying, with the 16-bit signed coefficients ``A0, A1, L, G0, G1``
     s1 = s1 + ((G1*n) >> 13)
 
 The sum ``A0*s0 + A1*s1 + L*n`` is formed exactly before the shift, and
-``z`` is kept exact (with coefficients of magnitude at most 1 it fits 28
-bits). The normal sent to the lane is ``q21(z)``. Software derives the coefficients:
+``z`` is kept exact in 33 bits (``s`` sums at most seven increments below
+``2^26``, so ``|z| < 2^32``). The normal sent to the lane is ``q21(z)``. Software derives the coefficients:
 with ``P = I`` (2 x 2), for ``u = 0, 1, ...``: ``L_u = sqrt(D_u + B_u^T P B_u)``,
 ``G_u = P B_u / L_u``, ``P = P - G_u G_u^T``, and ``A_u = B_u``.
 

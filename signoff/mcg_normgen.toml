@@ -1,0 +1,56 @@
+include = "signoff/mcg_normgen.limits.toml"
+design = "designs/mcg_normgen.json"
+
+[files]
+synth = "build/mcg_normgen/1_synth.v"
+def = "build/mcg_normgen/placed.def"
+gds = "build/mcg_normgen/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcg_normgen.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcg_normgen.shift.sdc"]
+
+# partition port budgets: 60% of the period outside, 40% inside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# macros of the rest of the design, which the top-level bench simulates
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"

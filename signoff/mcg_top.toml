@@ -1,0 +1,49 @@
+include = "signoff/mcg_top.limits.toml"
+design = "designs/mcg_top.json"
+
+[files]
+synth = "build/mcg_top/1_synth.v"
+def = "build/mcg_top/placed.def"
+gds = "build/mcg_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcg_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mcg_lane"
+lef = "build/mcg_lane/mcg_lane.lef"
+gds = "build/mcg_lane/final.gds"
+lib = { slow = "build/mcg_lane/mcg_lane_slow.lib", fast = "build/mcg_lane/mcg_lane_fast.lib" }
+
+[[macro]]
+name = "mcg_normgen"
+lef = "build/mcg_normgen/mcg_normgen.lef"
+gds = "build/mcg_normgen/final.gds"
+lib = { slow = "build/mcg_normgen/mcg_normgen_slow.lib", fast = "build/mcg_normgen/mcg_normgen_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
