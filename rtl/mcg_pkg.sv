@@ -1,7 +1,7 @@
 package mcg_pkg;
 
   // sizing
-  parameter int FMA_PIPES = 2;
+  parameter int FMA_PIPES = 1;
   parameter int LANES = 4;
   parameter int MAX_UNDERLYINGS = 8;
   parameter int MAX_PATHS = 64;
