@@ -99,18 +99,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $flop]
   }
 
-  # the output port leaves its tie cell for the chain's last flop
+  # The output port leaves its tie for the chain's last flop. The tie cell goes too
+  # when the port was all it drove.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
     $port disconnect
-    foreach iterm [$tied getITerms] {
-      set cell [$iterm getInst]
-      if {[string match TIE* [[$cell getMaster] getName]]} {
-        odb::dbInst_destroy $cell
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    set pins [$tied getITerms]
+    if {[llength $pins] == 1 && [string match TIE* [[[lindex $pins 0] getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [[lindex $pins 0] getInst]
       odb::dbNet_destroy $tied
     }
   }
