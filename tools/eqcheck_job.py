@@ -9,6 +9,8 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[])
+    parser.add_argument("--reset", help="name=level of the reset that starts both designs")
+    parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--ignored", action="append", default=[])
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
@@ -33,6 +35,10 @@ def main():
         f"threads: {args.threads}",
         "report_json: 'report.json'",
     ]
+    if args.reset:
+        name, level = args.reset.split("=")
+        lines.append(f"reset: {{{name}: {level}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.ignored:
         lines.append(f"ignored_cells: [{', '.join(args.ignored)}]")
     print("\n".join(lines))

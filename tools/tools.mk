@@ -38,7 +38,7 @@ define run_equivalence
 	python3 flow/remove_ports.py $(RESULTS_DIR)/placed.v $(DESIGN) $(SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
 	cp -r $(RESULTS_DIR)/1_synth.stages $(EQ_DIR)/in/stages
 	python3 tools/eqcheck_job.py --top $(DESIGN) --wall $(EQCHECK_WALL_S) --threads $(THREADS) \
-	  --libs "$(LIB_FILES) $(MACRO_LIB_FILES)" --clock clk --constant $(SCAN_ENABLE)=0 \
+	  --libs "$(LIB_FILES) $(MACRO_LIB_FILES)" --clock clk --constant $(SCAN_ENABLE)=0 --reset rst_n=0 \
 	  --ignored $(TAP_CELL_NAME) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; test $$status -eq 0
