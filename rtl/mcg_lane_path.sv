@@ -238,11 +238,18 @@ module mcg_lane_path
   assign result_group = 2'(result_offset % PB'(SPAN));
   assign result_x = result[0];
 
+  // Every group has its own write with a constant slice. A slice at a
+  // variable offset came out of the Yosys reading as a select at a negative
+  // base, which Verilator does not simulate as written.
   always_ff @(posedge clk) begin
-    if (!result_side) begin
-      pack_even[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
-    end else begin
-      pack_odd[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+    for (int g = 0; g < SPAN; g++) begin
+      if (result_group == 2'(g)) begin
+        if (!result_side) begin
+          pack_even[g * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+        end else begin
+          pack_odd[g * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+        end
+      end
     end
   end
 
@@ -274,14 +281,16 @@ module mcg_lane_path
     if (at(phase, RESULT) && valid_even && take_even) begin
       worst_even[32 * FMA_PIPES - 1:0] <= result;
     end
-    if (!result_side && result_group != 2'd0 && take_even_q) begin
-      worst_even[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
-    end
     if (at(phase, RESULT + SPAN) && valid_odd && take_odd) begin
       worst_odd[32 * FMA_PIPES - 1:0] <= result;
     end
-    if (result_side && result_group != 2'd0 && take_odd_q) begin
-      worst_odd[result_group * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+    for (int g = 1; g < SPAN; g++) begin
+      if (!result_side && result_group == 2'(g) && take_even_q) begin
+        worst_even[g * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+      end
+      if (result_side && result_group == 2'(g) && take_odd_q) begin
+        worst_odd[g * 32 * FMA_PIPES +: 32 * FMA_PIPES] <= result;
+      end
     end
   end
 
