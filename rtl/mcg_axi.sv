@@ -33,6 +33,7 @@ module mcg_axi (
 
   // core state
   input  logic        core_up,
+  input  logic        core_rst_port_n,
   input  logic        core_rst_seen_n,
   input  logic [3:0]  lane_busy,
   input  logic        quiet,
@@ -162,9 +163,11 @@ module mcg_axi (
   end
 
   // one request at a time to the register file
-  // The first retiming register of rst_n also counts here, so anything
-  // answered after the edge that first samples the core reset is refused.
-  assign core_down = !core_up_seen || !core_rst_seen_n;
+  // The port's rst_n and its first retiming register also count here, so
+  // anything answered at or after the edge that first samples the core reset
+  // is refused. That edge can be an AXI edge, where no register has seen the
+  // reset yet, which is why the port itself is taken.
+  assign core_down = !core_up_seen || !core_rst_seen_n || !core_rst_port_n;
   assign launch = !req && !ack && !core_down && (write_waiting || read_waiting);
   assign launch_write = write_waiting && (!read_waiting || write_first);
   assign answer = req && (ack || core_down);

@@ -412,6 +412,7 @@ module mcg_top #(
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .core_up       (core_up),
+    .core_rst_port_n (rst_n),
     .core_rst_seen_n (core_rst_seen_n),
     .lane_busy     (busy_seen),
     .quiet         (quiet),

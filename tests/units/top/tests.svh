@@ -102,7 +102,7 @@ task automatic test_registers();
   logic [31:0] data;
   $display("test: registers");
   reg_check(12'h000, 32'h4D434701);
-  reg_check(12'h004, 32'h00400842);
+  reg_check(12'h004, {24'h004008, 4'd4, 4'(mcg_pkg::FMA_PIPES)});
   reg_check(12'h008, 32'd0);
   reg_check(12'h00C, 32'd0);
   for (int a = 12'h010; a <= 12'h020; a += 4) begin
