@@ -103,6 +103,7 @@ module mcg_bank (
 
   mcg_sram_256x64 u_sram (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
     .wr_en   (wr_en),
@@ -126,14 +127,21 @@ module mcg_bank (
   assign busy = hold_valid;
 
 `ifndef SYNTHESIS
+  // Checked once rst_n has been sampled low, because from a random start the
+  // reset tree can hold rst_n high for its first cycles.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && hold_valid) begin
+    if (reset_seen && rst_n === 1'b1 && hold_valid) begin
       assert (!upd_valid && !drain_valid)
         else $error("bank op in the write cycle of the previous one");
     end
-    if (rst_n && upd_valid) begin
+    if (reset_seen && rst_n === 1'b1 && upd_valid) begin
       assert (!drain_valid)
         else $error("drain op alongside an update");
+    end
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
     end
   end
 `endif

@@ -218,6 +218,7 @@ module mcg_lane
 
   mcg_lane_score u_score (
     .clk               (clk),
+    .rst_n             (rst_n),
     .phase             (phase),
     .token_valid       (token_valid),
     .token_pair        (token_pair),

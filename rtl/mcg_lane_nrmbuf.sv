@@ -75,11 +75,20 @@ module mcg_lane_nrmbuf #(
   assign empty = count == '0;
   assign head = words[read_ptr];
 
-  // the generator never sends more words than it holds credits for
+`ifndef SYNTHESIS
+  // The generator never sends more words than it holds credits for. The
+  // check waits until rst_n has been sampled low, because from a random start
+  // the reset tree can hold rst_n high for its first cycles.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(in_valid && count == (AW+1)'(NRM_DEPTH) && !pop));
     end
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
+`endif
 
 endmodule

@@ -133,6 +133,7 @@ module mcg_lane_path
   // state arrays
   mcg_sram_256x128 u_state_even (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (at(phase, 0) && token_valid[0] && !token_first_step[0]),
     .rd_addr ({token_pair[0], token_under[0]}),
     .wr_en   (at(phase, WRITE_EVEN) && token_valid[WRITE_EVEN / F]),
@@ -143,6 +144,7 @@ module mcg_lane_path
 
   mcg_sram_256x128 u_state_odd (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (at(phase, READ_ODD) && token_valid[0] && !token_first_step[0]),
     .rd_addr ({token_pair[0], token_under[0]}),
     .wr_en   (at(phase, WRITE_ODD) && token_valid[WRITE_ODD / F]),

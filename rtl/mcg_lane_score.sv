@@ -11,6 +11,7 @@ module mcg_lane_score
   import mcg_pkg::*;
 (
   input  logic            clk,
+  input  logic            rst_n,
   input  logic [$clog2(FRAME_CYCLES)-1:0] phase,
 
   input  logic [4:0]      token_valid,
@@ -252,6 +253,7 @@ module mcg_lane_score
 
   mcg_sram_64x256 u_score (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (read_en),
     .rd_addr ({token_pair[read_depth], read_odd}),
     .wr_en   (write_en),

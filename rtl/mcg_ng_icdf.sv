@@ -74,6 +74,7 @@ module mcg_ng_icdf (
 
   mcg_sram_128x64 u_table (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (valid_1),
     .rd_addr (segment_1),
     .wr_en   (tbl_wr_en),

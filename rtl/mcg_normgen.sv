@@ -162,11 +162,20 @@ module mcg_normgen (
   // scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
-  // the lane and underlying of a word stay in step with its normals
+`ifndef SYNTHESIS
+  // The lane and underlying of a word stay in step with its normals. The
+  // check waits until rst_n has been sampled low, because from a random start
+  // the reset tree can hold rst_n high for its first cycles.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (normal_valid_a == meta_valid[ICDF_LATENCY] && normal_valid_b == meta_valid[ICDF_LATENCY]);
     end
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
+`endif
 
 endmodule

@@ -1,6 +1,8 @@
 // One read or one write per cycle; read data follows one cycle after rd_en.
 module mcg_sram_256x64 (
   input  logic           clk,
+  // caller's reset, for the collision check only
+  input  logic           rst_n,
   input  logic           rd_en,
   input  logic [7:0]     rd_addr,
   input  logic           wr_en,
@@ -22,10 +24,20 @@ module mcg_sram_256x64 (
     .rd_out  (rd_data)
   );
 
-  // The callers schedule reads and writes into separate cycles. Unknown
-  // requests before reset has reached the caller are not a collision.
+`ifndef SYNTHESIS
+  // The callers schedule reads and writes into separate cycles. The check
+  // starts once the caller's rst_n has been sampled low, because requests
+  // from a random or unknown start are not a collision.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert (!(rd_en === 1'b1 && wr_en === 1'b1));
+    if (reset_seen) begin
+      assert (!(rd_en === 1'b1 && wr_en === 1'b1));
+    end
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
   end
+`endif
 
 endmodule
