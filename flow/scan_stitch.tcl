@@ -106,9 +106,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$tied ne "NULL"} {
     $port disconnect
     set pins [$tied getITerms]
-    if {[llength $pins] == 1 && [string match TIE* [[[lindex $pins 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $pins 0] getInst]
-      odb::dbNet_destroy $tied
+    if {[llength $pins] == 1} {
+      set cell [[lindex $pins 0] getInst]
+      if {[string match TIE* [[$cell getMaster] getName]]} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $tied
+      }
     }
   }
   $port connect $previous
