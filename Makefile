@@ -1,5 +1,6 @@
 # Negombo-MCG implementation flow
 #
+#   make check                   everything that CI runs
 #   make place-mcg_lane          synthesis through placement and scan stitch of one level
 #   make place                   all three levels, partitions first
 #   make early                   sign-off's early checks on every level
@@ -21,6 +22,8 @@ STAGES = synth floorplan power scan_swap place scan_stitch views picture equival
 include tools/tools.mk
 
 ifeq ($(LEVEL),)
+
+include tests/tests.mk
 
 .PHONY: place early $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
 

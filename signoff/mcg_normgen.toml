@@ -24,8 +24,8 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]

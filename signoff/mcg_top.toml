@@ -14,6 +14,13 @@ sdc = ["constraints/mcg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mcg_top.shift.sdc"]
 
+# scan ports carry the core budget in functional mode, where scan_en is held low
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
@@ -34,13 +41,13 @@ model = ["models/fakeram7_128x64.sv"]
 name = "mcg_lane"
 lef = "build/mcg_lane/mcg_lane.lef"
 gds = "build/mcg_lane/final.gds"
-lib = { slow = "build/mcg_lane/mcg_lane_slow.lib", fast = "build/mcg_lane/mcg_lane_fast.lib" }
+lib = { slow = "build/mcg_lane/mcg_lane_SS.lib", typical = "build/mcg_lane/mcg_lane_TT.lib", fast = "build/mcg_lane/mcg_lane_FF.lib" }
 
 [[macro]]
 name = "mcg_normgen"
 lef = "build/mcg_normgen/mcg_normgen.lef"
 gds = "build/mcg_normgen/final.gds"
-lib = { slow = "build/mcg_normgen/mcg_normgen_slow.lib", fast = "build/mcg_normgen/mcg_normgen_fast.lib" }
+lib = { slow = "build/mcg_normgen/mcg_normgen_SS.lib", typical = "build/mcg_normgen/mcg_normgen_TT.lib", fast = "build/mcg_normgen/mcg_normgen_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
