@@ -57,7 +57,7 @@ clear, the IR split and the fabric and AXI pin counts against their edges.
      - high
      - Eight wrapping accumulators in the emitter and eight updates per
        batch. Every registered valid/ready stage is a two-entry skid buffer.
-     - ``smallest_batch``, ``odd_underlyings``, ``contention``
+     - ``smallest``, ``odd_underlyings``, ``contention``
    * - 4
      - No port carried the AXI clock or its phase. A master on the other
        core edge leaves 1.25 - 1.0 - 0.04 = 0.21 ns inside the block
@@ -96,7 +96,7 @@ clear, the IR split and the fabric and AXI pin counts against their edges.
      - medium
      - Issue stalls only in whole frames, besides the interlock.
      - Assertion in the SRAM wrappers, active in every run.
-       ``smallest_batch``, 16-cycle count script
+       ``smallest``, 16-cycle count script
    * - 8
      - A table load of 256 AXI writes was checked for idle lanes write by
        write. A job started after write 100 ran on 50 new and 78 old
@@ -213,7 +213,7 @@ Writing the specification to the bit raised two more cases.
      - None. The last time step then stalls in whole frames, which costs
        20% at ``U = 1``, ``N = 64``, ``T = 12`` and 4% at ``T = 64``. The
        specification's rate is measured at ``U = 4``.
-     - ``workload`` (``U = 4``). ``smallest_batch`` checks that the
+     - ``workload`` (``U = 4``). ``smallest`` checks that the
        stalled sums are exact
    * - 17
      - An explicit weight vector in the score unit needs about nine FP32
