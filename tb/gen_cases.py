@@ -6,15 +6,19 @@ import filecmp
 import hashlib
 import math
 import pathlib
+import random
 import sys
 import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+from model.descriptor import pack_run  # noqa: E402
 from model.driver import (RunParameters, bad_opcode, build_run, drain, extended,  # noqa: E402
                           field_out_of_range, reserved_bit, truncated)
 from model.engine import Engine  # noqa: E402
+from model.fp32 import f2b  # noqa: E402
+from model.rng import uniforms  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "bench"
 TABLE = ROOT / "tests" / "cases" / "icdf_table.hex"
@@ -30,6 +34,15 @@ SPOT_RATIOS = [1.0, 0.93, 1.12, 0.71, 1.6, 0.97, 1.05, 0.45]
 # Entries of the second table, moved by a few hundred units of 2^-21 in c0.
 # Most uniforms fall in segments 112 to 119, so every job sees the change.
 PERTURBED_ENTRIES = {100: 517, 113: 301, 117: -263, 118: 409}
+
+
+# 64-bit keys of the tail jobs with the channel (0 for A, 1 for B) and tail distances they reach
+TAIL_KEYS = [
+    (0x5EED5EED_2718CBE2, 1, 0, 3),
+    (0x5EED5EED_1AD1CF59, 1, 257, 259),
+    (0x5EED5EED_0B27CCD1, 0, 257, 259),
+    (0x0BADC0DE_5731D9B6, 0, 0, 3),
+]
 
 
 def read_table(path):
@@ -56,12 +69,14 @@ def seed_of(name):
     return int.from_bytes(hashlib.sha256(str(name).encode()).digest()[:8], "little")
 
 
-def job(underlyings, paths, batches, steps, tag, position, seed, loadings=None, vols=None, **product):
+def job(underlyings, paths, batches, steps, tag, position, seed, loadings=None, vols=None, multipliers=None,
+        key=None, correlation=None, ratios=None, **product):
     if loadings is None:
         loadings = [(0.5, 0.2 * (1 if u % 2 else -1)) for u in range(underlyings)]
     if vols is None:
         vols = [0.2 + 0.03 * u for u in range(underlyings)]
-    ratios = [SPOT_RATIOS[(u + tag) % len(SPOT_RATIOS)] for u in range(underlyings)]
+    if ratios is None:
+        ratios = [SPOT_RATIOS[(u + tag) % len(SPOT_RATIOS)] for u in range(underlyings)]
     params = RunParameters(
         spots=[100.0 * r for r in ratios],
         levels=[100.0] * underlyings,
@@ -73,12 +88,24 @@ def job(underlyings, paths, batches, steps, tag, position, seed, loadings=None, 
         steps=steps,
         paths=paths,
         batches=batches,
-        seed=seed_of(seed),
+        seed=seed_of(seed) if key is None else key,
         tag=tag,
         position=position,
         **product,
     )
-    return build_run(params).words
+    run = build_run(params)
+    if not multipliers and not correlation:
+        return run.words
+
+    # m_price, m_spot, m_vol and m_rate other than 1.0, which software may set
+    fields = dict(run.job)
+    fields.update({name: f2b(value) for name, value in (multipliers or {}).items()})
+
+    # generator coefficients (A0, A1, L, G0, G1) given directly instead of derived from the loadings
+    underlying_fields = [dict(u) for u in run.underlyings]
+    for values, terms in zip(correlation or [], underlying_fields):
+        terms.update(zip(("A0", "A1", "L", "G0", "G1"), values))
+    return pack_run(fields, underlying_fields)
 
 
 class Case:
@@ -236,6 +263,19 @@ def malformed(table):
     for fault, record in zip(faults, errors):
         if (record >> 16) & 0xFF != fault.code or (record >> 24) & 0xFF != min(fault.index, 255):
             raise AssertionError(f"fault {fault.code}/{fault.index} gave record {record:016x}")
+
+    # After the drains every lane is idle. Long jobs hold lanes 0 to 2 in turn, and a descriptor
+    # with a fault after D0 is handed to the next lane and discarded there before a job takes
+    # that lane, so lanes 1 to 3 each see a discard followed by a job.
+    holders = [job(2, 16, 1, 8, tag=0x45 + lane, position=52 + lane, seed=0x4500 + lane) for lane in range(3)]
+    last = job(2, 8, 1, 2, tag=0x48, position=55, seed=0x4800)
+    late = [truncated(holders[0], 4), reserved_bit(holders[1], 4, 125),
+            field_out_of_range(last, "coupon_mask", 1 << 2)]
+    for lane in range(3):
+        case.send(holders[lane])
+        case.send(late[lane].words)
+    case.send(last)
+    case.send(drain(52, 4, tag=0x49))
     return case
 
 
@@ -301,6 +341,9 @@ def reset_lengths(table):
     case = Case("reset_lengths", table)
     case.send(job(1, 8, 1, 2, tag=0xA0, position=90, seed=0xA000))
     case.send(drain(90, 1, tag=0xDC))
+    case.start_phase()
+    case.send(job(1, 8, 1, 2, tag=0xA1, position=91, seed=0xA100))
+    case.send(drain(90, 2, tag=0xDD))
     return case
 
 
@@ -319,6 +362,33 @@ def correlation(table):
     case.send(job(8, 8, 1, 2, tag=0xB3, position=103, seed=0xB300, loadings=factors[::-1], coupon=0.02,
                   coupon_mask=0b11, knock_in=math.log(0.7), coupon_level=0.0))
     case.send(drain(100, 4, tag=0xDD))
+
+    # After a fence every lane is idle, so each group of four starts on lanes 0 to 3 in order. The
+    # jobs have eight underlyings, multipliers of both signs and generator coefficients drawn
+    # within +-1.0. The second group takes the bitwise complement of the first group's seeds and
+    # coefficients, so that every bit of every lane's context is seen at both values.
+    multipliers = [
+        {"m_price": -1.0, "m_spot": 0.75, "m_vol": -0.5, "m_rate": 1.25},
+        {"m_price": 0.96875, "m_spot": -1.5, "m_vol": 2.0, "m_rate": -0.875},
+        {"m_price": -0.5, "m_spot": -1.0, "m_vol": 0.625, "m_rate": -2.0},
+        {"m_price": 1.03125, "m_spot": 1.125, "m_vol": -1.25, "m_rate": 0.5},
+    ]
+    draw = random.Random(0xB4)
+    drawn = [[tuple(draw.randint(-8192, 8191) for _ in range(5)) for _ in range(8)] for _ in range(4)]
+    for group in range(2):
+        for number, terms in enumerate(multipliers):
+            key = seed_of(0xB400 + number)
+            coefficients = drawn[number]
+            if group:
+                key ^= (1 << 64) - 1
+                coefficients = [tuple(~c for c in values) for values in coefficients]
+            varied = case.send(job(8, 8, 1, 2, tag=0xB4 + 4 * group + number, position=104 + number, seed=None,
+                                   key=key, loadings=factors[number:] + factors[:number], multipliers=terms,
+                                   correlation=coefficients, coupon=0.03, coupon_mask=0b11,
+                                   knock_in=math.log(0.4), coupon_level=math.log(0.5)))
+            if not all(varied.batches[0].updates):
+                raise AssertionError(f"job {number} of group {group} leaves a Greek at zero")
+        case.send(drain(104, 4, clear=True, tag=0xDF - group))
 
     paths = trace.batches[0].paths
     if not any(p.knocked_in for p in paths) or all(p.knocked_in for p in paths):
@@ -341,7 +411,26 @@ def batches(table):
                           coupon=0.05, coupon_mask=0b11, coupon_level=math.log(0.97)))
     if not any(p.coupons for p in trace.batches[0].paths):
         raise AssertionError("the coupon job pays no coupon at steps 0 and 1")
-    case.send(drain(110, 2, tag=0xDE))
+
+    # Generator coefficients at the ends of their range: L near 4.0 gives normals of 8 and more,
+    # whose conversion rounds at 25 bits and above, and L of one unit gives normals of a few units
+    # of 2^-21, whose conversion normalizes from the lowest bits.
+    case.send(job(1, 64, 1, 16, tag=0xC3, position=112, seed=0xC300, vols=[0.05], correlation=[(0, 0, 32767, 0, 0)]))
+    case.send(job(1, 64, 1, 16, tag=0xC4, position=113, seed=0xC400, vols=[0.3], ratios=[0.93],
+                  correlation=[(0, 0, 1, 0, 0)]))
+
+    # Seeds whose first draw (pair 0, step 0, underlying 0) has a tail distance below 4, where the
+    # segment is the distance itself, or of 257 to 259, the first offsets of an octave. They were
+    # found by a search over the low key word with tag C2 and are checked here.
+    for number, (key, channel, low, high) in enumerate(TAIL_KEYS):
+        tag = 0xC2
+        uniform = uniforms(key, tag, 8, 0, 0, 0, 0)[channel]
+        distance = (~uniform if uniform >> 31 else uniform) & 0x7FFFFFFF
+        if not low <= distance <= high:
+            raise AssertionError(f"key {key:016x} gives tail distance {distance} on channel {channel}")
+        case.send(job(1, 8, 1, 2, tag=tag, position=114 + number, seed=None, key=key, vols=[0.1], ratios=[0.45],
+                      coupon=0.05, coupon_mask=0b11, coupon_level=math.log(0.2)))
+    case.send(drain(110, 4 + len(TAIL_KEYS), tag=0xDE))
     return case
 
 

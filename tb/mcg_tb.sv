@@ -515,6 +515,15 @@ module mcg_tb;
                      record_phase[record], record_segment[record], expected_word(record, 0));
   endfunction
 
+  // Lane that a job's done record must name, by tag, where the run makes it certain
+  int expected_lane [256];
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      expected_lane[i] = -1;
+    end
+  end
+
   function automatic bit same_job(input int record, input logic [63:0] head);
     logic [63:0] word;
     word = expected_word(record, 0);
@@ -529,6 +538,10 @@ module mcg_tb;
     end
     if (head[63:26] != '0) begin
       fail($sformatf("done record %016h has reserved bits set", head));
+    end
+    if (expected_lane[head[15:8]] >= 0 && int'(head[25:24]) != expected_lane[head[15:8]]) begin
+      fail($sformatf("done record %016h names lane %0d, expected lane %0d", head, head[25:24],
+                     expected_lane[head[15:8]]));
     end
     for (int i = 0; i < record_count && match < 0; i++) begin
       if (record_phase[i] == check_phase && !record_matched[i] && expected_kind(i) == KIND_DONE
@@ -1043,8 +1056,47 @@ module mcg_tb;
     end
   endtask
 
+  // A read and a write that overlap, each accepted one AXI cycle after the other, so that the
+  // second waits for the first in the register file with other values on its address and data
+  // lines.
+  task automatic check_overlap(input bit read_first);
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit read_abandoned;
+    bit write_abandoned;
+    int saved_gap;
+    saved_gap = axi_gap_percent;
+    axi_gap_percent = 0;
+    axi_align();
+    fork
+      begin
+        if (!read_first) begin
+          axi_cycle();
+        end
+        axi_read(REG_ID, data, read_response, read_abandoned);
+      end
+      begin
+        if (read_first) begin
+          axi_cycle();
+        end
+        axi_write(REG_CTRL, {31'd0, read_first}, 4'hF, write_response, write_abandoned);
+      end
+    join
+    axi_gap_percent = saved_gap;
+    if (read_response !== RESP_OKAY || data !== ID_VALUE) begin
+      fail($sformatf("ID read overlapping a CTRL write: response %0d, data %08h", read_response, data));
+    end
+    if (write_response !== RESP_OKAY) begin
+      fail($sformatf("CTRL write overlapping an ID read: response %0d", write_response));
+    end
+    expect_register(REG_CTRL, {31'd0, read_first}, "CTRL written while a read was served");
+  endtask
+
   task automatic check_identity();
     logic [31:0] data;
+    check_overlap(1'b1);
+    check_overlap(1'b0);
     expect_register(REG_ID, ID_VALUE, "ID");
     read_register(REG_CONFIG, data);
     fma_pipes = int'(data[3:0]);
@@ -1169,6 +1221,16 @@ module mcg_tb;
     return job_entries + 1;
   endfunction
 
+  // Packets that start one after another on an idle engine, each before any of them ends, take
+  // lanes first, first + 1 and so on.
+  task automatic expect_lanes(input int packet, input int count, input int first);
+    logic [127:0] head;
+    for (int i = 0; i < count; i++) begin
+      head = job_memory[packet_start(packet + i)][127:0];
+      expected_lane[head[15:8]] = first + i;
+    end
+  endtask
+
   task automatic wait_lanes_busy(input logic [3:0] lanes);
     logic [31:0] status;
     do begin
@@ -1216,6 +1278,7 @@ module mcg_tb;
     watchdog_cycles = 400000;
     start_run();
     start_cycle = cycle;
+    expect_lanes(0, 4, 0);
     allow_packets(phase_packets(0));
     wait_lanes_busy(4'hF);
 
@@ -1232,6 +1295,7 @@ module mcg_tb;
 
   task automatic run_smallest();
     start_run();
+    expect_lanes(0, 1, 0);
     allow_packets(1);
     wait_packets(1);
     check_full_rate(0, "N = 8, U = 1");
@@ -1244,6 +1308,7 @@ module mcg_tb;
     start_run();
     jobs = phase_records(0, KIND_DONE);
     for (int i = 0; i < jobs; i++) begin
+      expect_lanes(i, 1, 0);
       allow_packets(i + 1);
       wait_packets(i + 1);
       check_full_rate(i, $sformatf("job %0d", i));
@@ -1262,11 +1327,26 @@ module mcg_tb;
   endtask
 
   task automatic run_malformed();
+    int tail;
     int last_error;
     logic [63:0] word;
     job_gap_percent = 30;
     start_run();
-    allow_packets(phase_packets(0));
+
+    // The last eight packets are four jobs with a discarded descriptor before each of the last
+    // three, then a drain. They go one at a time with time between them, so that a discard has
+    // ended and freed its lane before the next job is handed over.
+    for (int lane = 0; lane < 4; lane++) begin
+      expected_lane[8'h45 + lane] = lane;
+    end
+    tail = phase_packets(0) - 8;
+    allow_packets(tail);
+    wait_packets(tail);
+    for (int i = 1; i <= 8; i++) begin
+      core_cycles(64);
+      allow_packets(tail + i);
+      wait_packets(tail + i);
+    end
     finish_checks(1'b1);
     last_error = -1;
     for (int i = 0; i < record_count; i++) begin
@@ -1597,6 +1677,10 @@ module mcg_tb;
     axi_ready_percent = 100;
     start_run();
 
+    // The resets come after a job has ended, so no lane starts from its reset state alone.
+    allow_packets(phase_packets(0));
+    finish_checks(1'b0);
+
     // length of an undisturbed transfer
     axi_align();
     ar_fired = 1'b0;
@@ -1618,7 +1702,10 @@ module mcg_tb;
       end
     end
 
-    allow_packets(phase_packets(0));
+    // the banks are empty again after the last reset
+    job_restart = 1;
+    start_phase(1, 1'b0);
+    allow_packets(phase_packets(1));
     finish_checks(1'b1);
   endtask
 
@@ -1691,6 +1778,16 @@ module mcg_tb;
     wait_clear();
   endtask
 
+  // Groups of four jobs between drains, so each group starts on lanes 0 to 3 in order
+  task automatic run_correlation();
+    start_run();
+    expect_lanes(0, 4, 0);
+    expect_lanes(5, 4, 0);
+    expect_lanes(10, 4, 0);
+    allow_packets(phase_packets(0));
+    finish_checks(1'b1);
+  endtask
+
   task automatic run_plain();
     start_run();
     allow_packets(phase_packets(0));
@@ -1709,7 +1806,7 @@ module mcg_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "reset_lengths": run_reset_lengths();
-      "correlation": run_plain();
+      "correlation": run_correlation();
       "batches": run_plain();
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
