@@ -17,7 +17,7 @@ MODELS := $(ROOT)/models/ICGx2_ASAP7_75t_L.sv $(ROOT)/models/fakeram_256x128.sv 
 FLAGS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   -Wno-INITIALDLY -j 2
 
-.PHONY: all run clean
+.PHONY: all run gates clean
 all:
 	$(MAKE) run FMA_PIPES=2
 	$(MAKE) run FMA_PIPES=1
@@ -31,6 +31,24 @@ run:
 	$(VERILATOR) $(FLAGS) --top-module tb_lane --Mdir $(RUN_DIR)/sim -I$(BUILD)/vectors \
 	  $(MODELS) $(PKG) $(RTL) tb_lane.sv
 	cd $(BUILD)/vectors && $(RUN_DIR)/sim/Vtb_lane +verilator+seed+$(SEED)
+
+# The same bench on a synthesized netlist: make gates NETLIST=path/to/netlist.v
+# Cells are renamed to the kit's RVT models, which share their functions. Flip-flops come from
+# the flow's dff.v and the clock gate from the project's model, because Verilator cannot run
+# the kit's UDP tables. The netlist has the pipe count of rtl/mcg_pkg.sv.
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATES_DIR := $(BUILD)/gates
+gates:
+	test -n "$(NETLIST)" && test -f "$(NETLIST)"
+	mkdir -p $(GATES_DIR)
+	sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' -e 's/ICGx2_ASAP7_75t_R /ICGx2_ASAP7_75t_L /' \
+	  $(NETLIST) > $(GATES_DIR)/netlist.v
+	$(PYTHON) vectors.py $(BUILD)/vectors --seed $(SEED)
+	$(VERILATOR) $(FLAGS) -Wno-lint -Wno-style --x-initial unique --x-assign unique -CFLAGS -O1 -DGATES \
+	  --top-module tb_lane --Mdir $(GATES_DIR)/obj -I$(BUILD)/vectors \
+	  $(addprefix $(CELLS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+	  SIMPLE_RVT_TT_201020.v) $(CELLS)/dff.v $(MODELS) $(RTL_DIR)/mcg_pkg.sv $(GATES_DIR)/netlist.v tb_lane.sv
+	cd $(BUILD)/vectors && $(GATES_DIR)/obj/Vtb_lane +verilator+seed+$(SEED) +verilator+rand+reset+2
 
 clean:
 	rm -rf $(BUILD)

@@ -152,6 +152,9 @@ module tb_lane;
     end
   end
 
+  // The loop and issue-rate probes need the RTL's hierarchy, so a netlist run
+  // checks the update words alone.
+`ifndef GATES
   // path-state loop: cycles from the read of an entry to its write-back
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -194,6 +197,8 @@ module tb_lane;
       end
     end
   end
+
+`endif
 
   function automatic void fail(string message);
     $display("ERROR at cycle %0d: %s", cycle, message);
@@ -325,6 +330,7 @@ module tb_lane;
         end
       end
 
+`ifndef GATES
       if (job_mode[4]) begin
         window = 1'b0;
         $display("FIGURE steps_per_cycle %0.4f (%0d frames issued in %0d cycles, %0d stalled frames)",
@@ -332,12 +338,14 @@ module tb_lane;
                  window_last - window_first + mcg_pkg::FRAME_CYCLES, stall_frames);
         $display("FIGURE fma_pipes %0d", mcg_pkg::FMA_PIPES);
       end
+`endif
 
       feeding = 1'b0;
       normal_first += normal_count;
       $display("job %0d done at cycle %0d: %0d updates checked", j, cycle, update_next - update_first);
     end
 
+`ifndef GATES
     $display("FIGURE path_loop_cycles min %0d max %0d", loop_min, loop_max);
     if (loop_max > 16 || loop_min < 1) begin
       fail($sformatf("path-state loop outside 1 to 16 cycles"));
@@ -345,6 +353,7 @@ module tb_lane;
     if (window_issues == 0) begin
       fail($sformatf("throughput window saw no issue"));
     end
+`endif
     if (errors != 0) begin
       $display("LANE TEST FAILED: %0d errors", errors);
       $fatal(1);
