@@ -279,8 +279,10 @@ core clears all eight banks in 256 cycles. From the cycle after the first
 edge that samples ``rst_n`` low until the clear ends, ``job_ready`` and
 ``res_valid`` are low, and ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low from the next AXI edge. An AXI transaction that
-was accepted but not yet answered at that first edge gets ``SLVERR``; a
-response already raised stays until it is accepted.
+was accepted but whose response had not been raised before that first
+edge gets ``SLVERR``, including a response raised at that edge itself
+(which can be an AXI edge). A response already raised stays until it is
+accepted.
 
 ``axi_rst_n`` resets the AXI side alone. It must stay low for at least 2
 AXI cycles, with ``axi_clk_en`` toggling. The transaction in progress is
