@@ -200,6 +200,12 @@ def contention(table):
         case.send(job(2, 8 + 2 * number, 6, 2, tag=0x20 + number, position=8, seed=0xE0 + number))
     case.send(drain(0, 16, clear=True, tag=0xD3))
     case.send(drain(7, 2, tag=0xD4))
+
+    # Batches of 8, 12, 10 and 15 frames, one step each, so that the lanes' update bursts slide
+    # past each other and meet at every bank with each lane on the losing side of an arbiter.
+    for number, (underlyings, paths, count) in enumerate([(2, 8, 40), (3, 8, 27), (2, 10, 32), (3, 10, 21)]):
+        case.send(job(underlyings, paths, count, 1, tag=0x30 + number, position=9 + number % 2, seed=0x300 + number))
+    case.send(drain(7, 4, tag=0xD5))
     return case
 
 
