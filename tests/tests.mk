@@ -1,17 +1,17 @@
 # Checks that CI runs on every landing: make check
 #
-# The lane is placed through global placement and proved equal to its RTL;
-# the generator and the top get the early sign-off checks on their
-# synthesised netlists.
+# Every level is placed (partitions first, the top on their views), held to
+# its floorplan targets and judged by the early sign-off checks on its placed
+# DEF; the lane's placed netlist is proved equal to its RTL.
 
 SIGNOFF_LEVELS = mcg_lane mcg_normgen mcg_top
 SIGNOFF_JOBS ?= 4
 
 .PHONY: check check-model check-units check-bench check-scripts check-function check-mutants \
-  check-lane-flow check-early
+  check-flow check-early
 
 check: check-model check-units check-bench check-scripts check-function check-mutants \
-  check-lane-flow check-early
+  check-flow check-early
 
 # reference model and generated cases
 check-model:
@@ -47,17 +47,13 @@ check-mutants:
 	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level).mutants &&) true
 
-# the lane through global placement, its floorplan targets and equivalence
-check-lane-flow:
-	$(MAKE) place-mcg_lane
-	$(MAKE) check-mcg_lane
+# every level through global placement, its floorplan targets, and the
+# lane's equivalence
+check-flow:
+	$(MAKE) place
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-$(level) &&) true
 	$(MAKE) equivalence-mcg_lane
 
-# early sign-off checks: the lane on its placed DEF, the others on their netlists
-check-early: check-lane-flow
-	$(MAKE) early-mcg_lane
-	$(MAKE) synth-mcg_normgen synth-mcg_top
-	signoff run signoff/mcg_normgen.toml --early $(BUILD)/mcg_normgen/1_synth.v \
-	  --out $(BUILD)/signoff/mcg_normgen.early
-	signoff run signoff/mcg_top.toml --early $(BUILD)/mcg_top/1_synth.v \
-	  --out $(BUILD)/signoff/mcg_top.early
+# early sign-off checks on each placed level
+check-early: check-flow
+	$(MAKE) early
