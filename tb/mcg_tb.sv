@@ -880,8 +880,10 @@ module mcg_tb;
         aw_fire_cycle = cycle;
       end
       if (w_fire) begin
+        // The data lines take the complement of the word just written, so a register that went
+        // on loading them would end up with the wrong value.
         s_axi_wvalid = 1'b0;
-        s_axi_wdata = step_random(write_random);
+        s_axi_wdata = ~data;
         w_done = 1'b1;
         w_fire_cycle = cycle;
       end
