@@ -17,7 +17,7 @@
 BUILD ?= build
 LEVELS = mcg_lane mcg_normgen mcg_top
 PARTITIONS = mcg_lane mcg_normgen
-STAGES = synth floorplan power scan_swap place scan_stitch views picture equivalence early check run
+STAGES = synth floorplan power scan_swap place scan_stitch cts route final views picture equivalence early check run
 
 include tools/tools.mk
 
@@ -57,7 +57,7 @@ PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).le
 export DESIGN_NAME = $(DESIGN)
 export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
 
-.PHONY: synth floorplan power scan_swap place scan_stitch views picture equivalence early check run FORCE
+.PHONY: synth floorplan power scan_swap place scan_stitch cts route final views picture equivalence early check run FORCE
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -114,6 +114,45 @@ $(RESULTS_DIR)/6_scan_stitch.odb: $(RESULTS_DIR)/6_scan_stitch.stamp $(RESULTS_D
 $(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/6_scan_stitch.odb
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
+# clock tree, scan enable tree, and setup and hold repair at SS and FF
+cts: $(RESULTS_DIR)/8_cts.odb
+
+$(RESULTS_DIR)/8_cts.stamp: $(RESULTS_DIR)/6_scan_stitch.stamp FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/scenes.tcl
+
+$(RESULTS_DIR)/8_cts.odb: $(RESULTS_DIR)/8_cts.stamp $(RESULTS_DIR)/6_scan_stitch.odb
+	$(call run_pnr,flow/cts.tcl,8_cts)
+
+# global route, repair, detailed route and fill
+route: $(RESULTS_DIR)/9_route.odb
+
+$(RESULTS_DIR)/9_route.stamp: $(RESULTS_DIR)/8_cts.stamp FORCE
+	@$(STAMP) $@ $< flow/route.tcl
+
+$(RESULTS_DIR)/9_route.odb: $(RESULTS_DIR)/9_route.stamp $(RESULTS_DIR)/8_cts.odb
+	$(call run_pnr,flow/route.tcl,9_route)
+
+# final DEF, netlist and parasitics, then the GDS and a picture
+final: $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.png
+
+$(RESULTS_DIR)/10_final.stamp: $(RESULTS_DIR)/9_route.stamp FORCE
+	@$(STAMP) $@ $< flow/finish.tcl
+
+$(RESULTS_DIR)/10_final.odb: $(RESULTS_DIR)/10_final.stamp $(RESULTS_DIR)/9_route.odb
+	$(call run_pnr,flow/finish.tcl,10_final)
+
+$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/10_final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) --cells $(GDS_FILES) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-datatype $(GDS_PIN_DATATYPE) --out $@ \
+	  > $(RESULTS_DIR)/gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/gds.log; exit 1; }
+
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_splash -exit flow/picture.tcl \
+	  > $(RESULTS_DIR)/final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/final_picture.log; exit 1; }
+
 # views of the partitions that the top places
 $(filter-out $(RESULTS_DIR)/%,$(PARTITION_VIEWS)):
 	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) views
@@ -125,11 +164,20 @@ views: $(VIEW_FILES)
 $(RESULTS_DIR)/views.sdc: $(SDC_FILE)
 	grep -v set_driving_cell $< > $@
 
+# The routed views take over once a partition routes, as VIEW_SOURCE in its settings says.
+ifeq ($(VIEW_SOURCE),routed)
+$(RESULTS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/10_final.odb flow/routed_abstract.tcl
+	$(call run_pnr,flow/routed_abstract.tcl,11_abstract)
+
+$(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/10_final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/views.sdc flow/routed_timing_view.tcl
+	CORNER=$* $(call run_pnr,flow/routed_timing_view.tcl,11_timing_view_$*)
+else
 $(RESULTS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/6_scan_stitch.odb flow/abstract.tcl
 	$(call run_pnr,flow/abstract.tcl,7_abstract)
 
 $(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_scan_stitch.odb $(RESULTS_DIR)/views.sdc flow/timing_view.tcl
 	CORNER=$* $(call run_pnr,flow/timing_view.tcl,7_timing_view_$*)
+endif
 
 # layout picture from the DEF
 picture: $(RESULTS_DIR)/placed.png

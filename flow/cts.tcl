@@ -1,0 +1,119 @@
+# Clock tree, scan enable tree, and setup and hold repair at SS and FF
+source flow/common.tcl
+
+source flow/scenes.tcl
+
+read_scenes
+read_db $results/6_scan_stitch.odb
+read_constraints
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform's clock wire value (51 ohm/um) is far above the M5 that the tree
+# is routed on, and would make the tree build for a slower wire than it gets.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# scan enable tree
+set block [ord::get_db_block]
+insert_buffer -net $::env(SCAN_ENABLE) -buffer_cell $::env(CTS_BUFFER) \
+  -buffer_name scan_enable_root -net_name scan_enable_tree
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# clocks them well ahead of the registers around them. Take them off the clock
+# here and hang each on a nearby leaf of the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(MACRO_NAMES)} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# SRAM clock pins onto the register tree
+proc ungated_leaf {net clock_port} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $clock_port}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+foreach {inst root} $srams {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf* [$leaf getName]] && ![string match clkload* [$leaf getName]]} {
+      continue
+    }
+    set output [[$leaf findITerm Y] getNet]
+    set sinks 0
+    foreach iterm [$output getITerms] {
+      if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {!$sinks} {
+      continue
+    }
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      if {[ungated_leaf $output clk]} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of the clock tree for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $best
+  puts "[$inst getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# Port budgets count from the mean arrival at the registers, so the constraints
+# are read again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# limits, the scan enable tree among them, then setup and hold
+repair_design
+set widest 0
+foreach inst [$block getInsts] {
+  set enable_pin [$inst findITerm SE]
+  if {$enable_pin ne "NULL" && [$enable_pin getNet] ne "NULL"} {
+    set widest [expr {max($widest, [llength [[$enable_pin getNet] getITerms]])}]
+  }
+}
+puts "scan enable tree: at most $widest pins on a net"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+global_connect
+
+# skew, insertion and slack at each corner
+estimate_parasitics -placement
+foreach corner_name $corners {
+  report_clock_skew -corner $corner_name -digits 1
+  puts "insertion at $corner_name: [format %.1f [mean_clock_arrival clk $corner_name]] ps"
+}
+report_scenes
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/8_cts.paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/8_cts.hold.rpt
+write_db $results/8_cts.odb
