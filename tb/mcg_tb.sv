@@ -1068,8 +1068,11 @@ module mcg_tb;
     bit read_abandoned;
     bit write_abandoned;
     int saved_gap;
+    int saved_ready;
     saved_gap = axi_gap_percent;
+    saved_ready = axi_ready_percent;
     axi_gap_percent = 0;
+    axi_ready_percent = 100;
     axi_align();
     fork
       begin
@@ -1086,6 +1089,7 @@ module mcg_tb;
       end
     join
     axi_gap_percent = saved_gap;
+    axi_ready_percent = saved_ready;
     if (read_response !== RESP_OKAY || data !== ID_VALUE) begin
       fail($sformatf("ID read overlapping a CTRL write: response %0d, data %08h", read_response, data));
     end
@@ -1097,9 +1101,9 @@ module mcg_tb;
 
   task automatic check_identity();
     logic [31:0] data;
+    expect_register(REG_ID, ID_VALUE, "ID");
     check_overlap(1'b1);
     check_overlap(1'b0);
-    expect_register(REG_ID, ID_VALUE, "ID");
     read_register(REG_CONFIG, data);
     fma_pipes = int'(data[3:0]);
     if (data[7:4] != 4'd4 || data[11:8] != 4'd8 || data[23:16] != 8'd64 || fma_pipes < 1 || fma_pipes > 3
