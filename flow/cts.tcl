@@ -25,7 +25,7 @@ set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(MACRO_NAMES)} {
     set pin [$inst findITerm clk]
-    lappend srams $inst [$pin getNet]
+    lappend srams $inst
     $pin disconnect
   }
 }
@@ -33,7 +33,34 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
-# SRAM clock pins onto the register tree
+# A port that meets logic other than a register gets a buffer of its own, so the
+# top sees one known load or driver at the pin. Repairs would take the buffer out
+# again, so it is kept by dont_touch. Its name leaves out the port's brackets,
+# because extracted parasitics of a bracketed instance name are not matched back.
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || $name in [list clk $::env(SCAN_ENABLE)]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set plain [string map {[ _ ] _} $name]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name ${plain}_port_buffer -net_name ${plain}_buffered]
+    set_dont_touch $buffer
+    puts "port $name: buffered"
+  }
+}
+
+# SRAM clock pins onto the register tree. Each SRAM gets a buffer of its own at its
+# clock pin, fed from the net of the nearest ungated leaf buffer, so it is clocked
+# with the registers around it and its 25 fF pin does not slow that leaf.
 proc ungated_leaf {net clock_port} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -48,15 +75,15 @@ proc ungated_leaf {net clock_port} {
   }
 }
 
-foreach {inst root} $srams {
-  set box [$inst getBBox]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+foreach inst $srams {
   set pin_box [[$inst findITerm clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf [$block getInsts] {
-    if {![string match clkbuf* [$leaf getName]] && ![string match clkload* [$leaf getName]]} {
+    if {![string match clkbuf* [$leaf getName]]} {
       continue
     }
     set output [[$leaf findITerm Y] getNet]
@@ -73,7 +100,7 @@ foreach {inst root} $srams {
     set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       if {[ungated_leaf $output clk]} {
-        set best $output
+        set best $leaf
         set best_distance $distance
       }
     }
@@ -81,9 +108,19 @@ foreach {inst root} $srams {
   if {$best eq ""} {
     error "no register leaf of the clock tree for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
-  puts "[$inst getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_${name}]
+  set clock_net [odb::dbNet_create $block clknet_${name}]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  [$inst findITerm clk] connect $clock_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] clocked beside [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the constraints
 # are read again now that the tree exists.
