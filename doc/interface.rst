@@ -152,7 +152,9 @@ checks. A drain is out of range when first position plus count minus one
 exceeds 255.
 
 A run descriptor starts on the lowest-numbered idle lane. When no lane is
-idle it waits, and ``job_ready`` stays low. Results do not depend on the
+idle it waits, and ``job_ready`` stays low. A lane counts as idle once its
+busy status has fallen, a few cycles after its done record or a discard, so
+a descriptor that follows at once can start on the next lane. Results do not depend on the
 lane or on the time at which a job runs.
 
 A drain descriptor is a fence. It waits until every earlier job has
