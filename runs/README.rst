@@ -5,15 +5,18 @@ Each row is one run of the flow at the commit named. Setup is at the slow
 corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derating and
 40 ps of setup uncertainty; before the clock tree the clocks are ideal and
 the parasitics are estimated from placement. Hold is at the same corner with
-8 ps of uncertainty. Overflow and DRC come with routing, which no run has
-reached yet. Area is the core area. The records beside this page give the
-worst paths and what each run decided.
+8 ps of uncertainty. Overflow and DRC come with routing. Area is the core area. The records beside this page give the
+worst paths and what each run decided. The route trial ran on a floorplan
+edited by hand (see its record), and DRC there counts the router's own
+markers only.
 
-==========  =======  ===========  =========  ======  ======  =======  ========  ===  ========  =========
-Date        Commit   Level        Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Record
-==========  =======  ===========  =========  ======  ======  =======  ========  ===  ========  =========
-2026-12-22  0d38dba  all          synthesis  n/a     n/a     n/a      n/a       n/a  n/a       sizing
-2026-12-23  8fa48d6  mcg_lane     placement  -16.0   -37     -7.8     n/a       n/a  24,192    placement
-2026-12-23  8fa48d6  mcg_normgen  placement  21.5    0       -5.4     n/a       n/a  10,940    placement
-2026-12-23  8fa48d6  mcg_top      placement  80.9    0       -5.8     n/a       n/a  149,410   placement
-==========  =======  ===========  =========  ======  ======  =======  ========  ===  ========  =========
+==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
+Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overflow  DRC       Area um2  Record
+==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
+2026-12-22  0d38dba  all          synthesis      n/a     n/a     n/a      n/a       n/a       n/a       sizing
+2026-12-23  8fa48d6  mcg_lane     placement      -16.0   -37     -7.8     n/a       n/a       24,192    placement
+2026-12-23  8fa48d6  mcg_normgen  placement      21.5    0       -5.4     n/a       n/a       10,940    placement
+2026-12-23  8fa48d6  mcg_top      placement      80.9    0       -5.8     n/a       n/a       149,410   placement
+2026-12-23  65137d5  mcg_lane     route (trial)  58      0       11       0         0 router  24,192    route trial
+2026-12-23  65137d5  mcg_normgen  route (trial)  72      0       13       0         0 router  10,940    route trial
+==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
