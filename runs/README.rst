@@ -4,9 +4,10 @@ Runs
 Each row is one run of the flow at the commit named. Setup is at the slow
 corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derating and
 40 ps of setup uncertainty; before the clock tree the clocks are ideal and
-the parasitics are estimated from placement. Hold is at the same corner with
-8 ps of uncertainty. Overflow and DRC come with routing. Area is the core area. The records beside this page give the
-worst paths and what each run decided. The route trial ran on a floorplan
+the parasitics are estimated from placement. Hold, with 8 ps of uncertainty,
+is at SS before the clock tree and the worst of SS and FF after it. Overflow
+and DRC come with routing. Area is the core area. The records beside this
+page give the worst paths and what each run decided. The route trial ran on a floorplan
 edited by hand (see its record), and DRC there counts the router's own
 markers only.
 
