@@ -12,6 +12,9 @@ import lefinfo  # noqa: E402
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
+# place_macro moves a macro up a little to put its pins on track, so macros against the
+# north edge keep a row of room for that, as the top's blocks do.
+TRACK_ROOM = ROW_HEIGHT
 
 
 def setting(name, default=None):
@@ -94,9 +97,16 @@ class Plan:
             handle.write("\n".join(self.lines) + "\n")
 
 
-def rotated(size, orientation):
-    width, height = size[0], size[1]
-    return (height, width) if orientation in ("R90", "R270", "MXR90", "MYR90") else (width, height)
+def upright(master, toward):
+    """R0 or MY, whichever puts the macro's signal pins on the edge toward."""
+    lef = next(path for path in setting("MACRO_LEF").split() if os.path.basename(path) == f"{master}.lef")
+    sides = lefinfo.pin_sides(lef, master)
+    mirror = {"left": "right", "right": "left"}
+    if sides == {toward}:
+        return "R0"
+    if sides == {mirror.get(toward)}:
+        return "MY"
+    sys.exit(f"floorplan: {master} has its pins on {sorted(sides)}, which no upright orientation turns {toward}")
 
 
 def core_for_area(area, aspect):
@@ -135,12 +145,14 @@ def lane(plan, stats, netlist, sizes):
     pair_right = x0 + 2 * array_w + channel
     plan.note(f"path-state pair {2 * array_w + channel:.2f} um wide with a {channel} um register channel")
 
-    # The payoff array sits on the north edge turned so that its pins face south into the logic.
-    payoff_w, payoff_h = rotated(sizes["fakeram7_64x256"], "R90")
+    # The payoff array stands upright on the north edge, pins east toward the ports that
+    # take its path records. Turned by 90 degrees its M4 pins would lie where the router
+    # finds no access to them.
+    payoff_w, payoff_h = sizes["fakeram7_64x256"][:2]
     free = margin + width - pair_right
     x = snap(pair_right + (free - payoff_w) / 2, SITE_WIDTH)
-    y = snap_down(margin + height - payoff_h, ROW_HEIGHT)
-    plan.macro(payoff[0], x, y, "R90", (payoff_w, payoff_h))
+    y = snap_down(margin + height - payoff_h - TRACK_ROOM, ROW_HEIGHT)
+    plan.macro(payoff[0], x, y, upright("fakeram7_64x256", "right"), (payoff_w, payoff_h))
 
     # Every port faces the centre column, on the east edge.
     plan.pins([name for name in ports(netlist, plan.level)], "right:*")
@@ -162,13 +174,16 @@ def normgen(plan, stats, netlist, sizes):
               f"at {utilisation:.0%} a core of {area:.0f} um2: {width} x {height} um")
     plan.die(round(width + 2 * margin, 3), round(height + 2 * margin, 3), margin)
 
-    # Both tables on the north edge, pins facing south to the inverse-CDF logic below them,
-    # each over the half of the generator that holds its channel.
-    table_w, table_h = rotated(sizes["fakeram7_128x64"], "R90")
-    y = snap_down(margin + height - table_h, ROW_HEIGHT)
+    # Both tables upright on the north edge, each over the half of the generator that holds
+    # its channel, pins toward the middle between the two inverse-CDF units. Turned by 90
+    # degrees their M4 pins would lie where the router finds no access to them.
+    table_w, table_h = sizes["fakeram7_128x64"][:2]
+    y = snap_down(margin + height - table_h - TRACK_ROOM, ROW_HEIGHT)
     for index, name in enumerate(tables):
         centre = margin + width * (1 + 2 * index) / 4
-        plan.macro(name, snap(centre - table_w / 2, SITE_WIDTH), y, "R90", (table_w, table_h))
+        toward = "right" if centre < margin + width / 2 else "left"
+        plan.macro(name, snap(centre - table_w / 2, SITE_WIDTH), y, upright("fakeram7_128x64", toward),
+                   (table_w, table_h))
 
     # Each lane's valid and credit toward its side of the die, the shared bus and the
     # sequencer's ports at the south edge, where the centre column continues.

@@ -339,8 +339,8 @@ def lane_rules(check):
     check.near(check.box(west)[0], margin, f"{west} from the west edge")
     channel = check.box(east)[0] - check.box(west)[2]
     check.near(channel, float(check.settings["SRAM_CHANNEL"]), "register channel of the pair", 0.6)
-    # payoff array on the north edge, pins facing south
-    check.expect(payoff[0], ["R90"], ["bottom"])
+    # payoff array upright on the north edge, pins facing the ports
+    check.expect(payoff[0], ["MY"], ["right"])
     check.near(check.box(payoff[0])[3], layout.die[3] - margin, f"{payoff[0]} from the north edge", 0.6)
     check.pin_sides([(r".*", "right", None)])
 
@@ -352,8 +352,11 @@ def normgen_rules(check):
     if len(tables) != 2:
         check.fault(f"generator macros: {tables}")
         return
+    # tables upright on the north edge, pins facing each other
+    west, east = sorted(tables, key=lambda name: check.box(name)[0])
+    check.expect(west, ["MY"], ["right"])
+    check.expect(east, ["R0"], ["left"])
     for name in tables:
-        check.expect(name, ["R90"], ["bottom"])
         check.near(check.box(name)[3], layout.die[3] - margin, f"{name} from the north edge", 0.6)
     check.near(layout.die[2] - layout.die[0], float(check.settings["DIE_WIDTH"]), "generator width", 0.06)
     check.pin_sides([(r"nrm_(valid|credit)\[[01]\]", "left", None),
