@@ -21,6 +21,14 @@ Hold repair added about 7,900 buffers in the lane and 4,500 in the generator,
 mostly on scan-in paths at FF. Figures on paths through the SRAMs rest on
 their typical-only view and are estimates.
 
-These figures come from the hand-edited floorplan and are not reproducible
-from the repository until the floorplan stands the SRAMs upright. DRC, LVS,
-the routed netlist's equivalence and the top were not run.
+These figures come from the hand-edited floorplan. Commit ``f5517d2`` then
+made the floorplan stand the three SRAMs upright (found by query, pins toward
+the logic) and the floorplan check hold that orientation. From an empty build
+folder at that commit every level placed and passed its floorplan and early
+checks (placed WNS +21.4 ps in the lane, +15.8 ps in the generator and
++83.1 ps at the top), the lane's placed netlist was proved equal to its RTL,
+and ``make route-mcg_lane`` routed the lane with no violation: the detailed
+router went from 1,000 markers to 0 in four passes, with +61.5 ps of setup
+and +15.0 ps of hold at global route. The sign-off figures above were not
+repeated on that commit. DRC, LVS, the routed netlist's equivalence, the
+generator's route on the committed floorplan and the top were not run.

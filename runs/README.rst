@@ -20,4 +20,8 @@ Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overfl
 2026-12-23  8fa48d6  mcg_top      placement      80.9    0       -5.8     n/a       n/a       149,410   placement
 2026-12-23  65137d5  mcg_lane     route (trial)  58      0       11       0         0 router  24,192    route trial
 2026-12-23  65137d5  mcg_normgen  route (trial)  72      0       13       0         0 router  10,940    route trial
+2026-12-23  f5517d2  mcg_lane     placement      21.4    0       -7.8     n/a       n/a       24,192    route trial
+2026-12-23  f5517d2  mcg_normgen  placement      15.8    0       -5.8     n/a       n/a       10,940    route trial
+2026-12-23  f5517d2  mcg_top      placement      83.1    0       -4.4     n/a       n/a       149,410   route trial
+2026-12-23  f5517d2  mcg_lane     global route   61.5    0       15.0     0         0 router  24,192    route trial
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
