@@ -3,7 +3,7 @@ design = "designs/mcg_lane.json"
 
 [files]
 synth = "build/mcg_lane/1_synth.v"
-def = "build/mcg_lane/placed.def"
+def = "build/mcg_lane/final.def"
 gds = "build/mcg_lane/final.gds"
 
 [[mode]]

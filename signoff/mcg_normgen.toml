@@ -3,7 +3,7 @@ design = "designs/mcg_normgen.json"
 
 [files]
 synth = "build/mcg_normgen/1_synth.v"
-def = "build/mcg_normgen/placed.def"
+def = "build/mcg_normgen/final.def"
 gds = "build/mcg_normgen/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/mcg_top.json"
 
 [files]
 synth = "build/mcg_top/1_synth.v"
-def = "build/mcg_top/placed.def"
+def = "build/mcg_top/final.def"
 gds = "build/mcg_top/final.gds"
 
 [[mode]]
