@@ -35,5 +35,5 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
 export GDS_ALLOW_EMPTY = fakeram.*
 export GDS_PIN_DATATYPE = 251
 
-# partition views for the top: placed until the routed level is signed off
-export VIEW_SOURCE = placed
+# partition views for the top, from the routed level
+export VIEW_SOURCE = routed
