@@ -16,8 +16,11 @@ endef
 # which picks the run's own end checks, with the threads fixed so runs repeat exactly.
 # --no-guess stops a stage at whatever laypnr would drop or guess, such as a constraint
 # that matches nothing. The turned SRAMs are placed on the flow's own grid, so the
-# note that place_macro cannot snap them (MPL-0036) is let pass.
-PNR_CMD = laypnr --no-guess --allow MPL-0036 -threads $(THREADS) -no_splash -exit
+# note that place_macro cannot snap them (MPL-0036) is let pass. At the top, scan_en
+# is held low by case analysis at the partitions' pins, where their timing views can't
+# follow the constant inside (STA-3793): the views keep the scan paths, which is the
+# safe side, so that note is let pass too.
+PNR_CMD = laypnr --no-guess --allow MPL-0036 --allow STA-3793 -threads $(THREADS) -no_splash -exit
 
 # $(1) stage script, $(2) log name
 define run_pnr
