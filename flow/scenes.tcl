@@ -1,14 +1,18 @@
-# Slow and fast corners in one session, the SRAMs' typical view at each. A
-# partition has one clock and no divided or generated one, so each scene times
-# as a session of its own would.
+# Slow and fast corners in one session, the SRAMs' typical view at each and the
+# partitions' own view of that corner. A partition has one clock, so each scene times
+# as a session of its own would. The top's AXI clock may take the slow latency up to
+# its gate at the fast corner too, which can only add hold repair.
 set corners {SS FF}
 
 proc read_scenes {} {
-  foreach lib [concat $::env(LIB_FILES_SS) $::env(LIB_FILES_FF) $::env(MACRO_LIB_FILES)] {
+  foreach corner_name $::corners {
+    set libs($corner_name) [concat $::env(LIB_FILES_$corner_name) [partition_views _$corner_name.lib]]
+  }
+  foreach lib [concat {*}[lmap corner_name $::corners {set libs($corner_name)}] $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
   }
   foreach corner_name $::corners {
-    define_scene $corner_name -liberty [concat $::env(LIB_FILES_$corner_name) $::env(MACRO_LIB_FILES)]
+    define_scene $corner_name -liberty [concat $libs($corner_name) $::env(MACRO_LIB_FILES)]
   }
 }
 
