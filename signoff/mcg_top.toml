@@ -1,4 +1,4 @@
-include = "signoff/mcg_top.limits.toml"
+include = ["signoff/mcg_top.limits.toml", "signoff/mcg_top.bumps.toml"]
 design = "designs/mcg_top.json"
 
 [files]
