@@ -46,3 +46,7 @@ define run_equivalence
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; test $$status -eq 0
 endef
+
+# scan shift: Poppy in four states without timing, the netlists having no time unit
+SCAN_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
+  --seed 1 --top {top} -f {files}
