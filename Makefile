@@ -150,7 +150,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def flow/gds.py
 	  > $(RESULTS_DIR)/gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/gds.log; exit 1; }
 
 $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_splash -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_splash -exit flow/picture.tcl \
 	  > $(RESULTS_DIR)/final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/final_picture.log; exit 1; }
 
 # views of the partitions that the top places
