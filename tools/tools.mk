@@ -50,3 +50,7 @@ endef
 # scan shift: Poppy in four states without timing, the netlists having no time unit
 SCAN_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
   --seed 1 --top {top} -f {files}
+
+# timing sessions of the sign-off scripts (flat timing of all levels, clock arrival):
+# laypnr's timer, which read the partitions' sign-off slack to within 4 ps
+TIMING_CMD = laypnr -threads $(THREADS) -no_splash -exit
