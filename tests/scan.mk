@@ -1,0 +1,31 @@
+# Scan chains of the stitched netlists: make scan-shift, or scan-shift-mcg_lane NETLIST_STAGE=placed
+
+NETLIST_STAGE ?= final
+SCAN_BUILD = $(BUILD)/scan
+SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/asap7.mk)
+SCAN_ORDER := $(shell sed -n 's/^export SCAN_PARTITION_ORDER = //p' flow/mcg_top.mk)
+
+# the top's netlist comes first, then those of the partitions it places
+SCAN_NETLISTS_mcg_lane = mcg_lane
+SCAN_NETLISTS_mcg_normgen = mcg_normgen
+SCAN_NETLISTS_mcg_top = mcg_top mcg_lane mcg_normgen
+
+.PHONY: scan-shift scan-shift-self-test check-scan $(addprefix scan-shift-,$(LEVELS))
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	python3 scripts/scan_shift.py --top $* \
+	  --netlist $(foreach level,$(SCAN_NETLISTS_$*),$(BUILD)/$(level)/$(NETLIST_STAGE).v) \
+	  --simulator '$(SCAN_SIM)' --chains $(SCAN_CHAIN_COUNT) --order $(SCAN_ORDER) \
+	  --build $(SCAN_BUILD)/$*.$(NETLIST_STAGE)
+
+# The hand-written cases of tests/cases/scan, and the lane's netlist with one chain
+# crossed into another and one link inverted, must each fail on the chain they break.
+scan-shift-self-test:
+	python3 scripts/scan_shift.py --self-test --top mcg_lane --netlist $(BUILD)/mcg_lane/$(NETLIST_STAGE).v \
+	  --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD)/self_test.$(NETLIST_STAGE)
+
+# in CI, on the partitions as placed there
+check-scan: check-flow
+	$(MAKE) --no-print-directory scan-shift-self-test scan-shift-mcg_lane scan-shift-mcg_normgen NETLIST_STAGE=placed
