@@ -1,0 +1,168 @@
+# Sign-off of every level from a clean build, and the project's own checks
+#
+#   make signoff                every level to GDS, the sign-off command on each, every own check
+#   make flat-timing            all levels flat, at SS and FF, in both modes
+#   make ir-sum                 IR drop of the top and the worst partition, per rail
+#   make cell-mix               SLVT share and utilisation of every level
+#   make clock-report           insertion delay and skew of every level at SS, TT and FF
+#   make signoff-summary        one table of the sign-off figures and the own checks
+#   make check-signoff-scripts  the own checks on inputs that they must reject
+
+ifndef LIB_DIR
+include flow/asap7.mk
+endif
+
+BUILD ?= build
+SIGNOFF_OUT = $(BUILD)/signoff
+CHECKS_DIR = $(BUILD)/checks
+CHECK_CASES = tests/cases/checks
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS = scan-shift reset-xcheck count-cycles flat-timing ir-sum cell-mix clock-report
+
+FLAT_INSTANCES = u_lane0:mcg_lane u_lane1:mcg_lane u_lane2:mcg_lane u_lane3:mcg_lane u_normgen:mcg_normgen
+INSTANCE_NAMES = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))
+ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVELS),flow/$(level).mk))
+PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
+
+.PHONY: signoff signoff-build signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
+  reset-xcheck count-cycles check-signoff-scripts
+
+# everything, in order; every check runs, and the target fails if any failed
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-summary || status=1; \
+	exit $$status
+
+# partitions and their views before the top that places them
+signoff-build:
+	$(MAKE) --no-print-directory final-mcg_lane
+	$(MAKE) --no-print-directory final-mcg_normgen
+	$(MAKE) --no-print-directory views-mcg_lane
+	$(MAKE) --no-print-directory views-mcg_normgen
+	$(MAKE) --no-print-directory final-mcg_top
+
+signoff-checks:
+	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo PASS > $(CHECKS_DIR)/status/$$check; \
+	  else echo FAIL > $(CHECKS_DIR)/status/$$check; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-summary:
+	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
+	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py
+
+count-cycles:
+	python3 scripts/count_cycles.py
+
+# Timing libraries of one corner. A clock gate's arc carries a condition on its
+# enables, and a gate whose enable is held high then passes no edge in the
+# timer, which leaves its registers untimed in shift mode. The sign-off command
+# times them, so the sessions read a copy of the kit's sequential cells without
+# that condition.
+CHECKS_LIBERTY = $(CHECKS_DIR)/liberty
+SEQ_COPIES = $(foreach corner,$(CORNERS),$(foreach vt,$(VT_TAGS),$(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+timing_libs = $(foreach lib,$(LIB_FILES_$(1)),$(if $(findstring _SEQ_,$(lib)),$(CHECKS_LIBERTY)/$(notdir $(lib)),$(lib))) \
+  $(foreach macro,$(ALL_MACROS),$(LIB_DIR)/$(macro).lib)
+TIMING_LEFS = $(TECH_LEF) $(SC_LEF) $(foreach macro,$(ALL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(CHECKS_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+
+# Flat timing, one session for each mode and corner. FLAT_LEVEL=mcg_lane times a
+# partition alone, which must agree with its own sign-off.
+FLAT_LEVEL ?= mcg_top
+FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+flat_mode = $(word 1,$(subst -, ,$*))
+flat_corner = $(word 2,$(subst -, ,$*))
+flat_dir = $(CHECKS_DIR)/flat/$(FLAT_LEVEL)/$(flat_mode)_$(flat_corner)
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
+
+flat-timing-%: $(SEQ_COPIES)
+	@rm -rf $(flat_dir) && mkdir -p $(flat_dir)
+	@FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_SDC=constraints/$(FLAT_LEVEL).$(flat_mode).sdc \
+	  FLAT_INSTANCES="$(if $(filter mcg_top,$(FLAT_LEVEL)),$(FLAT_INSTANCES))" FLAT_TYPICAL_MACROS="$(PARTITION_MACROS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,$(flat_corner))" FLAT_REPORT=$(flat_dir) \
+	  $(TIMING_CMD) scripts/flat_timing.tcl > $(flat_dir)/flat.log 2>&1; status=$$?; \
+	  grep -h "^FLAT\|^Error" $(flat_dir)/flat.log || tail -5 $(flat_dir)/flat.log; exit $$status
+
+# IR drop and cell mix
+ir-sum:
+	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) --top mcg_top --partitions $(PARTITIONS) \
+	  --json $(CHECKS_DIR)/ir_sum.json
+
+cell-mix:
+	python3 scripts/cell_mix.py --signoff $(SIGNOFF_OUT) --top mcg_top --partitions $(PARTITIONS) \
+	  --json $(CHECKS_DIR)/cell_mix.json
+
+# clock arrival, one session for each level and corner, then the whole tree
+CLOCK_SESSIONS = $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),clock-session-$(level)-$(corner)))
+clock_level = $(word 1,$(subst -, ,$*))
+clock_corner = $(word 2,$(subst -, ,$*))
+
+clock-report:
+	@rm -rf $(CHECKS_DIR)/clock && mkdir -p $(CHECKS_DIR)/clock
+	@status=0; $(MAKE) --no-print-directory -k $(CLOCK_SESSIONS) || status=1; \
+	python3 scripts/clock_report.py --clocks $(CHECKS_DIR)/clock --signoff $(SIGNOFF_OUT) --flat $(CHECKS_DIR)/flat/mcg_top \
+	  --top mcg_top --partitions $(PARTITIONS) --json $(CHECKS_DIR)/clock_report.json || status=1; \
+	exit $$status
+
+# The top's session reads the partitions' timing views, since its database
+# holds them as blocks.
+clock-session-%: $(SEQ_COPIES)
+	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(clock_level).func.sdc \
+	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter mcg_top,$(clock_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(clock_corner).lib))" \
+	  CLOCK_DB=$(BUILD)/$(clock_level)/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
+	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" \
+	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
+	  $(TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
+	  grep -h "^CLOCK\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
+
+# Self-tests: each check passes a good case and rejects every bad one for the
+# reason that the case was made for.
+SELF_TEST = $(CHECKS_DIR)/self_test
+
+# $(1) command, $(2) the message that its failure must give
+define must_fail
+	@$(1) > $(SELF_TEST)/last.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '$(2)' $(SELF_TEST)/last.log; then \
+	  cat $(SELF_TEST)/last.log; echo "check-signoff-scripts: expected a failure with '$(2)'"; exit 1; \
+	fi; \
+	echo "rejected as expected: $(2)"
+endef
+
+# $(1) case folder, $(2) SDC of the case
+flat_case = FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=SS FLAT_INSTANCES=u_part:flat_part FLAT_TYPICAL_MACROS= \
+  FLAT_SDC=$(CHECK_CASES)/flat/$(2).sdc SIGNOFF_OUT=$(CHECK_CASES)/flat/$(1) FLAT_LEFS="$(TIMING_LEFS)" \
+  FLAT_LIBS="$(call timing_libs,SS)" FLAT_REPORT=$(SELF_TEST)/flat_$(1)_$(2) $(TIMING_CMD) scripts/flat_timing.tcl
+
+check-signoff-scripts: $(SEQ_COPIES)
+	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
+	@$(call flat_case,good,flat_case) > $(SELF_TEST)/flat_good.log 2>&1 || { tail -5 $(SELF_TEST)/flat_good.log; exit 1; }
+	$(call must_fail,$(call flat_case,unannotated,flat_case),nets without parasitics in u_part)
+	$(call must_fail,$(call flat_case,good,flat_case.tight),setup slack -)
+	$(call must_fail,$(call flat_case,good,flat_case.open),1 unconstrained endpoints)
+	python3 scripts/ir_sum.py --signoff $(CHECK_CASES)/ir/good > $(SELF_TEST)/ir_good.log
+	$(call must_fail,python3 scripts/ir_sum.py --signoff $(CHECK_CASES)/ir/over,VDD drops 3.100 % in all)
+	$(call must_fail,python3 scripts/ir_sum.py --signoff $(CHECK_CASES)/ir/missing,VSS.voltage.csv)
+	python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/good > $(SELF_TEST)/mix_good.log
+	$(call must_fail,python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/slvt,mcg_lane: SLVT is 50.00 %)
+	python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions --signoff $(CHECK_CASES)/clock/signoff \
+	  --flat $(SELF_TEST) > $(SELF_TEST)/clock_good.log
+	$(call must_fail,python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions \
+	  --signoff $(CHECK_CASES)/clock/missing --flat $(SELF_TEST),no insertion of mcg_lane at FF)
+	$(call must_fail,python3 scripts/signoff_summary.py --signoff $(CHECK_CASES)/summary/signoff \
+	  --checks $(CHECK_CASES)/summary/checks,SIGNOFF SUMMARY FAIL)
