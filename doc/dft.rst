@@ -46,7 +46,7 @@ every chain, so the polarity is the same in the placed and routed
 netlists.
 
 =================  ======================================  ==========================
-Level              Polarity of chains 0 to 3               Inverters added, routed
+Level              Polarity of chains 0 to 3               Inverters added by routing
 =================  ======================================  ==========================
 ``mcg_lane``       true, true, true, inverted              6, 2, 16, 28
 ``mcg_normgen``    true, inverted, inverted, inverted      0, 0, 12, 24
