@@ -57,3 +57,7 @@ check-flow:
 # early sign-off checks on each placed level
 check-early: check-flow
 	$(MAKE) early
+
+# scan chains of the placed partitions
+include tests/scan.mk
+check: check-scan
