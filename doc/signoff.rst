@@ -1,0 +1,203 @@
+Sign-off scripts
+================
+
+Every level is judged by the sign-off command with its own configuration in
+``signoff/``. That run sees one level at a time: the top times the lanes and
+the generator through their Liberty views, and each partition takes ideal
+supplies at its pins. A few targets of the specification span the levels or
+are not measured by the command, and the project's own scripts cover them.
+They read the sign-off outputs of every level (``build/signoff/LEVEL/``) and
+the flow's routed databases, and never repeat a check that the command
+makes.
+
+========================  ====================================================  ======================================
+Script                    What it checks                                        Limit
+========================  ====================================================  ======================================
+``flat_timing.tcl``       setup and hold of all levels timed as one design,     no negative slack, every loaded net
+                          at SS and FF in both modes                            annotated, every endpoint constrained
+``ir_sum.py``             static IR drop of the top plus the worst partition,   3% per rail
+                          per rail
+``cell_mix.py``           SLVT share of the placed cells, per level and for     35% of cells
+                          the whole design, and the final utilisation
+``clock_report.tcl``,     insertion delay and skew at every level and corner,   none, a report
+``clock_report.py``       and the whole tree from ``clk`` to a partition
+                          register
+``signoff_summary.py``    one table of every level's sign-off figures and of    every level PASS and every own check
+                          the own checks, for ``runs/``                         PASS
+========================  ====================================================  ======================================
+
+The limits come from the Negombo-MCG requirements (Targets; Verification
+and sign-off) and, for the split of the IR drop, from the Plan (Power). The
+scan shift simulation (``tests/scan.mk``), the four-state reset check and
+the cycle counts of the 8-cycle and 16-cycle bounds are the other own
+checks, and ``make signoff`` runs them with these.
+
+Running them
+------------
+
+``make signoff`` starts from whatever ``build/`` holds, so from a clean
+checkout it builds everything. It routes the lane and the generator to GDS,
+writes their views, routes the top, and runs the sign-off command on
+``mcg_lane``, ``mcg_normgen`` and ``mcg_top``, one at a time, each into
+``build/signoff/LEVEL``. It then runs every own check and the summary. A
+failing level or check does not stop the others, and the target fails at
+the end if anything failed.
+
+===============================  ==========================================================
+Command                          What it does
+===============================  ==========================================================
+``make signoff``                 build, sign-off of every level, own checks, summary
+``make signoff-checks``          the own checks alone, on the sign-off outputs in ``build/``
+``make flat-timing``             four flat sessions of the top (``FLAT_LEVEL=mcg_lane``
+                                 times a partition alone)
+``make ir-sum``                  IR drop added over the levels
+``make cell-mix``                SLVT share and utilisation
+``make clock-report``            nine clock sessions and the whole tree
+``make signoff-summary``         ``build/checks/signoff_summary.rst``
+``make check-signoff-scripts``   each script on the cases of ``tests/cases/checks``
+===============================  ==========================================================
+
+The results go to ``build/checks/``: one folder per flat session with
+``flat.json`` and ``paths.rpt``, ``ir_sum.json``, ``cell_mix.json``,
+``clock_report.json``, and a ``status/`` file with PASS or FAIL for every
+check that ``make signoff-checks`` ran. A check with no status file is
+reported as not run, never as passed. The timing sessions run in the
+place-and-route tool, which the Tools page in ``tools/`` names.
+
+``make check-signoff-scripts`` takes about three seconds. Each script must
+pass a good case and reject every bad one with the message that the case
+was made for, so a crash does not count as a rejection.
+
+Flat timing
+-----------
+
+The sign-off command times the top with each partition as a Liberty view,
+so paths inside a partition are not seen, and the views' arcs are only as
+good as the conditions they were written under. Flat timing reads the
+whole design at once. Each session loads the kit's LVT and SLVT cells and
+the four SRAMs at one corner (never the partitions' own views), each
+level's final netlist (``layout/final.v`` of its sign-off output), links
+``mcg_top`` with its hierarchy kept, reads the top's SPEF, and reads each
+partition's SPEF for every instance with ``read_spef -path``. It then reads
+the top's SDC for the mode with the clock tree taken as built.
+
+There are four sessions: ``func`` and ``shift`` at SS and at FF. A session
+fails on negative setup or hold slack, on any loaded net without parasitics
+in any instance or at the top, or on an endpoint without a timing check.
+Output pins that drive nothing (the unused carry outputs of adders) have no
+wire, so they are not counted as unannotated. ``paths.rpt`` holds the ten
+worst endpoints of each path group, the worst setup and hold path in full,
+and the worst path through the boundary of each partition instance.
+
+Three details differ from a plain session:
+
+* The SRAMs of the partitions get the same 10% derate that their own SDCs
+  give them for the typical-only view. The top's SDC cannot name those
+  cells, because they are hidden inside the partitions at the top.
+* The kit's clock gate carries a condition on its enables that stops every
+  edge in the timer once the test enable is held high, so the registers
+  behind a gate would go untimed in ``shift``. The sessions read a copy of
+  the sequential cells without that condition, as the sign-off command
+  does.
+* The top's port budgets count from the mean clock arrival of the
+  registers. Flat, that mean includes every partition register, so the
+  budgets can sit a few picoseconds away from where the top's own run put
+  them.
+
+Before the top was routed, the script was checked against the partitions'
+route trial (commit ``65137d5``): each partition timed alone with
+``make flat-timing FLAT_LEVEL=...`` at commit ``bba7071``, against the same
+trial's sign-off report.
+
+==============  ==============  ==============  ===============  ==============
+Session         Lane setup ps   Lane hold ps    Generator setup  Generator hold
+==============  ==============  ==============  ===============  ==============
+func, SS        54.6 (58.5)     24.3 (24.4)     71.0 (72.5)      30.1 (30.1)
+func, FF        258.4 (258.1)   11.4 (11.1)     284.3 (284.6)    13.0 (13.0)
+shift, SS       3,605.9         24.3 (24.4)     3,638.6          30.1 (30.1)
+                (3,608.3)                       (3,639.6)
+shift, FF       3,758.4         11.4 (11.1)     3,784.3          13.0 (13.0)
+                (3,758.1)                       (3,784.6)
+==============  ==============  ==============  ===============  ==============
+
+The sign-off figure is in brackets. Setup agrees within 3.9 ps and hold
+within 0.3 ps. The difference comes from the timer, because the same script
+in OpenROAD gives the sign-off figures to 0.1 ps. Every net was
+annotated and every endpoint constrained. These rest on the SRAMs' typical
+view and are estimates. The flat top has not yet been run on a signed-off
+top.
+
+IR drop over the levels
+-----------------------
+
+The partitions' own runs feed each supply at their pins as if those were
+ideal, and the top's run does the same at its bumps. The drops add, so the
+3% limit per rail is shared as 2.0% at the top and 1.0% in each partition.
+The sign-off command holds each level to its share. ``ir_sum.py`` adds the
+top's drop to that of the worse partition, per rail (``VDD``, ``VSS``), and
+fails above 3%. For example, 1.2% at the top and 0.5% in the generator give
+1.7% on ``VDD``.
+
+Each level's drop is read from its ``ir/NET.voltage.csv``, as the worst pin
+voltage against the 0.7 V supply of the typical corner at which the
+analysis runs (``VSS`` drops by its highest voltage). It must agree with
+the ``drop/NET`` item of the level's ``report.json`` within 0.01 points, so
+a voltage file from another run is caught. A missing level, net, file or
+item fails the check.
+
+Cell mix
+--------
+
+``cell_mix.py`` counts the components of each level's final DEF by library
+cell name. The suffix of an ASAP7 cell gives its threshold (``_SL`` for
+SLVT, ``_L`` for LVT, ``_R`` for RVT). Fill and tap cells are left out,
+because they hold no logic and fill comes in an SLVT flavour too, so
+counting it would move the share with the area left over. SRAMs and
+partition instances are left out as well. The count must equal the
+``placed_cells`` figure of the level's sign-off report, which leaves out
+the same kinds, or the check fails.
+
+The share must be at most 35% at every level and for the whole design,
+which counts the top's own cells and each placed copy of a partition (four
+lanes, one generator). Utilisation comes from the sign-off report
+(``utilisation_pct``, cells, taps and macros over the core) and is
+reported only. The 54% starting utilisation is a floorplan target, which
+``scripts/check_floorplan.py`` holds at placement.
+
+Clock insertion and skew
+------------------------
+
+``clock_report.tcl`` reads a level's routed database (``10_final.odb``),
+its SPEF from sign-off at one corner, and its functional SDC, and takes the
+arrival of every edge-triggered register's clock pin, midway between the
+early and late arrival as the sign-off command does. SRAMs and clock gates
+are left out. It runs for every level at SS, TT and FF. At the top it also
+takes the arrival at each partition's ``clk`` pin, with the partitions'
+timing views in place of their netlists.
+
+``clock_report.py`` tabulates the minimum, mean and maximum arrival and the
+skew (maximum less minimum) of each level, clock and corner. For each
+partition instance it adds the arrival at its ``clk`` pin to the
+partition's own insertion (the mean ``clock_arrival_clk_func_CORNER_ns`` of
+its sign-off report, and the minimum and maximum of its own session), so
+the tree from the top's ``clk`` port to a partition register is shown in
+one line, and it gives the spread over every register on ``clk``. It fails
+only when a session, a figure or a partition pin is missing.
+
+The sum counts the partition's clock port twice in part. A partition's own
+insertion starts at a port driven by the modelled ``BUFx4`` of its SDC,
+while at the top the real clock buffer's delay is already in the arrival at
+the pin. So the sum lies later than the arrival that flat timing finds at
+the same registers. Where a flat session exists, its mean is shown beside
+the sum for comparison.
+
+Summary
+-------
+
+``signoff_summary.py`` writes one reStructuredText table of every level
+(verdict, worst setup and hold slack, placed cells, utilisation, IR drop,
+power, clock latency, router violations and the checks that failed) and one
+of the own checks with their verdicts and main figures, headed by the
+commit. It fails unless every level says PASS and every own check passed,
+which is what signing off the design takes. The table is meant to be
+copied into a run record.
