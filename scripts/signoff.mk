@@ -24,18 +24,26 @@ INSTANCE_NAMES = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair
 ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVELS),flow/$(level).mk))
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
-.PHONY: signoff signoff-build signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
+.PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
   reset-xcheck count-cycles check-signoff-scripts
 
-# everything, in order; every check runs, and the target fails if any failed
+# Everything, in order. Every level and check runs, and the target fails at the
+# end if any failed. The sign-off runs stand in a recipe of their own, without
+# a sub-make, so that make -n only lists them.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 signoff:
 	$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory signoff-levels; levels=$$?; \
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	$(MAKE) --no-print-directory signoff-summary; summary=$$?; \
+	test $$levels -eq 0 -a $$checks -eq 0 -a $$summary -eq 0
+
+signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-summary || status=1; \
 	exit $$status
 
 # partitions and their views before the top that places them
@@ -50,8 +58,8 @@ signoff-checks:
 	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then echo PASS > $(CHECKS_DIR)/status/$$check; \
-	  else echo FAIL > $(CHECKS_DIR)/status/$$check; status=1; fi; \
+	  $(MAKE) --no-print-directory $$check && result=PASS || { result=FAIL; status=1; }; \
+	  $(if $(DRY_RUN),:,echo $$result > $(CHECKS_DIR)/status/$$check); \
 	done; \
 	exit $$status
 
@@ -108,17 +116,17 @@ cell-mix:
 	python3 scripts/cell_mix.py --signoff $(SIGNOFF_OUT) --top mcg_top --partitions $(PARTITIONS) \
 	  --json $(CHECKS_DIR)/cell_mix.json
 
-# clock arrival, one session for each level and corner, then the whole tree
+# Clock arrival, one session for each level and corner, then the whole tree. A
+# session that fails leaves no complete figures, which the report then rejects.
 CLOCK_SESSIONS = $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),clock-session-$(level)-$(corner)))
 clock_level = $(word 1,$(subst -, ,$*))
 clock_corner = $(word 2,$(subst -, ,$*))
 
 clock-report:
 	@rm -rf $(CHECKS_DIR)/clock && mkdir -p $(CHECKS_DIR)/clock
-	@status=0; $(MAKE) --no-print-directory -k $(CLOCK_SESSIONS) || status=1; \
+	-@$(MAKE) --no-print-directory -k $(CLOCK_SESSIONS)
 	python3 scripts/clock_report.py --clocks $(CHECKS_DIR)/clock --signoff $(SIGNOFF_OUT) --flat $(CHECKS_DIR)/flat/mcg_top \
-	  --top mcg_top --partitions $(PARTITIONS) --json $(CHECKS_DIR)/clock_report.json || status=1; \
-	exit $$status
+	  --top mcg_top --partitions $(PARTITIONS) --json $(CHECKS_DIR)/clock_report.json
 
 # The top's session reads the partitions' timing views, since its database
 # holds them as blocks.
