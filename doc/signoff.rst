@@ -64,7 +64,7 @@ check that ``make signoff-checks`` ran. A check with no status file is
 reported as not run, never as passed. The timing sessions run in the
 place-and-route tool, which the Tools page in ``tools/`` names.
 
-``make check-signoff-scripts`` takes about three seconds. Each script must
+``make check-signoff-scripts`` takes about five seconds. Each script must
 pass a good case and reject every bad one with the message that the case
 was made for, so a crash does not count as a rejection.
 
@@ -171,7 +171,9 @@ Clock insertion and skew
 its SPEF from sign-off at one corner, and its functional SDC, and takes the
 arrival of every edge-triggered register's clock pin, midway between the
 early and late arrival as the sign-off command does. SRAMs and clock gates
-are left out. It runs for every level at SS, TT and FF. At the top it also
+are left out. A loaded net without parasitics fails the session, since it
+means that the SPEF does not belong to that database. It runs for every
+level at SS, TT and FF. At the top it also
 takes the arrival at each partition's ``clk`` pin, with the partitions'
 timing views in place of their netlists.
 

@@ -19,6 +19,26 @@ set ::clock_tree_built 1
 read_sdc [need_file $::env(CLOCK_SDC)]
 set_cmd_units -time ns
 
+# Every net with a load has parasitics, or the SPEF is not of this database.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "report_parasitic_annotation gave no count:\n$annotation"
+}
+set bare 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr bare
+  }
+}
+if {$bare} {
+  error "$bare loaded nets of $level have no parasitics"
+}
+
 # The arrival of a pin is taken midway between its early and late arrival, so
 # the derates of the SDC cancel out as they do in the sign-off's mean arrival.
 proc arrival {pin} {

@@ -157,6 +157,11 @@ flat_case = FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=SS FLAT_INSTANCES=u_pa
   FLAT_SDC=$(CHECK_CASES)/flat/$(2).sdc SIGNOFF_OUT=$(CHECK_CASES)/flat/$(1) FLAT_LEFS="$(TIMING_LEFS)" \
   FLAT_LIBS="$(call timing_libs,SS)" FLAT_REPORT=$(SELF_TEST)/flat_$(1)_$(2) $(TIMING_CMD) scripts/flat_timing.tcl
 
+# $(1) case folder of the partition's parasitics
+clock_case = CLOCK_LEVEL=flat_part CLOCK_CORNER=SS CLOCK_LIBS="$(call timing_libs,SS)" CLOCK_DB=$(SELF_TEST)/flat_part.odb \
+  CLOCK_SPEF=$(CHECK_CASES)/flat/$(1)/flat_part/parasitics/SS.spef CLOCK_SDC=$(CHECK_CASES)/clock/flat_part.sdc \
+  CLOCK_INSTANCES= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(TIMING_CMD) scripts/clock_report.tcl
+
 check-signoff-scripts: $(SEQ_COPIES)
 	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
 	@$(call flat_case,good,flat_case) > $(SELF_TEST)/flat_good.log 2>&1 || { tail -5 $(SELF_TEST)/flat_good.log; exit 1; }
@@ -168,6 +173,10 @@ check-signoff-scripts: $(SEQ_COPIES)
 	$(call must_fail,python3 scripts/ir_sum.py --signoff $(CHECK_CASES)/ir/missing,VSS.voltage.csv)
 	python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/good > $(SELF_TEST)/mix_good.log
 	$(call must_fail,python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/slvt,mcg_lane: SLVT is 50.00 %)
+	@FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,SS)" CASE_DB=$(SELF_TEST)/flat_part.odb \
+	  $(TIMING_CMD) $(CHECK_CASES)/clock/case_db.tcl > $(SELF_TEST)/case_db.log 2>&1 || { tail -5 $(SELF_TEST)/case_db.log; exit 1; }
+	@$(call clock_case,good) > $(SELF_TEST)/clock_session.log 2>&1 || { tail -5 $(SELF_TEST)/clock_session.log; exit 1; }
+	$(call must_fail,$(call clock_case,unannotated),1 loaded nets of flat_part have no parasitics)
 	python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions --signoff $(CHECK_CASES)/clock/signoff \
 	  --flat $(SELF_TEST) > $(SELF_TEST)/clock_good.log
 	$(call must_fail,python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions \
