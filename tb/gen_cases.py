@@ -13,11 +13,12 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model.descriptor import pack_run  # noqa: E402
+from model.descriptor import pack_run, unpack_run  # noqa: E402
 from model.driver import (RunParameters, bad_opcode, build_run, drain, extended,  # noqa: E402
                           field_out_of_range, reserved_bit, truncated)
 from model.engine import Engine  # noqa: E402
-from model.fp32 import f2b  # noqa: E402
+from model.fp32 import POS_INF, b2f, f2b, fma  # noqa: E402
+from model.icdf import MASK31, pack_entry, segment, split_entry  # noqa: E402
 from model.rng import uniforms  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "bench"
@@ -34,6 +35,10 @@ SPOT_RATIOS = [1.0, 0.93, 1.12, 0.71, 1.6, 0.97, 1.05, 0.45]
 # Entries of the second table, moved by a few hundred units of 2^-21 in c0.
 # Most uniforms fall in segments 112 to 119, so every job sees the change.
 PERTURBED_ENTRIES = {100: 517, 113: 301, 117: -263, 118: 409}
+
+# Entries of the second table whose quadratic leaves the 24-bit range over almost all of the
+# segment, below zero in 116 and above 2^24 - 1 in 119, so the generator clamps both ways.
+CLAMPED_ENTRIES = {116: (0x001000, -(1 << 21)), 119: (0xFFF000, (1 << 21) - 1)}
 
 
 # 64-bit keys of the tail jobs with the channel (0 for A, 1 for B) and tail distances they reach
@@ -61,7 +66,29 @@ def perturbed(table):
     for entry, step in PERTURBED_ENTRIES.items():
         c0 = (changed[entry] & 0xFFFFFF) + step
         changed[entry] = (changed[entry] & ~0xFFFFFF) | (c0 & 0xFFFFFF)
+    for entry, (c0, c1) in CLAMPED_ENTRIES.items():
+        changed[entry] = pack_entry(c0, c1, split_entry(changed[entry])[2])
     return changed
+
+
+def clamps(words, table):
+    """Draws of a run descriptor whose inverse-CDF sum falls below 0 and above 2^24 - 1."""
+    job, _ = unpack_run(words)
+    low = high = 0
+    for batch in range(job["batches"]):
+        for t in range(job["steps"]):
+            for pair in range(job["paths"] // 2):
+                for u in range(job["underlyings"]):
+                    for r in uniforms(job["seed"], job["tag"], job["paths"], batch, t, pair, u):
+                        d = r & MASK31
+                        if r >> 31:
+                            d = ~d & MASK31
+                        entry, x = segment(d)
+                        c0, c1, c2 = split_entry(table[entry])
+                        total = c0 + ((c1 * x) >> 16) + ((c2 * ((x * x) >> 16)) >> 16)
+                        low += total < 0
+                        high += total >= 1 << 24
+    return low, high
 
 
 def seed_of(name):
@@ -303,11 +330,17 @@ def table_load(table):
     case = Case("table_load", table)
     case.send(job(2, 32, 1, 16, tag=0x71, position=60, seed=0x7100))
     case.engine.load_table(second)
-    moved = case.send(job(2, 8, 1, 4, tag=0x72, position=61, seed=0x7200))
+    during = job(2, 8, 1, 4, tag=0x72, position=61, seed=0x7200)
+    moved = case.send(during)
 
     # The third descriptor is partly received when the second load begins, so
     # it has started and runs on the table of that time.
-    case.send(job(2, 8, 1, 3, tag=0x73, position=62, seed=0x7300))
+    started = job(2, 8, 1, 3, tag=0x73, position=62, seed=0x7300)
+    case.send(started)
+    for words in (during, started):
+        low, high = clamps(words, second)
+        if not low or not high:
+            raise AssertionError(f"a job on the second table clamps {low} draws at 0 and {high} at the top")
     case.engine.load_table(table)
     case.send(job(1, 8, 1, 3, tag=0x74, position=63, seed=0x7400))
     case.send(drain(60, 4, tag=0xD8))
@@ -436,7 +469,33 @@ def batches(table):
             raise AssertionError(f"key {key:016x} gives tail distance {distance} on channel {channel}")
         case.send(job(1, 8, 1, 2, tag=tag, position=114 + number, seed=None, key=key, vols=[0.1], ratios=[0.45],
                       coupon=0.05, coupon_mask=0b11, coupon_level=math.log(0.2)))
-    case.send(drain(110, 4 + len(TAIL_KEYS), tag=0xDE))
+
+    # Values at the ends of the number range. In the first job the log price stays near -9.5, below
+    # -8, where the exponential shifts its argument left instead of right, and m_spot = 2^100 takes
+    # the spot tangent to infinity in step 1, so step 2 and the payoff take an infinite operand and
+    # pathwise delta saturates high. Its rate tangent is dt = 1 after step 0, and m_rate = 1 - 2^-24
+    # makes step 1 round 2 - 2^-24 up to 2.0, a carry into the exponent. In the second job the spot
+    # tangent is -2^40, so pathwise delta saturates low. The third starts at a log price of -85,
+    # where the exponential gives 0, and its spot tangent of 2^120 would lift any other result
+    # there into the delta sum.
+    m_rate = 1.0 - 2.0**-24
+    if fma(f2b(1.0), f2b(m_rate), f2b(1.0)) != f2b(2.0):
+        raise AssertionError("the rate tangent does not round up to 2.0")
+    ranges = [
+        job(1, 8, 1, 3, tag=0xC5, position=118, seed=0xC500, ratios=[math.exp(-9.5)],
+            multipliers={"m_spot": 2.0**100, "m_rate": m_rate, "dt": 1.0}),
+        job(1, 8, 1, 1, tag=0xC6, position=119, seed=0xC600, ratios=[0.3], multipliers={"m_spot": -2.0**40}),
+        job(1, 8, 1, 1, tag=0xC7, position=120, seed=0xC700, ratios=[math.exp(-85.0)],
+            multipliers={"m_spot": 2.0**120}),
+    ]
+    paths = [case.send(words).batches[0].paths for words in ranges]
+    if not all(p.greeks[2] == POS_INF and -80.0 < b2f(p.x) < -8.0 for p in paths[0]):
+        raise AssertionError("the first range job leaves -80 to -8 or keeps a finite delta")
+    if not all(b2f(p.greeks[2]) <= -2.0**31 for p in paths[1]):
+        raise AssertionError("the second range job does not saturate pathwise delta")
+    if not all(b2f(p.x) <= -80.0 and p.greeks[0] == 0 and p.greeks[2] == 0 for p in paths[2]):
+        raise AssertionError("the third range job does not reach the exponential's zero")
+    case.send(drain(110, 4 + len(TAIL_KEYS) + len(ranges), tag=0xDE))
     return case
 
 

@@ -1337,6 +1337,9 @@ module mcg_tb;
     int last_error;
     logic [63:0] word;
     job_gap_percent = 30;
+
+    // The sink takes few result words while the faults arrive, so records queue behind each other.
+    res_ready_percent = 10;
     start_run();
 
     // The last eight packets are four jobs with a discarded descriptor before each of the last
@@ -1348,6 +1351,7 @@ module mcg_tb;
     tail = phase_packets(0) - 8;
     allow_packets(tail);
     wait_packets(tail);
+    res_ready_percent = 80;
     for (int i = 1; i <= 8; i++) begin
       core_cycles(64);
       allow_packets(tail + i);
@@ -1401,6 +1405,7 @@ module mcg_tb;
     expect_write_error(REG_UNMAPPED, 32'h1, 4'hF, "write to an unmapped address");
     expect_read_error(REG_UNMAPPED, "read of an unmapped address");
     expect_read_error(12'h7FC, "read of an unmapped address");
+    expect_read_error(REG_ID + 12'h2, "read of ID at an unaligned address");
     write_register(REG_CTRL, 32'hFFFF_FFFE);
     expect_register(REG_CTRL, 32'h0, "CTRL bits other than TBL_LOAD");
 
@@ -1427,6 +1432,10 @@ module mcg_tb;
       fail("the job that arrived during the load ran before it");
     end
     load_table_entries("tests/cases/bench/table_load.table.hex");
+
+    // An unaligned high-word write to entry 117 must be refused even under the grant, or the
+    // next two jobs would run on a wrong entry.
+    expect_write_error(REG_TABLE + 12'h3AD, 32'hFFFF_FFFF, 4'hF, "table write at an unaligned address");
     write_register(REG_CTRL, 32'h0);
     wait_any_lane_busy();
 
