@@ -10,6 +10,7 @@ bit, and the testbench and the model are written from them.
    :maxdepth: 2
 
    plan
+   floorplan
    interface
    numerics
    partitions
