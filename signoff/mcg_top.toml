@@ -54,3 +54,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[coverage.exclude]]
+module = "mcg_exp32"
+text = ["mant_raw[24] ? mant_raw[23:1]"]
+reason = "T[i] * poly stays below 2^44 for every table index and reduced fraction (the largest mantissa, at i = 63, is 16,777,180), so mant_raw[24] is never set and the renormalizing arm is never taken"
+
+[[coverage.exclude]]
+module = "mcg_fp32_zq"
+text = ["if (is_nan)"]
+reason = "the score unit converts only the generator's normals, which are integer conversions and never NaN"
+
+[[coverage.exclude]]
+module = "mcg_lane_ctrl"
+text = ["token_pair[depth] == pair && token_under[depth] == under"]
+reason = "a batch has at least 8 paths, so issue passes at least four pair and underlying entries before it returns to one, and the tokens reach back only one frame with one pipe and three with two. The interlock guards against schedule changes, and no legal descriptor trips it"
+
+[[coverage.exclude]]
+module = "mcg_seq"
+text = ["if (command_step)"]
+reason = "a claimed lane is idle and keeps its job port ready through the whole descriptor, and the generator holds no words of that lane, so the start or discard word is never held in COMMAND"
+
+[[coverage.exclude]]
+module = "mcg_seq"
+text = ["default: begin"]
+reason = "the state register holds seven states in three bits, and no input leads to the eighth code, which the arm would send back to IDLE"
