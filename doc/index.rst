@@ -16,3 +16,5 @@ bit, and the testbench and the model are written from them.
    partitions
    design_review
    integration
+   dft
+   signoff
