@@ -51,6 +51,10 @@ endef
 SCAN_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
   --seed 1 --top {top} -f {files}
 
-# timing sessions of the sign-off scripts (flat timing of all levels, clock arrival):
-# laypnr's timer, which read the partitions' sign-off slack to within 4 ps
-TIMING_CMD = laypnr -threads $(THREADS) -no_splash -exit
+# Flat timing of the sign-off scripts runs in sta, which gives the sign-off command's
+# slack. laypnr's own timer read the lane's setup at SS 11 ps low, and openroad leaves
+# the nets that cross a partition's edge partly without parasitics.
+FLAT_TIMING_CMD = sta -threads $(THREADS) -no_splash -exit
+
+# clock arrival on the flow's routed databases, which only laypnr reads
+CLOCK_TIMING_CMD = laypnr -threads $(THREADS) -no_splash -exit
