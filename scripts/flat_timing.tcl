@@ -21,9 +21,14 @@ proc need_file {path} {
   return $path
 }
 
-# libraries and views
-foreach lef $::env(FLAT_LEFS) {
-  read_lef [need_file $lef]
+# Libraries and views. The timer on its own links from Liberty and keeps the
+# hierarchy. OpenROAD needs the LEF, and -hier to keep the hierarchy that
+# read_spef -path reads into.
+set with_database [llength [info commands read_lef]]
+if {$with_database} {
+  foreach lef $::env(FLAT_LEFS) {
+    read_lef [need_file $lef]
+  }
 }
 foreach lib $::env(FLAT_LIBS) {
   read_liberty [need_file $lib]
@@ -34,7 +39,11 @@ read_verilog [need_file $signoff_dir/$top/layout/final.v]
 foreach level [lsort -unique [dict values $partitions]] {
   read_verilog [need_file $signoff_dir/$level/layout/final.v]
 }
-link_design -hier $top
+if {$with_database} {
+  link_design -hier $top
+} else {
+  link_design $top
+}
 
 # parasitics of every level
 read_spef [need_file $signoff_dir/$top/parasitics/$corner.spef]
@@ -67,32 +76,38 @@ foreach value [list $setup_wns $hold_wns] {
   }
 }
 
-# Drivers without parasitics, by level. A driver whose net has no load is
-# left out, because the router draws no wire for it (unused adder carries).
+# Drivers without parasitics or with only part of them, by level. A driver
+# whose net has no load is left out, because the router draws no wire for it
+# (unused adder carries).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-  error "report_parasitic_annotation gave no count:\n$annotation"
-}
 set unannotated [dict create $top 0]
 dict for {instance level} $partitions {
   dict set unannotated $instance 0
 }
-set examples {}
+set sections 0
+set listed 0
 set counted 0
+set examples {}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
+    incr sections
+    incr listed $count
+    continue
+  }
+  # a partly annotated driver lists its bare loads below it, further indented
+  if {$name eq "" || [string match "  *" $line]} {
     continue
   }
   incr counted
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     error "unannotated driver $name is neither a pin nor a port"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {![llength $net] || $net eq "NULL"} {
     continue
   }
@@ -111,8 +126,8 @@ foreach line [split $annotation "\n"] {
     lappend examples $name
   }
 }
-if {$counted != $listed} {
-  error "report_parasitic_annotation counted $listed drivers and listed $counted"
+if {$sections != 2 || $counted != $listed} {
+  error "report_parasitic_annotation counted $listed drivers and listed $counted:\n[string range $annotation 0 2000]"
 }
 
 # endpoints without a check

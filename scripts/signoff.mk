@@ -104,7 +104,7 @@ flat-timing-%: $(SEQ_COPIES)
 	@FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_SDC=constraints/$(FLAT_LEVEL).$(flat_mode).sdc \
 	  FLAT_INSTANCES="$(if $(filter mcg_top,$(FLAT_LEVEL)),$(FLAT_INSTANCES))" FLAT_TYPICAL_MACROS="$(PARTITION_MACROS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,$(flat_corner))" FLAT_REPORT=$(flat_dir) \
-	  $(TIMING_CMD) scripts/flat_timing.tcl > $(flat_dir)/flat.log 2>&1; status=$$?; \
+	  $(FLAT_TIMING_CMD) scripts/flat_timing.tcl > $(flat_dir)/flat.log 2>&1; status=$$?; \
 	  grep -h "^FLAT\|^Error" $(flat_dir)/flat.log || tail -5 $(flat_dir)/flat.log; exit $$status
 
 # IR drop and cell mix
@@ -136,7 +136,7 @@ clock-session-%: $(SEQ_COPIES)
 	  CLOCK_DB=$(BUILD)/$(clock_level)/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
 	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" \
 	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
-	  $(TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
+	  $(CLOCK_TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
 	  grep -h "^CLOCK\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
 
 # Self-tests: each check passes a good case and rejects every bad one for the
@@ -155,12 +155,12 @@ endef
 # $(1) case folder, $(2) SDC of the case
 flat_case = FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=SS FLAT_INSTANCES=u_part:flat_part FLAT_TYPICAL_MACROS= \
   FLAT_SDC=$(CHECK_CASES)/flat/$(2).sdc SIGNOFF_OUT=$(CHECK_CASES)/flat/$(1) FLAT_LEFS="$(TIMING_LEFS)" \
-  FLAT_LIBS="$(call timing_libs,SS)" FLAT_REPORT=$(SELF_TEST)/flat_$(1)_$(2) $(TIMING_CMD) scripts/flat_timing.tcl
+  FLAT_LIBS="$(call timing_libs,SS)" FLAT_REPORT=$(SELF_TEST)/flat_$(1)_$(2) $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 
 # $(1) case folder of the partition's parasitics
 clock_case = CLOCK_LEVEL=flat_part CLOCK_CORNER=SS CLOCK_LIBS="$(call timing_libs,SS)" CLOCK_DB=$(SELF_TEST)/flat_part.odb \
   CLOCK_SPEF=$(CHECK_CASES)/flat/$(1)/flat_part/parasitics/SS.spef CLOCK_SDC=$(CHECK_CASES)/clock/flat_part.sdc \
-  CLOCK_INSTANCES= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(TIMING_CMD) scripts/clock_report.tcl
+  CLOCK_INSTANCES= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
 
 check-signoff-scripts: $(SEQ_COPIES)
 	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
@@ -174,7 +174,7 @@ check-signoff-scripts: $(SEQ_COPIES)
 	python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/good > $(SELF_TEST)/mix_good.log
 	$(call must_fail,python3 scripts/cell_mix.py --signoff $(CHECK_CASES)/mix/slvt,mcg_lane: SLVT is 50.00 %)
 	@FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,SS)" CASE_DB=$(SELF_TEST)/flat_part.odb \
-	  $(TIMING_CMD) $(CHECK_CASES)/clock/case_db.tcl > $(SELF_TEST)/case_db.log 2>&1 || { tail -5 $(SELF_TEST)/case_db.log; exit 1; }
+	  $(CLOCK_TIMING_CMD) $(CHECK_CASES)/clock/case_db.tcl > $(SELF_TEST)/case_db.log 2>&1 || { tail -5 $(SELF_TEST)/case_db.log; exit 1; }
 	@$(call clock_case,good) > $(SELF_TEST)/clock_session.log 2>&1 || { tail -5 $(SELF_TEST)/clock_session.log; exit 1; }
 	$(call must_fail,$(call clock_case,unannotated),1 loaded nets of flat_part have no parasitics)
 	python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions --signoff $(CHECK_CASES)/clock/signoff \

@@ -54,7 +54,8 @@ def level_rows(signoff):
             rows.append([level, "not run"] + ["n/a"] * 8 + [""])
             continue
         figures = report.get("figures", {})
-        failed = [name for name, check in report.get("checks", {}).items() if check.get("status") == "fail"]
+        failed = [f"{name} ({check.get('status')})" for name, check in report.get("checks", {}).items()
+                  if check.get("status") not in ("pass", "n/a")]
         verdicts[level] = report.get("verdict", "unknown")
         rows.append([level, verdicts[level], ps(figures.get("setup_slack_ns")), ps(figures.get("hold_slack_ns")),
                      number(figures.get("placed_cells"), 0), number(figures.get("utilisation_pct")),
@@ -120,7 +121,7 @@ def main():
     text = "\n\n".join([
         f"Sign-off at commit {commit()}: {'PASS' if passed else 'FAIL'}.",
         table(["Level", "Verdict", "Setup ps", "Hold ps", "Cells", "Util %", "IR %", "Power mW", "Latency ps",
-               "Router", "Failed checks"], levels),
+               "Router", "Checks not passed"], levels),
         table(["Own check", "Verdict", "Figures"], checks),
     ]) + "\n"
     print(text, end="")
