@@ -61,10 +61,11 @@ The results go to ``build/checks/``: one folder per flat session with
 ``flat.json`` and ``paths.rpt``, ``ir_sum.json``, ``cell_mix.json``,
 ``clock_report.json``, and a ``status/`` file with PASS or FAIL for every
 check that ``make signoff-checks`` ran. A check with no status file is
-reported as not run, never as passed. The timing sessions run in the
-place-and-route tool, which the Tools page in ``tools/`` names.
+reported as not run, never as passed. Flat timing runs in a plain timer
+and the clock sessions in the place-and-route tool, as the Tools page in
+``tools/`` says.
 
-``make check-signoff-scripts`` takes about five seconds. Each script must
+``make check-signoff-scripts`` takes about 20 seconds. Each script must
 pass a good case and reject every bad one with the message that the case
 was made for, so a crash does not count as a rejection.
 
@@ -104,28 +105,29 @@ Three details differ from a plain session:
   budgets can sit a few picoseconds away from where the top's own run put
   them.
 
-Before the top was routed, the script was checked against the partitions'
-route trial (commit ``65137d5``): each partition timed alone with
-``make flat-timing FLAT_LEVEL=...`` at commit ``bba7071``, against the same
-trial's sign-off report.
+Before the top was signed off, the script was checked on the partitions
+alone (``make flat-timing FLAT_LEVEL=mcg_lane``, at commit ``4f4a204``),
+against the sign-off report of the same layout. The lane's run is its full
+sign-off after commit ``910869a``.
 
-==============  ==============  ==============  ===============  ==============
-Session         Lane setup ps   Lane hold ps    Generator setup  Generator hold
-==============  ==============  ==============  ===============  ==============
-func, SS        54.6 (58.5)     24.3 (24.4)     71.0 (72.5)      30.1 (30.1)
-func, FF        258.4 (258.1)   11.4 (11.1)     284.3 (284.6)    13.0 (13.0)
-shift, SS       3,605.9         24.3 (24.4)     3,638.6          30.1 (30.1)
-                (3,608.3)                       (3,639.6)
-shift, FF       3,758.4         11.4 (11.1)     3,784.3          13.0 (13.0)
-                (3,758.1)                       (3,784.6)
-==============  ==============  ==============  ===============  ==============
+=========  ===============  ===============  ===============  ===============
+Session    Setup ps, flat   Setup ps,        Hold ps, flat    Hold ps,
+                            sign-off                          sign-off
+=========  ===============  ===============  ===============  ===============
+func SS    80.4             80.4             25.7             25.4
+func FF    260.6            260.6            8.9              8.9
+shift SS   3,605.7          3,605.4          25.7             25.4
+shift FF   3,760.6          3,760.6          8.9              8.9
+=========  ===============  ===============  ===============  ===============
 
-The sign-off figure is in brackets. Setup agrees within 3.9 ps and hold
-within 0.3 ps. The difference comes from the timer, because the same script
-in OpenROAD gives the sign-off figures to 0.1 ps. Every net was
-annotated and every endpoint constrained. These rest on the SRAMs' typical
-view and are estimates. The flat top has not yet been run on a signed-off
-top.
+On the route trial of both partitions (commit ``65137d5``) the flat figures
+were within 0.8 ps of sign-off's in every session. Every net was annotated
+and every endpoint constrained. The flat figures were at most 0.1 ps
+below sign-off's and up to 0.8 ps above, so a flat hold slack under 1 ps
+deserves a look at ``paths.rpt``. The timer was chosen
+for this agreement (the Tools page has the comparison). Figures on paths
+through the SRAMs rest on their typical-only view and are estimates. The
+flat top has not yet been run on a signed-off top.
 
 IR drop over the levels
 -----------------------
