@@ -38,9 +38,9 @@ check-scripts:
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
 
-# sign-off's function checks and mutants at every level
+# sign-off's function checks, coverage and mutants at every level
 check-function:
-	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level).function &&) true
 
 check-mutants:
