@@ -9,6 +9,8 @@
 #   make check-mcg_lane          floorplan and scan targets on the placed DEF
 #   make picture-mcg_lane        layout picture of the placed DEF
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
+#   make signoff                 every level to GDS, sign-off on each, and the own checks
+#   make bumps                   the top's power bumps for sign-off, from its routed DEF
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
 # content of its inputs changes: each stage keeps a stamp that hashes its own inputs and
@@ -24,10 +26,15 @@ include tools/tools.mk
 ifeq ($(LEVEL),)
 
 include tests/tests.mk
+include scripts/signoff.mk
 
-.PHONY: place early $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
+
+.PHONY: place early bumps $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
 place: $(addprefix place-,$(LEVELS))
+
+bumps: $(BUILD)/mcg_top/final.def
+	python3 scripts/bumps.py --def $< --out signoff/mcg_top.bumps.toml
 
 early: $(addprefix early-,$(LEVELS))
 

@@ -61,3 +61,6 @@ check-early: check-flow
 # scan chains of the placed partitions
 include tests/scan.mk
 check: check-scan
+
+# own sign-off scripts on the inputs that they must reject
+check: check-signoff-scripts
