@@ -54,3 +54,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# The register matching takes meta_valid[0], which is the random pipe's output register
+# u_rng.valid[13] under another name, one stage off, and every stage of the metadata pipe
+# after it. The placed netlist is proved equal to the RTL with those registers free
+# (make equivalence-mcg_normgen).
+[[retimed]]
+registers = ["meta_valid*", "u_rng.valid*"]
+reason = "meta_valid[0] is u_rng.valid[13] by another name, which puts the register matching one stage off; the netlist is proved equal to the RTL with registers free"
