@@ -11,6 +11,7 @@
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
 #   make signoff                 every level to GDS, sign-off on each, and the own checks
 #   make bumps                   the top's power bumps for sign-off, from its routed DEF
+#   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
 # content of its inputs changes: each stage keeps a stamp that hashes its own inputs and
@@ -19,7 +20,7 @@
 BUILD ?= build
 LEVELS = mcg_lane mcg_normgen mcg_top
 PARTITIONS = mcg_lane mcg_normgen
-STAGES = synth floorplan power scan_swap place scan_stitch cts route final views picture equivalence early check run
+STAGES = synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check run
 
 include tools/tools.mk
 
@@ -64,7 +65,7 @@ PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).le
 export DESIGN_NAME = $(DESIGN)
 export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
 
-.PHONY: synth floorplan power scan_swap place scan_stitch cts route final views picture equivalence early check run FORCE
+.PHONY: synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check run FORCE
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -185,6 +186,19 @@ $(RESULTS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/6_scan_stitch.odb flow/abstract.tcl
 $(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_scan_stitch.odb $(RESULTS_DIR)/views.sdc flow/timing_view.tcl
 	CORNER=$* $(call run_pnr,flow/timing_view.tcl,7_timing_view_$*)
 endif
+
+# hand-off views of a routed level, gathered in one folder
+HANDOFF_DIR = $(RESULTS_DIR)/handoff
+HANDOFF_FILES = $(RESULTS_DIR)/final.gds $(VIEW_FILES) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef \
+  constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(RESULTS_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 
 # layout picture from the DEF
 picture: $(RESULTS_DIR)/placed.png

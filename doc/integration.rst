@@ -29,8 +29,27 @@ SPEF             top, lane, generator                    from the routed databas
 SDC              top, lane, generator                    one per mode (``func`` and ``shift``)
 ===============  ======================================  ================================================
 
-The Makefile builds each view. Its targets will be listed in this table
-once the hand-off rules are in place.
+``make handoff-mcg_top`` (likewise ``handoff-mcg_lane`` and
+``handoff-mcg_normgen``) builds a level to GDS and gathers its views in
+``build/LEVEL/handoff/`` with their SHA-256 sums. The views come from these
+targets and files:
+
+===============  ===================================  ==============================================
+View             Made by                              File
+===============  ===================================  ==============================================
+GDS              ``make final-LEVEL``                 ``LEVEL.gds``, merged from the cells' layouts
+LEF              ``make views-LEVEL``                 ``LEVEL.lef``, abstract of the routed level
+Liberty          ``make views-LEVEL``                 ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
+                                                      ``LEVEL_FF.lib``, one session for each corner
+netlist          ``make final-LEVEL``                 ``LEVEL.v``, with fill and tap cells
+SPEF             ``make final-LEVEL``                 ``LEVEL.spef``, extracted from the routed level
+SDC              ``constraints/``                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+===============  ===================================  ==============================================
+
+Each Liberty view is written from the functional constraints without their
+``set_driving_cell`` lines, since the timing model would otherwise count the
+clock port's driver into every arc, and with ``scan_en`` free so that both
+modes are in it. The typical corner (TT) is made as well for power.
 
 The top's LEF blocks the layers that the top routes on and has its power
 pins on M9. The partitions' LEF views block M1 to M6 and have their power

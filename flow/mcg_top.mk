@@ -41,3 +41,6 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
   $(BUILD)/mcg_lane/final.gds $(BUILD)/mcg_normgen/final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export GDS_PIN_DATATYPE = 251
+
+# hand-off views from the routed level
+export VIEW_SOURCE = routed
