@@ -153,7 +153,7 @@ $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/10_final.odb
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def flow/gds.py
-	python3 flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) --cells $(GDS_FILES) \
+	python3 flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) $(filter %.lef,$(PARTITION_VIEWS)) --cells $(GDS_FILES) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-datatype $(GDS_PIN_DATATYPE) --out $@ \
 	  > $(RESULTS_DIR)/gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/gds.log; exit 1; }
 

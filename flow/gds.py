@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """GDS of a routed level: its DEF with the cells' own layouts as instances."""
 import argparse
+import os
 import re
 import sys
 
@@ -22,7 +23,8 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # The reader looks for relative LEF paths beside the DEF, so they are made absolute.
+    config.lef_files = [os.path.abspath(name) for name in args.lef]
     config.read_lef_with_def = False
     options.lefdef_config = config
 
@@ -30,10 +32,13 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # cell layouts
+    # Cell layouts. A partition's GDS carries the standard cells again, so a cell
+    # already read is kept and a later copy of it is skipped rather than merged.
     library = db.Layout()
+    reading = db.LoadLayoutOptions()
+    reading.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for name in args.cells:
-        library.read(name)
+        library.read(name, reading)
     if library.dbu != layout.dbu:
         sys.exit(f"gds: the cells' unit {library.dbu} differs from the layout's {layout.dbu}")
 
@@ -45,7 +50,11 @@ def main():
             macros.update(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.MULTILINE))
     missing = []
     for cell in list(layout.each_cell()):
+        if cell.cell_index() == top.cell_index():
+            continue
         if cell.name not in macros:
+            if cell.is_empty() and not cell.child_cells():
+                missing.append(cell.name)
             continue
         source = library.cell(cell.name)
         if source is None:
