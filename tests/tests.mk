@@ -37,6 +37,7 @@ check-scripts:
 	python3 scripts/count_cycles.py
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
+	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml
 
 # sign-off's function checks, coverage and mutants at every level
 check-function:
