@@ -51,9 +51,9 @@ lib = { slow = "build/mcg_normgen/mcg_normgen_SS.lib", typical = "build/mcg_norm
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*", "u_normgen/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "scan chains are stitched after placement, through the partitions' own chains; the RTL ties scan_out low and the partitions' scan_in"
 
 [[coverage.exclude]]
 module = "mcg_exp32"
