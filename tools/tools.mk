@@ -51,6 +51,10 @@ endef
 SCAN_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
   --seed 1 --top {top} -f {files}
 
+# unit benches: Poppy in four states, $(1) top, $(2) seed, $(3) include folder,
+# $(4) sources, $(5) plusargs
+event_sim = poppy sim --top $(1) --seed $(2) -I$(3) $(4) $(5)
+
 # Flat timing of the sign-off scripts runs in sta, which gives the sign-off command's
 # slack. laypnr's own timer read the lane's setup at SS 11 ps low, and openroad leaves
 # the nets that cross a partition's edge partly without parasitics.
