@@ -12,6 +12,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+import simulator  # noqa: E402
+
 BENCH = "tests/xcheck/mcg_reset_xcheck.sv"
 BAD_TOP = "tests/cases/xcheck/mcg_top_unreset.sv"
 
@@ -26,7 +29,7 @@ def run(files, build, timeout):
     build.mkdir(parents=True, exist_ok=True)
     file_list = build / "files.f"
     file_list.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
-    command = ["poppy", "sim", "-f", str(file_list), "--top", "mcg_reset_xcheck", "--seed", "1"]
+    command = simulator.command(file_list, "mcg_reset_xcheck", 1)
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:

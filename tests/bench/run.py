@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Builds the top-level testbench and runs each of its runs in Verilator and in Poppy."""
+"""Builds the top-level testbench and runs each of its runs in Verilator and in the event simulator."""
 
 import argparse
 import os
@@ -11,6 +11,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tools"))
+import simulator  # noqa: E402
+
 BUILD = ROOT / "build" / "bench"
 PERIOD = "+period_ns=1.25"
 
@@ -29,8 +32,8 @@ RUNS = [
     "+test=batches",
 ]
 
-# The reset run also starts the design from a random state in Poppy.
-RANDOM_START = {"+test=reset_lengths": ["--two-state=random:7", "--two-state-module", "mcg_top"]}
+# The reset run also starts the design from a random state in the event simulator.
+RANDOM_START = {"+test=reset_lengths": ("mcg_top", 7)}
 
 
 def sources():
@@ -106,7 +109,7 @@ def name_of(plusargs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", action="append", help="run name, such as workload (repeatable)")
-    parser.add_argument("--simulator", choices=["verilator", "poppy", "both"], default="both")
+    parser.add_argument("--simulator", choices=["verilator", "event", "both"], default="both")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
@@ -141,25 +144,24 @@ def main():
             with ThreadPoolExecutor(max_workers=args.threads) as pool:
                 results += list(pool.map(verilator_run, runs))
 
-    if args.simulator in ("poppy", "both"):
-        def poppy_run(plusargs):
-            command = ["poppy", "sim", "-f", str(listing), "--top", "mcg_tb", "--seed", str(args.seed),
-                       "--build-threads", "1"]
-            command += RANDOM_START.get(plusargs, [])
-            command += plusargs.split() + [f"+seed={args.seed}", PERIOD]
-            log = BUILD / f"poppy.{name_of(plusargs)}.log"
-            return ("poppy", plusargs) + run_one(command, log, args.timeout)
+    if args.simulator in ("event", "both"):
+        def event_run(plusargs):
+            command = simulator.command(listing, "mcg_tb", args.seed,
+                                        plusargs.split() + [f"+seed={args.seed}", PERIOD],
+                                        random_start=RANDOM_START.get(plusargs), build_threads=1)
+            log = BUILD / f"event.{name_of(plusargs)}.log"
+            return ("event", plusargs) + run_one(command, log, args.timeout)
         with ThreadPoolExecutor(max_workers=args.threads) as pool:
-            results += list(pool.map(poppy_run, runs))
+            results += list(pool.map(event_run, runs))
 
     total = {}
-    for simulator, plusargs, outcome, seconds, figures in results:
-        print(f"{simulator:9s} {name_of(plusargs):18s} {outcome:32s} {seconds:7.1f} s  {' '.join(figures)}")
-        total[simulator] = total.get(simulator, 0.0) + seconds
+    for tool, plusargs, outcome, seconds, figures in results:
+        print(f"{tool:9s} {name_of(plusargs):18s} {outcome:32s} {seconds:7.1f} s  {' '.join(figures)}")
+        total[tool] = total.get(tool, 0.0) + seconds
         if outcome != "PASS":
             failures += 1
-    for simulator, seconds in total.items():
-        print(f"{simulator}: {seconds:.1f} s over all runs")
+    for tool, seconds in total.items():
+        print(f"{tool}: {seconds:.1f} s over all runs")
     print("bench: " + ("PASS" if failures == 0 else f"FAIL ({failures})"))
     return 1 if failures else 0
 

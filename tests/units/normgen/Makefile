@@ -11,8 +11,10 @@ MODELS := $(ROOT)/models/fakeram7_128x64.sv $(ROOT)/models/ICGx2_ASAP7_75t_L.sv
 TABLE := $(ROOT)/tests/cases/icdf_table.hex
 FLAGS := --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -j 2
 
-.PHONY: all rng vectors icdf q21 normgen poppy gates broken clean
+.PHONY: all rng vectors icdf q21 normgen event gates broken clean
 all: rng icdf q21 normgen broken
+
+include $(ROOT)/tools/tools.mk
 
 rng:
 	mkdir -p $(BUILD)
@@ -37,12 +39,11 @@ normgen: vectors
 	  $(MODELS) $(RTL) tb_normgen.sv
 	$(BUILD)/normgen/Vtb_normgen +vectors=$(BUILD)/vectors +table=$(TABLE) +seed=$(SEED)
 
-# the same bench in four states
-POPPY ?= poppy
-poppy: vectors
-	mkdir -p $(BUILD)/poppy
-	cd $(BUILD)/poppy && $(POPPY) sim --top tb_normgen -I$(BUILD)/vectors $(MODELS) $(RTL) $(CURDIR)/tb_normgen.sv \
-	  +vectors=$(BUILD)/vectors +table=$(TABLE) --seed $(SEED)
+# the same bench in four states in the event simulator
+event: vectors
+	mkdir -p $(BUILD)/event
+	cd $(BUILD)/event && $(call event_sim,tb_normgen,$(SEED),$(BUILD)/vectors,$(MODELS) $(RTL) $(CURDIR)/tb_normgen.sv,\
+	  +vectors=$(BUILD)/vectors +table=$(TABLE))
 
 # The same bench on a synthesized netlist: make gates NETLIST=path/to/netlist.v
 # Cells are renamed to the kit's RVT models, which share their functions. Flip-flops come from
