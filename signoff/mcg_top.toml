@@ -50,10 +50,10 @@ gds = "build/mcg_normgen/final.gds"
 lib = { slow = "build/mcg_normgen/mcg_normgen_SS.lib", typical = "build/mcg_normgen/mcg_normgen_TT.lib", fast = "build/mcg_normgen/mcg_normgen_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*", "u_normgen/scan_in*"]
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0, "u_normgen/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, through the partitions' own chains; the RTL ties scan_out low and the partitions' scan_in"
+reason = "scan chains are stitched after placement, through the partitions' own chains; the RTL ties scan_out low and the partitions' scan_in, which a partition reads only while scan_en is high"
 
 [[coverage.exclude]]
 module = "mcg_exp32"
