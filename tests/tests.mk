@@ -37,10 +37,14 @@ check-scripts:
 	python3 scripts/count_cycles.py
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
-	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml
+	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
+	  > $(BUILD)/bumps_sparse.log 2>&1
+	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
 	! python3 flow/gds.py --def tests/cases/gds/missing_layout.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --out $(BUILD)/gds_missing.gds
+	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --out $(BUILD)/gds_missing.gds \
+	  > $(BUILD)/gds_missing.log 2>&1
+	grep -q "no layout for 1 cells, first mcg_block" $(BUILD)/gds_missing.log
 
 # sign-off's function checks, coverage and mutants at every level
 check-function:
