@@ -57,8 +57,10 @@ check-mutants:
 
 # every level through global placement, its floorplan targets, and the
 # lane's equivalence
+# The partitions' stages would race between their own targets and the top's
+# views, so the flow runs one target at a time under make -j.
 check-flow:
-	$(MAKE) place
+	$(MAKE) -j1 place
 	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-$(level) &&) true
 	$(MAKE) equivalence-mcg_lane
 
