@@ -204,7 +204,10 @@ Reproducing the figures
 -----------------------
 
 The tables come from the routed top of commit ``7fc62b7`` (``git log -1
---format=%h`` at the time of the run), made by:
+--format=%h`` at the time of the run). The top was routed again at
+``c69ea8a`` with its denser M8 and M9 grid, and the same run on that layout
+gave the same longest stages (236.0 um to the banks, 288.7 um on the
+normal bus) and slacks within 1 ps. They are made by:
 
 .. code-block:: sh
 

@@ -9,7 +9,9 @@ is at SS before the clock tree and the worst of SS and FF after it. Overflow
 and DRC come with routing. Area is the core area. The records beside this
 page give the worst paths and what each run decided. The route trial ran on a floorplan
 edited by hand (see its record), and DRC there counts the router's own
-markers only.
+markers only. Rows marked sign-off give the sign-off command's figures on
+extracted parasitics, with DRC from the kit's deck and the router's
+checker; the top's slack there is timed against the partitions' views.
 
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
 Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overflow  DRC       Area um2  Record
@@ -24,4 +26,7 @@ Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overfl
 2026-12-23  f5517d2  mcg_normgen  placement      15.8    0       -5.8     n/a       n/a       10,940    route trial
 2026-12-23  f5517d2  mcg_top      placement      83.1    0       -4.4     n/a       n/a       149,410   route trial
 2026-12-23  f5517d2  mcg_lane     global route   61.5    0       15.0     0         0 router  24,192    route trial
+2026-12-23  c69ea8a  mcg_lane     sign-off       80.4    0       8.9      0         0         24,192    first full pass
+2026-12-23  c69ea8a  mcg_normgen  sign-off       72.5    0       13.0     0         0         10,940    first full pass
+2026-12-23  c69ea8a  mcg_top      sign-off       46.9    0       13.8     0         0         149,410   first full pass
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
