@@ -126,8 +126,10 @@ and every endpoint constrained. The flat figures were at most 0.1 ps
 below sign-off's and up to 0.8 ps above, so a flat hold slack under 1 ps
 deserves a look at ``paths.rpt``. The timer was chosen
 for this agreement (the Tools page has the comparison). Figures on paths
-through the SRAMs rest on their typical-only view and are estimates. The
-flat top has not yet been run on a signed-off top.
+through the SRAMs rest on their typical-only view and are estimates. On
+the signed-off layouts of commit ``c69ea8a`` the flat top gave +46.9 ps of
+setup at SS and +12.0 ps of hold at FF, with every net annotated (see the
+first full pass in ``runs/``).
 
 IR drop over the levels
 -----------------------
