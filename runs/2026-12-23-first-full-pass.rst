@@ -124,6 +124,28 @@ reach 100% at every level with the exclusions in ``signoff/``, and
 coverage runs in CI. The RTL is frozen at ``d78fa7e``: from here on an RTL
 change needs a reason from a report, a review or a failing test.
 
+The clock report (``make clock-report``) reads each routed database with
+the sign-off parasitics of each corner. The top's tree is balanced to the
+partitions' own insertion, so a partition register is clocked within a few
+picoseconds of the top's registers:
+
+===========  =================  =================  =================
+Level        SS mean / skew     TT mean / skew     FF mean / skew
+===========  =================  =================  =================
+mcg_top      398.8 / 15.8 ps    296.2 / 13.9 ps    237.6 / 13.9 ps
+mcg_lane     221.9 / 25.1 ps    164.2 / 17.5 ps    131.5 / 15.2 ps
+mcg_normgen  182.5 / 22.6 ps    134.8 / 19.6 ps    107.5 / 17.8 ps
+===========  =================  =================  =================
+
+Flat, the partitions' registers have a mean arrival of 385 to 394 ps at
+SS, against 398.8 ps for the top's own. Adding each partition's insertion
+to the arrival at its pin puts every register on ``clk`` between 388 and
+423 ps at SS (35 ps), 288 and 315 ps at TT and 229 and 254 ps at FF. That
+sum counts the partitions' modelled port driver as well, so it lies about
+14 ps later than flat timing. The summary of all the figures is in
+``signoff-summary.rst``, written by ``make signoff-summary`` after these
+runs (it reports FAIL because two levels are open).
+
 Open and unchecked
 ------------------
 
