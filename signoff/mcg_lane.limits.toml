@@ -24,3 +24,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline at the specification's 54% starting utilisation (189.2 x 131.5 um
+# at RTL freeze), within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 25100

@@ -64,3 +64,9 @@ load_ff = 10
 figure = "steps_per_cycle_per_pipe"
 value = "bench_steps_per_cycle / bench_fma_pipes"
 min = 0.99
+
+# outline at the specification's 54% starting utilisation of the partitions,
+# with channels of at most 12 um (496.2 x 308.1 um at RTL freeze), within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 154000
