@@ -6,11 +6,14 @@
 // after req, and no new req rises while ack is up, so neither reset alone
 // can make or repeat a request. Whatever is accepted and unanswered when the
 // slave sees the core down gets SLVERR. The clocks are synchronous and every
-// path between them is timed.
+// path between them is timed. The core registers that the AXI side samples
+// change only at the core edges between two AXI edges.
 module mcg_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        clk,
+  input  logic        axi_gap_clk,
+  input  logic        axi_clk_en,
   input  logic        rst_n,
 
   input  logic        s_axi_awvalid,
@@ -35,6 +38,7 @@ module mcg_axi (
   input  logic        core_up,
   input  logic        core_rst_port_n,
   input  logic        core_rst_seen_n,
+  input  logic        core_rst_gap_n,
   input  logic [3:0]  lane_busy,
   input  logic        quiet,
   input  logic        tbl_busy,
@@ -102,6 +106,7 @@ module mcg_axi (
   logic [3:0]  req_wstrb;
 
   // register file side
+  logic        core_up_gap;
   logic        ack;
   logic        ack_error;
   logic [31:0] ack_rdata;
@@ -109,7 +114,7 @@ module mcg_axi (
   // The core flag also takes rst_n after one register, so the readies fall
   // at the first AXI edge of a core reset instead of after the reset tree.
   always_ff @(posedge axi_clk) begin
-    core_up_seen <= core_up && core_rst_seen_n;
+    core_up_seen <= core_up_gap && core_rst_gap_n;
   end
 
   // The outputs are gated by the registered AXI reset as well, so they are
@@ -167,7 +172,7 @@ module mcg_axi (
   // anything answered at or after the edge that first samples the core reset
   // is refused. That edge can be an AXI edge, where no register has seen the
   // reset yet, which is why the port itself is taken.
-  assign core_down = !core_up_seen || !core_rst_seen_n || !core_rst_port_n;
+  assign core_down = !core_up_seen || !core_rst_gap_n || !core_rst_port_n;
   assign launch = !req && !ack && !core_down && (write_waiting || read_waiting);
   assign launch_write = write_waiting && (!read_waiting || write_first);
   assign answer = req && (ack || core_down);
@@ -262,13 +267,18 @@ module mcg_axi (
   logic [31:0] status;
 
   // Requests are served only once the banks are cleared, so one left open
-  // across a core reset is refused by the slave instead of taken twice.
-  assign serve = req && !ack && core_up && core_rst_seen_n;
+  // across a core reset is refused by the slave instead of taken twice. A
+  // request is served only between AXI edges, where ack can change.
+  assign serve = req && !ack && core_up && core_rst_seen_n && !axi_clk_en;
   assign aligned = req_addr[1:0] == 2'd0;
   assign in_table = req_addr[11:10] == 2'b10;
   assign status = {23'd0, tbl_busy_seen, lane_busy, 3'd0, grant};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge axi_gap_clk) begin
+    core_up_gap <= core_up;
+  end
+
+  always_ff @(posedge axi_gap_clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else if (serve) begin
@@ -306,7 +316,7 @@ module mcg_axi (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge axi_gap_clk) begin
     if (serve) begin
       ack_error <= 1'b0;
       ack_rdata <= 32'd0;

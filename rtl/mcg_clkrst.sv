@@ -6,8 +6,10 @@ module mcg_clkrst (
   input  logic       axi_rst_n,
   input  logic       scan_en,
   output logic       axi_clk,
+  output logic       axi_gap_clk,
   output logic       axi_side_rst_n,
   output logic       core_rst_seen_n,
+  output logic       core_rst_gap_n,
   output logic [3:0] lane_rst_n,
   output logic       normgen_rst_n,
   output logic       front_rst_n,
@@ -29,6 +31,17 @@ module mcg_clkrst (
     .gated_clk   (axi_clk)
   );
 
+  // Core registers that the AXI side samples run on this clock, which rises
+  // only at the core edges between two AXI edges. At an AXI edge they hold,
+  // so no result depends on the order in which a simulator takes the two
+  // gated clocks.
+  mcg_icg u_gap_gate (
+    .clk         (clk),
+    .enable      (!axi_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (axi_gap_clk)
+  );
+
   // AXI reset, registered once in its own domain
   always_ff @(posedge axi_clk) begin
     axi_side_rst_n <= axi_rst_n;
@@ -42,6 +55,11 @@ module mcg_clkrst (
   // Ports that must close in the first cycle of a core reset take the first
   // retiming register directly instead of waiting for the tree.
   assign core_rst_seen_n = retime[0];
+
+  // the first retiming register as the AXI side sees it
+  always_ff @(posedge axi_gap_clk) begin
+    core_rst_gap_n <= rst_n;
+  end
 
   // reset tree, one register per destination
   always_ff @(posedge clk) begin

@@ -42,8 +42,10 @@ module mcg_top #(
 
   // clocks and resets
   logic       axi_clk;
+  logic       axi_gap_clk;
   logic       axi_side_rst_n;
   logic       core_rst_seen_n;
+  logic       core_rst_gap_n;
   logic [3:0] lane_rst_n;
   logic       normgen_rst_n;
   logic       front_rst_n;
@@ -60,8 +62,10 @@ module mcg_top #(
     .axi_rst_n      (axi_rst_n),
     .scan_en        (scan_en),
     .axi_clk        (axi_clk),
+    .axi_gap_clk    (axi_gap_clk),
     .axi_side_rst_n (axi_side_rst_n),
     .core_rst_seen_n (core_rst_seen_n),
+    .core_rst_gap_n (core_rst_gap_n),
     .lane_rst_n     (lane_rst_n),
     .normgen_rst_n  (normgen_rst_n),
     .front_rst_n    (front_rst_n),
@@ -393,6 +397,8 @@ module mcg_top #(
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_side_rst_n),
     .clk           (clk),
+    .axi_gap_clk   (axi_gap_clk),
+    .axi_clk_en    (axi_clk_en),
     .rst_n         (regs_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -414,6 +420,7 @@ module mcg_top #(
     .core_up       (core_up),
     .core_rst_port_n (rst_n),
     .core_rst_seen_n (core_rst_seen_n),
+    .core_rst_gap_n (core_rst_gap_n),
     .lane_busy     (busy_seen),
     .quiet         (quiet),
     .tbl_busy      (tbl_busy),

@@ -5,6 +5,7 @@
 #   make ir-sum                 IR drop of the top and the worst partition, per rail
 #   make cell-mix               SLVT share and utilisation of every level
 #   make clock-report           insertion delay and skew of every level at SS, TT and FF
+#   make axi-gap                core registers that the AXI side samples, on the gap clock
 #   make signoff-summary        one table of the sign-off figures and the own checks
 #   make check-signoff-scripts  the own checks on inputs that they must reject
 
@@ -17,7 +18,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS_DIR = $(BUILD)/checks
 CHECK_CASES = tests/cases/checks
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS = scan-shift reset-xcheck count-cycles flat-timing ir-sum cell-mix clock-report
+OWN_CHECKS = scan-shift reset-xcheck axi-gap count-cycles flat-timing ir-sum cell-mix clock-report
 
 FLAT_INSTANCES = u_lane0:mcg_lane u_lane1:mcg_lane u_lane2:mcg_lane u_lane3:mcg_lane u_normgen:mcg_normgen
 INSTANCE_NAMES = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))
@@ -25,7 +26,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck count-cycles check-signoff-scripts
+  reset-xcheck axi-gap count-cycles check-signoff-scripts
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -72,6 +73,12 @@ reset-xcheck:
 
 count-cycles:
 	python3 scripts/count_cycles.py
+
+# core registers that the AXI side samples, held to the plan's list
+AXI_GAP_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
+axi-gap:
+	python3 scripts/axi_gap_check.py --netlist $(BUILD)/mcg_top/1_synth.v --lib $(LIB_FILES) \
+	  --lef $(AXI_GAP_VIEWS) --table doc/axi_gap_registers.rst
 
 # Timing libraries of one corner. A clock gate's arc carries a condition on its
 # enables, and a gate whose enable is held high then passes no edge in the

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 LEVELS = ["mcg_lane", "mcg_normgen", "mcg_top"]
-OWN_CHECKS = ["scan-shift", "reset-xcheck", "count-cycles", "flat-timing", "ir-sum", "cell-mix", "clock-report"]
+OWN_CHECKS = ["scan-shift", "reset-xcheck", "axi-gap", "count-cycles", "flat-timing", "ir-sum", "cell-mix", "clock-report"]
 FLAT_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
 
 

@@ -37,6 +37,9 @@ check-scripts:
 	python3 scripts/count_cycles.py
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
+	! python3 scripts/axi_gap_check.py --netlist tests/cases/axi_gap/free_register.v --lib $(LIB_FILES) \
+	  > $(BUILD)/axi_gap_free.log 2>&1
+	grep -q "FREE (core): u_axi.ack" $(BUILD)/axi_gap_free.log
 	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
 	  > $(BUILD)/bumps_sparse.log 2>&1
 	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
@@ -61,6 +64,7 @@ check-mutants:
 # views, so the flow runs one target at a time under make -j.
 check-flow:
 	$(MAKE) -j1 place
+	$(MAKE) axi-gap
 	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-$(level) &&) true
 	$(MAKE) equivalence-mcg_lane
 
