@@ -88,6 +88,42 @@ def test_cancellation_against_rational():
         assert fma(a, b, c) == reference_fma(a, b, c), (hex(a), hex(b), hex(c))
 
 
+def test_far_smaller_product_against_rational():
+    rng = random.Random(17)
+    checked = 0
+    while checked < 3000:
+        a = random_normal(rng, -60, 60)
+        c = random_normal(rng, -60, 60)
+        gap = rng.randint(26, 60)
+        exponent_b = ((c >> 23) & 0xFF) - ((a >> 23) & 0xFF) - gap + 127
+        if not 1 <= exponent_b <= 254:
+            continue
+        b = (rng.getrandbits(1) << 31) | (exponent_b << 23) | rng.getrandbits(23)
+        result = fma(a, b, c)
+        assert result == reference_fma(a, b, c), (hex(a), hex(b), hex(c))
+        if gap >= 27:
+            assert result == c, (hex(a), hex(b), hex(c))
+        checked += 1
+
+
+def test_far_smaller_product_at_a_power_of_two():
+    # Below 1.0 the half ulp is 2^-25. An exponent gap of 27 keeps the product under it, 26 does not.
+    largest = 2.0 - 2.0**-23
+    assert fma(f2b(-largest * 2.0**-14), f2b(largest * 2.0**-13), fp32.ONE) == fp32.ONE
+    below = fma(f2b(-largest * 2.0**-13), f2b(largest * 2.0**-13), fp32.ONE)
+    assert below == f2b(1.0 - 2.0**-24)
+    assert below == reference_fma(f2b(-largest * 2.0**-13), f2b(largest * 2.0**-13), fp32.ONE)
+
+
+@pytest.mark.parametrize("step", [0x3D80D273, 0xBDEAC700, 0x3C4F0867, 0xBE927830])
+def test_start_log_price_near_zero(step):
+    # x0 of a spot 1e-12 above its level, times m_price = 1.0, added to first step terms
+    start = f2b(math.log(1.0 + 1e-12))
+    assert start == 0x2B8CC000
+    assert fma(start, fp32.ONE, step) == step == reference_fma(start, fp32.ONE, step)
+    assert fma(start ^ 0x80000000, fp32.ONE, step) == step
+
+
 def test_mul_matches_ieee_for_normal_results():
     rng = random.Random(3)
     for _ in range(3000):
