@@ -91,6 +91,10 @@ def clamps(words, table):
     return low, high
 
 
+def exponent_of(bits):
+    return ((bits >> 23) & 0xFF) - 127
+
+
 def seed_of(name):
     """A full 64-bit seed, so that every bit of the key schedule is exercised."""
     return int.from_bytes(hashlib.sha256(str(name).encode()).digest()[:8], "little")
@@ -477,7 +481,9 @@ def batches(table):
     # makes step 1 round 2 - 2^-24 up to 2.0, a carry into the exponent. In the second job the spot
     # tangent is -2^40, so pathwise delta saturates low. The third starts at a log price of -85,
     # where the exponential gives 0, and its spot tangent of 2^120 would lift any other result
-    # there into the delta sum.
+    # there into the delta sum. The fourth has its spot 1e-12 above its level, a start log price
+    # near 2^-40 (not zero, which would skip the product). Its product with m_price lies 2^33 and
+    # more below every path's step term, so the one update must return the step term unchanged.
     m_rate = 1.0 - 2.0**-24
     if fma(f2b(1.0), f2b(m_rate), f2b(1.0)) != f2b(2.0):
         raise AssertionError("the rate tangent does not round up to 2.0")
@@ -487,6 +493,7 @@ def batches(table):
         job(1, 8, 1, 1, tag=0xC6, position=119, seed=0xC600, ratios=[0.3], multipliers={"m_spot": -2.0**40}),
         job(1, 8, 1, 1, tag=0xC7, position=120, seed=0xC700, ratios=[math.exp(-85.0)],
             multipliers={"m_spot": 2.0**120}),
+        job(1, 8, 1, 1, tag=0xC8, position=121, seed=0xC800, ratios=[1.0 + 1e-12]),
     ]
     paths = [case.send(words).batches[0].paths for words in ranges]
     if not all(p.greeks[2] == POS_INF and -80.0 < b2f(p.x) < -8.0 for p in paths[0]):
@@ -495,6 +502,19 @@ def batches(table):
         raise AssertionError("the second range job does not saturate pathwise delta")
     if not all(b2f(p.x) <= -80.0 and p.greeks[0] == 0 and p.greeks[2] == 0 for p in paths[2]):
         raise AssertionError("the third range job does not reach the exponential's zero")
+    if not any(b2f(p.x) < 0.0 for p in paths[3]) or all(b2f(p.x) < 0.0 for p in paths[3]):
+        raise AssertionError("the fourth range job needs paths on both sides of the level")
+
+    # the fourth job's first update, from the normals of its paths
+    fields, terms = unpack_run(ranges[3])
+    check = Engine(detail=2)
+    check.load_table(table)
+    check.run([ranges[3]])
+    for path in check.traces[-1].batches[0].paths:
+        step = fma(terms[0]["a_price"], path.normals[0][0], terms[0]["b_price"])
+        gap = exponent_of(step) - exponent_of(terms[0]["x0"]) - exponent_of(fields["m_price"])
+        if gap < 33 or path.x != step:
+            raise AssertionError(f"step term {step:08x} is 2^{gap} above the product or not kept exactly")
     case.send(drain(110, 4 + len(TAIL_KEYS) + len(ranges), tag=0xDE))
     return case
 
