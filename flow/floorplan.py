@@ -15,6 +15,8 @@ ROW_HEIGHT = 0.270
 # place_macro moves a macro up a little to put its pins on track, so macros against the
 # north edge keep a row of room for that, as the top's blocks do.
 TRACK_ROOM = ROW_HEIGHT
+# fabric pin tracks of the top: layer, first track, pitch and pin size (um)
+PIN_TRACKS = {"west": ("M4", 0.012, 0.048, "0.084 0.024"), "south": ("M5", 0.012, 0.048, "0.024 0.084")}
 
 
 def setting(name, default=None):
@@ -42,6 +44,17 @@ def snap_up(value, step):
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def interface_order(names, groups):
+    """Ports in the order of their groups, bits rising within each bus."""
+    ordered = []
+    for group in groups:
+        members = [name for name in names if name == group or name.startswith(group + "[")]
+        if not members:
+            sys.exit(f"floorplan: no port {group}")
+        ordered += sorted(members, key=natural_key)
+    return ordered
 
 
 def ports(netlist, top):
@@ -91,6 +104,23 @@ class Plan:
     def pins(self, names, region):
         if names:
             self.lines.append(f"set_io_pin_constraint -region {region} -pin_names {{{' '.join(sorted(names, key=natural_key))}}}")
+
+    def pins_in_order(self, names, edge, low, high, skip=()):
+        """Pins on the tracks of one edge, spread evenly from low to high in the order given."""
+        layer, offset, step, size = PIN_TRACKS[edge]
+        first = math.ceil((low - offset) / step)
+        last = math.floor((high - offset) / step)
+        tracks = [first + index for index in range(last - first + 1)]
+        tracks = [track for track in tracks if round(offset + track * step, 3) not in skip]
+        if len(tracks) < 2 * len(names) - 1:
+            sys.exit(f"floorplan: {len(names)} pins do not fit two tracks apart on the {edge} edge "
+                     f"between {low:.2f} and {high:.2f} um")
+        spacing = (len(tracks) - 1) / max(len(names) - 1, 1)
+        for index, name in enumerate(names):
+            position = round(offset + tracks[round(index * spacing)] * step, 3)
+            location = f"0 {position}" if edge == "west" else f"{position} 0"
+            self.lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location}}} "
+                              f"-pin_size {{{size}}} -force_to_die_boundary")
 
     def write(self, path):
         with open(path, "w") as handle:
@@ -274,15 +304,29 @@ def top(plan, stats, netlist, sizes):
     plan.lines.append(f"create_blockage -region {{{x1} {y1} {width} {height}}}")
     plan.lines.append(f"set keepout {{{x1} {y1} {width} {height}}}")
 
-    # Fabric pins on the west edge between u_lane0 and u_lane1, the AXI, scan and clock
-    # pins on the south edge of the centre column.
+    # Fabric pins in a fixed order, so the chip's wiring to them does not move with the
+    # netlist: results, reset and job descriptors up the west edge between u_lane0 and
+    # u_lane1, and scan, the AXI phase and reset, the read channel, the clock and the
+    # write channel along the south edge of the centre column.
     names = ports(netlist, plan.level)
-    fabric = [n for n in names if re.match(r"(job_|res_|rst_n$)", n)]
-    south = [n for n in names if n not in fabric and n != "clk"]
+    west = interface_order(names, ["res_valid", "res_ready", "res_last", "res_data", "rst_n",
+                                   "job_valid", "job_ready", "job_last", "job_data"])
+    south = interface_order(names, ["scan_en", "scan_in", "scan_out", "axi_rst_n", "axi_clk_en",
+                                    "s_axi_arvalid", "s_axi_arready", "s_axi_araddr", "s_axi_rvalid",
+                                    "s_axi_rready", "s_axi_rdata", "s_axi_rresp", "s_axi_awvalid",
+                                    "s_axi_awready", "s_axi_awaddr", "s_axi_wvalid", "s_axi_wready",
+                                    "s_axi_wdata", "s_axi_wstrb", "s_axi_bvalid", "s_axi_bready",
+                                    "s_axi_bresp"])
+    left = set(names) - set(west) - set(south) - {"clk"}
+    if left:
+        sys.exit(f"floorplan: no place in the pin order for {sorted(left, key=natural_key)}")
     band_low, band_high = margin + lane_h + channel, height - margin - lane_h - channel
-    plan.pins(fabric, f"left:{band_low:.2f}-{band_high:.2f}")
-    plan.pins(south, f"bottom:{column_x:.2f}-{column_x + column:.2f}")
-    plan.lines.append(f"set clock_pin_x {snap(column_x + column / 2, 0.048)}")
+    clock_x = round(snap(column_x + column / 2, 0.048) + 0.012, 3)
+    plan.lines.append(f"set clock_pin_x {clock_x}")
+    plan.pins_in_order(west, "west", band_low + 1, band_high - 1)
+    plan.pins_in_order(south, "south", column_x + 1, column_x + column - 1,
+                       skip={round(clock_x + step * 0.048, 3) for step in (-1, 0, 1)})
+    plan.lines.append("set pins_in_order 1")
 
 
 def main():

@@ -65,7 +65,9 @@ tapcell -distance $::env(TAP_DISTANCE) \
 if {[info exists clock_pin_x]} {
   place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_pin_x 0] -force_to_die_boundary
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+if {![info exists pins_in_order]} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+}
 
 check_macros
 write_db $results/2_floorplan.odb
