@@ -10,6 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "flow"))
 import lefinfo  # noqa: E402
+import pin_table  # noqa: E402
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -51,6 +52,7 @@ class Layout:
     """The parts of a DEF that the checks need, in microns."""
 
     def __init__(self, path):
+        self.path = path
         text = pathlib.Path(path).read_text()
         self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -210,6 +212,47 @@ class Checker:
                 self.fault(f"pin {name} at {at} is outside {span[0]:.1f} to {span[1]:.1f} um of the {side} edge")
         self.note(f"{len(self.layout.pins)} pins on their edges")
 
+    # fabric pins against the pin table of the routed top
+    def pin_order(self, table_path):
+        try:
+            wanted = pin_table.read_rst(table_path)
+            placed = pin_table.read_def(self.layout.path)[2]
+        except (OSError, pin_table.PinError) as error:
+            self.fault(f"pin order not checked: {error}")
+            return
+        table = {pin.name: pin for pin in wanted}
+        found = {pin.name: pin for pin in placed}
+        for name in sorted(set(table) - set(found), key=pin_table.natural_key):
+            self.fault(f"pin {name} of the pin table is not in the layout")
+        for name in sorted(set(found) - set(table), key=pin_table.natural_key):
+            self.fault(f"pin {name} is not in the pin table")
+
+        # Pins stand on the routing tracks of their layer and the floorplan repeats exactly,
+        # so offsets must match to the nanometre of the table. Any other offset is another track.
+        for name in sorted(set(table) & set(found), key=pin_table.natural_key):
+            want, have = table[name], found[name]
+            if have.edge != want.edge:
+                self.fault(f"pin {name} is on the {have.edge} edge, the pin table has it on the {want.edge} edge")
+                continue
+            if have.layer != want.layer:
+                self.fault(f"pin {name} is on {have.layer}, the pin table has {want.layer}")
+            if abs(have.offset - want.offset) > 0.0005:
+                self.fault(f"pin {name} lies at {have.offset:.3f} um along the {have.edge} edge, "
+                           f"the pin table has {want.offset:.3f} um")
+            if abs(have.width - want.width) > 0.0005:
+                self.fault(f"pin {name} is {have.width:.3f} um wide, the pin table has {want.width:.3f} um")
+
+        for edge in pin_table.EDGES:
+            have = [pin.name for pin in pin_table.along(placed, edge)
+                    if pin.name in table and table[pin.name].edge == edge]
+            want = [pin.name for pin in wanted
+                    if pin.edge == edge and pin.name in found and found[pin.name].edge == edge]
+            wrong = [index for index, (one, other) in enumerate(zip(have, want)) if one != other]
+            if wrong:
+                self.fault(f"the {edge} edge is out of the pin table's order at {len(wrong)} of {len(want)} pins, "
+                           f"first {have[wrong[0]]} where the table has {want[wrong[0]]}")
+        self.note(f"{len(set(table) & set(found))} fabric pins held to the pin table")
+
     # every scan flop on exactly one chain from scan_in[i] to scan_out[i]
     def chains(self):
         flops = {name for name, item in self.layout.components.items() if item["master"].startswith("SDFH")}
@@ -364,8 +407,9 @@ def normgen_rules(check):
                      (r".*", "bottom", None)])
 
 
-def top_rules(check):
+def top_rules(check, pins):
     layout = check.layout
+    check.pin_order(pins)
     x1, y1, x2, y2 = layout.die
     width, height = x2 - x1, y2 - y1
     margin = float(check.settings["CORE_MARGIN"])
@@ -386,6 +430,10 @@ def top_rules(check):
             check.near(y2 - by2, margin, f"{name} from the north edge", 1.0)
         if end == "bottom":
             check.near(by1 - y1, margin, f"{name} from the south edge", 1.0)
+    if any(name not in layout.components for name in ("u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_normgen")):
+        check.fault("the partitions are not all in the layout, so the rules that follow from their places "
+                    "are not checked")
+        return
     keepout = SPEC["keepout"]
     if all(name in layout.components for name in ("u_lane2", "u_lane3")):
         if check.box("u_lane2")[3] > y2 - keepout + 1e-3:
@@ -426,6 +474,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--pins", default=str(ROOT / "doc/fabric_pins.rst"))
     args = parser.parse_args()
 
     settings = read_settings([ROOT / "flow/asap7.mk", args.settings])
@@ -448,7 +497,10 @@ def main():
         check.utilisation()
     check.layers()
     check.thresholds()
-    {"mcg_lane": lane_rules, "mcg_normgen": normgen_rules, "mcg_top": top_rules}[args.level](check)
+    if args.level == "mcg_top":
+        top_rules(check, args.pins)
+    else:
+        {"mcg_lane": lane_rules, "mcg_normgen": normgen_rules}[args.level](check)
     check.chains()
 
     lines = [f"{args.level}: {line}" for line in check.lines]
