@@ -60,34 +60,31 @@ and process monitor at the seam between engines.
 Fabric pins
 -----------
 
-The fabric interfaces sit on two edges. Each group is placed in the order
-given, and the bits of a bus run from bit 0 upward in the same direction.
+The fabric must meet every signal pin of the top where the tables below
+put it: on the same edge and layer, in the same order along the edge, and
+at the same offset to the nanometre, since every pin stands on a routing
+track of its layer. As the specification asks, the job descriptors
+(``job_*``) and the results (``res_*``) come in on the west edge and the
+AXI4-Lite port (``s_axi_*``) on the south edge. The core reset ``rst_n``
+sits on the west edge with the two interfaces that it holds, and the AXI
+phase and reset (``axi_clk_en``, ``axi_rst_n``), the clock and the scan
+ports sit on the south edge. The west-edge pins are on M4 within the band
+between the two western lanes, and the south-edge pins on M5 within the
+centre column, because the top can only route over a partition on M7. The
+:doc:`plan` document, section Floorplan, gives the reason and the sizes.
+``clk`` is placed at the middle of the centre column.
 
-==============  ========================  ===================================================
-Edge            Layers                    Order
-==============  ========================  ===================================================
-west            M4, M6                    north to south: ``job_valid``, ``job_ready``,
-                                          ``job_last``, ``job_data``, ``rst_n``,
-                                          ``res_valid``, ``res_ready``, ``res_last``,
-                                          ``res_data``
-south, west of  M5, M7                    west to east: ``scan_en``, ``scan_in``,
-``clk``                                   ``s_axi_awvalid``, ``s_axi_awready``,
-                                          ``s_axi_awaddr``, ``s_axi_wvalid``,
-                                          ``s_axi_wready``, ``s_axi_wstrb``,
-                                          ``s_axi_wdata``, ``s_axi_bvalid``,
-                                          ``s_axi_bready``, ``s_axi_bresp``,
-                                          ``axi_rst_n``, ``axi_clk_en``
-south, centre   M7                        ``clk``, at the middle of the south edge
-south, east of  M5, M7                    west to east: ``s_axi_arvalid``,
-``clk``                                   ``s_axi_arready``, ``s_axi_araddr``,
-                                          ``s_axi_rvalid``, ``s_axi_rready``,
-                                          ``s_axi_rresp``, ``s_axi_rdata``, ``scan_out``
-==============  ========================  ===================================================
+Within its edge each pin is put where its wire to the logic behind it is
+shortest, so the bits of a bus are not in bit order and the buses of one
+edge are interleaved. For example, ``job_data[0]`` is the 17th pin from the
+south end of the west edge and ``job_data[1]`` the 44th. The tables are
+written from the routed top by ``scripts/pin_table.py``, and the floorplan
+check in CI holds the placed top to them, so a pin that moves to another
+edge, layer or track fails the check. A change that moves a pin therefore
+needs the tables regenerated from the routed top and the new order passed
+to the chip team.
 
-The west-edge pins lie within the band between the two western lanes, and
-the south-edge pins within the centre column, because the top can only
-route over a partition on M7. The :doc:`plan` document, section Floorplan, gives
-the reason and the sizes.
+.. include:: fabric_pins.rst
 
 Clocks and resets at the fabric
 -------------------------------
