@@ -74,15 +74,15 @@ centre column, because the top can only route over a partition on M7. The
 :doc:`plan` document, section Floorplan, gives the reason and the sizes.
 ``clk`` is placed at the middle of the centre column.
 
-Within its edge each pin is put where its wire to the logic behind it is
-shortest, so the bits of a bus are not in bit order and the buses of one
-edge are interleaved. For example, ``job_data[0]`` is the 17th pin from the
-south end of the west edge and ``job_data[1]`` the 44th. The tables are
-written from the routed top by ``scripts/pin_table.py``, and the floorplan
-check in CI holds the placed top to them, so a pin that moves to another
-edge, layer or track fails the check. A change that moves a pin therefore
-needs the tables regenerated from the routed top and the new order passed
-to the chip team.
+The floorplan places every pin itself, in a fixed order and spread evenly
+over its band, so the order does not move with the netlist. Up the west
+edge from the south come the results, ``rst_n`` and the job descriptors.
+Along the south edge from the west come the scan ports, the AXI phase and
+reset, the read channel, ``clk`` and the write channel. The bits of every
+bus rise with the offset. The tables are written from the routed top by
+``scripts/pin_table.py``, and the floorplan check in CI holds the placed
+top to them, so a pin that moves to another edge, layer or track fails the
+check.
 
 .. include:: fabric_pins.rst
 

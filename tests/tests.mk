@@ -40,6 +40,12 @@ check-scripts:
 	! python3 scripts/axi_gap_check.py --netlist tests/cases/axi_gap/free_register.v --lib $(LIB_FILES) \
 	  > $(BUILD)/axi_gap_free.log 2>&1
 	grep -q "FREE (core): u_axi.ack" $(BUILD)/axi_gap_free.log
+	! python3 scripts/check_floorplan.py --level mcg_top --def tests/cases/pins/swapped_bus_bits.def \
+	  --settings flow/mcg_top.mk > $(BUILD)/pins_swapped.log 2>&1
+	grep -q "the west edge is out of the pin table's order" $(BUILD)/pins_swapped.log
+	! python3 scripts/pin_table.py tests/cases/pins/pin_inside_die.def --rst $(BUILD)/pins_inside.rst \
+	  > $(BUILD)/pins_inside.log 2>&1
+	grep -q "lies off every edge" $(BUILD)/pins_inside.log
 	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
 	  > $(BUILD)/bumps_sparse.log 2>&1
 	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
