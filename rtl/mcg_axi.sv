@@ -274,8 +274,10 @@ module mcg_axi (
   assign in_table = req_addr[11:10] == 2'b10;
   assign status = {23'd0, tbl_busy_seen, lane_busy, 3'd0, grant};
 
+  // The retiming register clears the copy as well, so the AXI side cannot
+  // take a core-up flag from before the reset, whatever the tree's depth.
   always_ff @(posedge axi_gap_clk) begin
-    core_up_gap <= core_up;
+    core_up_gap <= core_up && core_rst_seen_n;
   end
 
   always_ff @(posedge axi_gap_clk) begin
