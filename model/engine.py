@@ -95,112 +95,142 @@ class JobTrace:
     batches: list = field(default_factory=list)
 
 
-def run_job(job, underlyings, table, detail=1):
-    """Eight batch sums per batch of a checked run descriptor.
+def generator_words(job, underlyings, table, batch):
+    """The generator's normal words of one batch, in the lane's order (time step, pair, underlying).
 
-    detail 0 keeps the updates only, 1 adds each path's values, 2 adds the normals (FP32 per time step
-    and underlying) of every path.
+    Each word holds the even path's normal in bits 31:0 and the odd path's in bits 63:32.
     """
+    count = job["underlyings"]
+    correlation = [(e["A0"], e["A1"], e["L"], e["G0"], e["G1"]) for e in underlyings]
+    words = []
+    for t in range(job["steps"]):
+        for pair in range(job["paths"] // 2):
+            raw_a = []
+            raw_b = []
+            for u in range(count):
+                r0, r1 = uniforms(job["seed"], job["tag"], job["paths"], batch, t, pair, u)
+                raw_a.append(icdf(r0, table))
+                raw_b.append(icdf(r1, table))
+            even = corr.apply(raw_a, correlation)
+            odd = corr.apply(raw_b, correlation)
+            words += [fp32.q21(odd[u]) << 32 | fp32.q21(even[u]) for u in range(count)]
+    return words
+
+
+def run_batch(job, underlyings, words, detail=1):
+    """Eight batch sums of one batch from its normal words, which may hold any FP32 values."""
     count = job["underlyings"]
     paths = job["paths"]
     steps = job["steps"]
-    seed = job["seed"]
-    tag = job["tag"]
-    correlation = [(e["A0"], e["A1"], e["L"], e["G0"], e["G1"]) for e in underlyings]
     sqrt_dt = job["sqrt_dt"]
     dt = job["dt"]
     m_price, m_spot, m_vol, m_rate = job["m_price"], job["m_spot"], job["m_vol"], job["m_rate"]
     lb, lc, mask = job["lb"], job["lc"], job["coupon_mask"]
     shift_y, shift_e, k_v = job["sY"], job["sE"], job["kV"]
-    trace = JobTrace(tag, job["position"])
+    if len(words) != steps * (paths // 2) * count:
+        raise ValueError(f"{len(words)} normal words for a batch of {steps * (paths // 2) * count}")
 
+    state = [[(e["x0"], fp32.ONE, fp32.POS_ZERO, fp32.POS_ZERO) for e in underlyings] for _ in range(paths)]
+    knocked = [False] * paths
+    coupons = [0] * paths
+    score_s = [0] * paths
+    score_r = [0] * paths
+    score_v = [0] * paths
+    normals = [[] for _ in range(paths)] if detail >= 2 else None
+    next_word = iter(words)
+
+    for t in range(steps):
+        for pair in range(paths // 2):
+            pair_words = [next(next_word) for _ in range(count)]
+            for side in range(2):
+                p = 2 * pair + side
+                z_values = [(word >> (32 * side)) & MASK32 for word in pair_words]
+                if normals is not None:
+                    normals[p].append(z_values)
+
+                # path step
+                new_state = []
+                for u, e in enumerate(underlyings):
+                    z_bits = z_values[u]
+                    x, ts, tv, tr = state[p][u]
+                    x = fp32.fma(x, m_price, fp32.fma(e["a_price"], z_bits, e["b_price"]))
+                    ts = fp32.fma(ts, m_spot, fp32.fma(fp32.POS_ZERO, z_bits, fp32.POS_ZERO))
+                    tv = fp32.fma(tv, m_vol, fp32.fma(sqrt_dt, z_bits, e["b_vol"]))
+                    tr = fp32.fma(tr, m_rate, fp32.fma(fp32.POS_ZERO, z_bits, dt))
+                    new_state.append((x, ts, tv, tr))
+                state[p] = new_state
+
+                # barrier and coupons
+                worst = 0
+                for u in range(1, count):
+                    if fp32.less(new_state[u][0], new_state[worst][0]):
+                        worst = u
+                xmin = new_state[worst][0]
+                if fp32.le(xmin, lb):
+                    knocked[p] = True
+                if (mask >> t) & 1 and fp32.ge(xmin, lc):
+                    coupons[p] += 1
+
+                # scores
+                y0 = y1 = e0 = e1 = 0
+                a_s, a_r, a_v = score_s[p], score_r[p], score_v[p]
+                for u, e in enumerate(underlyings):
+                    z = fp32.zq(z_values[u])
+                    zz = (z * z) >> 12
+                    if t == 0:
+                        a_s = wrap(a_s + e["cS"] * z, 48)
+                    a_r = wrap(a_r + e["cR"] * z, 48)
+                    a_v = wrap(a_v + e["cQ"] * z + e["g"] * zz, 48)
+                    y0 = wrap(y0 + e["p0"] * z, 40)
+                    y1 = wrap(y1 + e["p1"] * z, 40)
+                    e0 = wrap(e0 + e["h0"] * z, 40)
+                    e1 = wrap(e1 + e["h1"] * z, 40)
+                cross = sat16(y0 >> shift_y) * sat16(e0 >> shift_e) + sat16(y1 >> shift_y) * sat16(e1 >> shift_e)
+                score_s[p] = a_s
+                score_r[p] = a_r
+                score_v[p] = wrap(a_v - cross + k_v, 48)
+
+    # payoff and emitter
+    sums = [0] * GREEKS
+    batch_trace = BatchTrace(updates=sums)
+    for p in range(paths):
+        final = state[p]
+        worst = 0
+        for u in range(1, count):
+            if fp32.less(final[u][0], final[worst][0]):
+                worst = u
+        x, ts, tv, tr = final[worst]
+        greeks = payoff(x, ts, tv, tr, knocked[p], coupons[p], job, score_s[p], score_r[p], score_v[p])
+        for g in range(GREEKS):
+            sums[g] = (sums[g] + fp32.fix64(greeks[g])) & MASK64
+        if detail >= 1:
+            batch_trace.paths.append(PathTrace(greeks, worst, x, ts, tv, tr, knocked[p], coupons[p],
+                                               score_s[p], score_r[p], score_v[p],
+                                               normals[p] if normals is not None else None))
+    return batch_trace
+
+
+def run_lane(job, underlyings, words, detail=1):
+    """A lane's batch sums for a job whose normal words are given, one batch after another."""
+    per_batch = job["steps"] * (job["paths"] // 2) * job["underlyings"]
+    if len(words) != job["batches"] * per_batch:
+        raise ValueError(f"{len(words)} normal words for a job of {job['batches'] * per_batch}")
+    trace = JobTrace(job["tag"], job["position"])
     for batch in range(job["batches"]):
-        state = [[(e["x0"], fp32.ONE, fp32.POS_ZERO, fp32.POS_ZERO) for e in underlyings] for _ in range(paths)]
-        knocked = [False] * paths
-        coupons = [0] * paths
-        score_s = [0] * paths
-        score_r = [0] * paths
-        score_v = [0] * paths
-        normals = [[] for _ in range(paths)] if detail >= 2 else None
+        trace.batches.append(run_batch(job, underlyings, words[batch * per_batch:(batch + 1) * per_batch], detail))
+    return trace
 
-        for t in range(steps):
-            for pair in range(paths // 2):
-                # generator: uniforms, inverse CDF and correlation per channel
-                raw_a = []
-                raw_b = []
-                for u in range(count):
-                    r0, r1 = uniforms(seed, tag, paths, batch, t, pair, u)
-                    raw_a.append(icdf(r0, table))
-                    raw_b.append(icdf(r1, table))
-                channel = (corr.apply(raw_a, correlation), corr.apply(raw_b, correlation))
 
-                for side in range(2):
-                    p = 2 * pair + side
-                    z_values = [fp32.q21(z) for z in channel[side]]
-                    if normals is not None:
-                        normals[p].append(z_values)
+def run_job(job, underlyings, table, detail=1):
+    """Eight batch sums per batch of a checked run descriptor, with the generator's normals.
 
-                    # path step
-                    new_state = []
-                    for u, e in enumerate(underlyings):
-                        z_bits = z_values[u]
-                        x, ts, tv, tr = state[p][u]
-                        x = fp32.fma(x, m_price, fp32.fma(e["a_price"], z_bits, e["b_price"]))
-                        ts = fp32.fma(ts, m_spot, fp32.fma(fp32.POS_ZERO, z_bits, fp32.POS_ZERO))
-                        tv = fp32.fma(tv, m_vol, fp32.fma(sqrt_dt, z_bits, e["b_vol"]))
-                        tr = fp32.fma(tr, m_rate, fp32.fma(fp32.POS_ZERO, z_bits, dt))
-                        new_state.append((x, ts, tv, tr))
-                    state[p] = new_state
-
-                    # barrier and coupons
-                    worst = 0
-                    for u in range(1, count):
-                        if fp32.less(new_state[u][0], new_state[worst][0]):
-                            worst = u
-                    xmin = new_state[worst][0]
-                    if fp32.le(xmin, lb):
-                        knocked[p] = True
-                    if (mask >> t) & 1 and fp32.ge(xmin, lc):
-                        coupons[p] += 1
-
-                    # scores
-                    y0 = y1 = e0 = e1 = 0
-                    a_s, a_r, a_v = score_s[p], score_r[p], score_v[p]
-                    for u, e in enumerate(underlyings):
-                        z = fp32.zq(z_values[u])
-                        zz = (z * z) >> 12
-                        if t == 0:
-                            a_s = wrap(a_s + e["cS"] * z, 48)
-                        a_r = wrap(a_r + e["cR"] * z, 48)
-                        a_v = wrap(a_v + e["cQ"] * z + e["g"] * zz, 48)
-                        y0 = wrap(y0 + e["p0"] * z, 40)
-                        y1 = wrap(y1 + e["p1"] * z, 40)
-                        e0 = wrap(e0 + e["h0"] * z, 40)
-                        e1 = wrap(e1 + e["h1"] * z, 40)
-                    cross = sat16(y0 >> shift_y) * sat16(e0 >> shift_e) + sat16(y1 >> shift_y) * sat16(e1 >> shift_e)
-                    score_s[p] = a_s
-                    score_r[p] = a_r
-                    score_v[p] = wrap(a_v - cross + k_v, 48)
-
-        # payoff and emitter
-        sums = [0] * GREEKS
-        batch_trace = BatchTrace(updates=sums)
-        for p in range(paths):
-            final = state[p]
-            worst = 0
-            for u in range(1, count):
-                if fp32.less(final[u][0], final[worst][0]):
-                    worst = u
-            x, ts, tv, tr = final[worst]
-            greeks = payoff(x, ts, tv, tr, knocked[p], coupons[p], job, score_s[p], score_r[p], score_v[p])
-            for g in range(GREEKS):
-                sums[g] = (sums[g] + fp32.fix64(greeks[g])) & MASK64
-            if detail >= 1:
-                batch_trace.paths.append(PathTrace(greeks, worst, x, ts, tv, tr, knocked[p], coupons[p],
-                                                   score_s[p], score_r[p], score_v[p],
-                                                   normals[p] if normals is not None else None))
-        trace.batches.append(batch_trace)
-
+    detail 0 keeps the updates only, 1 adds each path's values, 2 adds the normals (FP32 per time step
+    and underlying) of every path.
+    """
+    trace = JobTrace(job["tag"], job["position"])
+    for batch in range(job["batches"]):
+        words = generator_words(job, underlyings, table, batch)
+        trace.batches.append(run_batch(job, underlyings, words, detail))
     return trace
 
 

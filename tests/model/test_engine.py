@@ -7,7 +7,7 @@ import pytest
 
 import estimator
 from model import driver, greeks
-from model.engine import Engine, run_job
+from model.engine import Engine, generator_words, run_lane, run_job
 from model.fp32 import b2f
 from model.icdf_table import read_hex
 
@@ -210,3 +210,16 @@ def test_levels_are_inclusive_and_ties_go_to_the_lowest_index():
     trace = run_job(fields, underlyings, TABLE)
     for path in trace.batches[0].paths:
         assert not path.knocked_in and path.coupons == 0
+
+
+def test_lane_on_the_generator_words_gives_the_job():
+    fields, underlyings = split(driver.build_run(parameters(batches=3)))
+    words = []
+    for batch in range(fields["batches"]):
+        words += generator_words(fields, underlyings, TABLE, batch)
+    lane = run_lane(fields, underlyings, words, detail=2)
+    job = run_job(fields, underlyings, TABLE, detail=2)
+    assert [b.updates for b in lane.batches] == [b.updates for b in job.batches]
+    assert [p.normals for p in lane.batches[1].paths] == [p.normals for p in job.batches[1].paths]
+    with pytest.raises(ValueError):
+        run_lane(fields, underlyings, words[:-1])

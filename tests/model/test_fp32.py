@@ -194,6 +194,17 @@ def test_zq_saturation_and_truncation():
     assert fp32.zq(fp32.CANONICAL_NAN) == 0
 
 
+def test_zq_far_outside_the_generator_range():
+    assert fp32.zq(f2b(2.0**65)) == 32767
+    assert fp32.zq(f2b(-(2.0**65))) == -32768
+    assert fp32.zq(f2b(1.5 * 2.0**66)) == 32767
+    assert fp32.zq(f2b(-(1.5 * 2.0**66))) == -32768
+    assert fp32.zq(0x7F7FFFFF) == 32767
+    assert fp32.zq(0xFF7FFFFF) == -32768
+    assert fp32.zq(0x00000001) == 0
+    assert fp32.zq(0x80400000) == 0
+
+
 def test_fix64_saturation_and_truncation():
     assert fp32.fix64(f2b(1.0)) == 1 << 32
     assert fp32.fix64(f2b(-0.75)) == -(3 << 30)
