@@ -38,7 +38,8 @@ Conversions
 ``zq(a)``
     FP32 to a signed 16-bit normal with 12 fraction bits (Q3.12). The
     value ``a * 2^12`` is truncated toward zero and saturated to
-    ``[-32768, 32767]``. A NaN gives 0.
+    ``[-32768, 32767]``, so every magnitude of 8 or more, infinities
+    included, gives one of the two ends. A NaN gives 0.
 
 ``i2f(n)``
     A signed integer (48 bits in the lane, 33 bits in the generator) to

@@ -45,10 +45,29 @@ in the order batch, time step, pair, underlying. Its buffer holds
 for each lane after reset. The lane pulses ``nrm_credit`` once for each
 word it takes out of its buffer.
 
+The lane takes any FP32 value in a normal word and applies the rules of
+the Numerics document to it, in the path step, the comparisons and
+``zq``, although the generator's normals stay below ``2^11`` in magnitude.
+A normal of ``2^65``, for example, gives ``zq = 32767`` and one of
+``-2^65`` gives ``-32768``, while the path step takes both into ``x`` and
+``tv`` as it would any other operand. Infinities, NaNs and subnormals
+follow the same rules.
+
 Updates. After the last path of each batch has passed the payoff, the lane
 sends eight updates, Greek 0 to 7, each carrying the batch sum of that
 Greek at the job's position. ``sts_done`` pulses in the cycle after the
 last update of the last batch is accepted.
+
+Reset. ``rst_n`` must stay low for at least 4 cycles. It drops a job in
+intake or running together with its remaining updates and empties the
+normal buffer, and a normal word that arrives while ``rst_n`` is low is
+dropped without a credit. From the cycle after the first edge that
+samples ``rst_n`` low, ``job_ready``, ``nrm_credit``, ``upd_valid``,
+``sts_busy`` and ``sts_done`` are low. ``job_ready`` rises in the second
+cycle after ``rst_n`` rises, and the other four stay low until a job
+arrives. ``upd_valid`` is high only while a started job still has updates
+to send, so nothing leaves the update port between jobs. ``sts_tag`` is
+undefined until the first job word after a reset.
 
 Normal generator
 ----------------
