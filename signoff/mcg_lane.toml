@@ -49,6 +49,12 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# the lane alone on its partition ports, with normals that the generator never sends
+[[extra_bench]]
+top = "mcg_lane_tb"
+files = ["tb/mcg_lane_tb.sv"]
+plusargs = ["+test=shapes", "+test=pressure", "+test=resets", "+test=wide"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,7 +69,7 @@ reason = "T[i] * poly stays below 2^44 for every table index and reduced fractio
 [[coverage.exclude]]
 module = "mcg_fp32_zq"
 text = ["if (is_nan)"]
-reason = "the score unit converts only the generator's normals, which are integer conversions and never NaN"
+reason = "in the system the score unit converts only the generator's normals, which are integer conversions and never NaN; the lane's own bench drives NaN normals, but it does not count at a release"
 
 [[coverage.exclude]]
 module = "mcg_lane_ctrl"
