@@ -17,6 +17,7 @@ check: check-model check-units check-bench check-scripts check-function check-mu
 check-model:
 	python3 -m pytest -q tests/model
 	python3 tb/gen_cases.py --check
+	python3 tb/gen_lane_cases.py --check
 	python3 scripts/design_files.py
 
 # unit benches
