@@ -16,4 +16,15 @@ switch -glob $::env(PNR_STAGE) {
   11_abstract { check_run {power_grid} }
   default { check_run {clocked timed} }
 }
+# Crosstalk cures off. Without set_signoff_aim, repair still buffers resets, inputs of
+# blocks and wires over hardened blocks against what neighbours may throw onto them,
+# which no limit or check of this flow asks for (3,837 buffers over the partitions at
+# the top). The setting is kept in the database, and every stage sets it again once
+# its design is loaded.
+rename read_db read_stage_db
+proc read_db {args} {
+  read_stage_db {*}$args
+  set_signoff_parts -noise_cures 0
+}
+
 source $::env(PNR_SCRIPT)
