@@ -44,9 +44,9 @@ CUT_WORDS = 1
 CUT_NORMALS = 2
 CUT_UPDATES = 3
 
-# Normals that the generator never sends. Exponents 192 and 193 (2^65 to 2^67) are the first
-# that wrap an 8-bit exponent test back below 130 when bit 6 is lost, so they sit on both sides
-# and both halves.
+# Normals that the generator never sends. Biased exponents 192 and 193 (2^65 up to 2^67) read as
+# 128 and 129, just short of saturation, if bit 6 of the exponent is lost, so they come with both
+# signs and in both halves of a word.
 WIDE_NORMALS = {
     "+2^65": 0x60000000,
     "-2^65": 0xE0000000,
@@ -73,9 +73,8 @@ SPECIAL_NORMALS = {
 
 
 def market(draw, count, paths, batches, steps, tag, position):
-    spots = [draw.uniform(85.0, 115.0) for _ in range(count)]
     return RunParameters(
-        spots=spots,
+        spots=[draw.uniform(85.0, 115.0) for _ in range(count)],
         levels=[100.0] * count,
         vols=[draw.uniform(0.15, 0.5) for _ in range(count)],
         rate=0.03,

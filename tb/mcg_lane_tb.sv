@@ -293,9 +293,12 @@ module mcg_lane_tb;
   endfunction
 
   function automatic void check_status();
-    if (sts_done !== done_due) begin
-      fail($sformatf("sts_done is %b, but the last update of job %02x was %0saccepted in the cycle before", sts_done,
-                     job_tag, done_due ? "" : "not "));
+    if (done_due && sts_done !== 1'b1) begin
+      fail($sformatf("sts_done is low in the cycle after the last update of job %02x", job_tag));
+    end
+    if (!done_due && sts_done !== 1'b0) begin
+      fail($sformatf("sts_done is high in job %02x, but its last update was not accepted in the cycle before",
+                     job_tag));
     end
     if (running && cycle > start_cycle) begin
       if (!sts_busy) begin
