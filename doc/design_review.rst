@@ -223,3 +223,72 @@ Writing the specification to the bit raised two more cases.
      - The scores are kept in fixed point with streamed linear and
        quadratic forms, exact to their definition.
      - The model's statistical tests. ``correlation``
+
+Closure
+-------
+
+The first full pass to GDS and sign-off, and a paper review of the gap
+clock that it led to, raised these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - In zero-delay simulation an ``axi_clk`` register that samples a
+       ``clk`` register can take the value from the same edge, depending on
+       the order in which the simulator takes the gated clock. The RTL and
+       gate runs could then show a transfer one core cycle early.
+     - medium
+     - Every core register that the AXI side samples runs on the gap clock,
+       which rises only between AXI edges (the plan, section Clocks and
+       modes).
+     - ``scripts/axi_gap_check.py`` on the synthesized top, with a
+       committed netlist that leaves one register free. ``core_reset``,
+       ``axi_reset`` and ``reset_lengths`` in both simulators
+   * - 19
+     - With both resets at their minimum lengths, the gap clock's copy of
+       the core-up flag shows the core as up at one AXI edge if the flag
+       falls one reset tree stage later than it does.
+     - medium
+     - The copy is also cleared by the first retiming register.
+     - ``reset_lengths``, and the reset check
+   * - 20
+     - No run makes an FMA whose product lies more than 2^26 below its
+       addend, so a wrong alignment of the addend there goes unseen.
+     - medium
+     - A job whose spot is 1e-12 above its level, so that every first
+       update adds a product 2^33 or more below the step term.
+     - ``batches``, and the model's exact-rounding tests
+   * - 21
+     - A burst of updates from the lane after reset, with no job, is
+       dropped by the bank clear, so the system testbench cannot see it.
+     - medium
+     - The lane's own bench checks that no update leaves the lane between
+       jobs.
+     - ``resets`` of the lane bench
+   * - 22
+     - The specification did not say what the lane does with a normal
+       outside the generator's range.
+     - low
+     - The partitions document states that the lane applies the numerics
+       to every FP32 normal, with zq saturating from 8 up.
+     - ``wide`` of the lane bench
+   * - 23
+     - The pin placer chose each fabric pin's track by wire length, so the
+       pin order moved with every change of the top's netlist.
+     - medium
+     - The floorplan places every fabric pin in a fixed order.
+     - The floorplan check against the generated pin table, with a DEF
+       of two swapped pins
+   * - 24
+     - The router's repair buffered 3,837 nets over the partitions against
+       crosstalk, which no limit asks for.
+     - low
+     - The crosstalk cures are off in every stage.
+     - The cell count of the routed top, 31,595 to 27,119
