@@ -132,11 +132,13 @@ every port                                          scan_clk   4 ns             
 Partition budgets
 -----------------
 
-Every partition port is on ``clk`` and registered on both sides. Each
-partition's Liberty views are made from its budgets of 500 ps inside and
-750 ps outside the partition, which the :doc:`plan` document, section
-Partition port budgets, derives and shows to hold in all four lane
-placements. The top's own timing is closed against these views and checked
+Every partition port is on ``clk`` and registered on both sides, with
+budgets of 500 ps inside and 750 ps outside the partition, which the
+:doc:`plan` document, section Partition port budgets, derives. Each
+partition's Liberty views are written from its routed layout under those
+constraints, so they carry the real delay inside the partition. The
+:doc:`partitions` document, section Port budgets, gives the split that flat
+timing measures in each lane placement. The top's own timing is closed against these views and checked
 flat with the partitions' parasitics at both corners.
 
 Software sequence

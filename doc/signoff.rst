@@ -22,6 +22,9 @@ Script                    What it checks                                        
 ``clock_report.tcl``,     insertion delay and skew at every level and corner,   none, a report
 ``clock_report.py``       and the whole tree from ``clk`` to a partition
                           register
+``port_budgets.tcl``,     timing at every partition pin in flat timing, each    the partitions' port budgets in every
+``port_budgets.py``       worst path split into the top's and the partition's   placement and mode, setup at SS, hold
+                          part, by port group                                   at SS and FF
 ``signoff_summary.py``    one table of every level's sign-off figures and of    every level PASS and every own check
                           the own checks, for ``runs/``                         PASS
 ========================  ====================================================  ======================================
@@ -54,6 +57,8 @@ Command                          What it does
 ``make cell-mix``                SLVT share and utilisation
 ``make clock-report``            nine clock sessions and the whole tree
 ``make signoff-summary``         ``build/checks/signoff_summary.rst``
+``make port-budgets``            four flat sessions and the port budgets of every partition
+                                 pin (:doc:`partitions`, section Port budgets)
 ``make check-signoff-scripts``   each script on the cases of ``tests/cases/checks``
 ===============================  ==========================================================
 
