@@ -29,6 +29,7 @@ ifeq ($(LEVEL),)
 
 include tests/tests.mk
 include scripts/signoff.mk
+include scripts/budgets.mk
 
 
 .PHONY: place early bumps $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))

@@ -47,6 +47,14 @@ check-scripts:
 	! python3 scripts/pin_table.py tests/cases/pins/pin_inside_die.def --rst $(BUILD)/pins_inside.rst \
 	  > $(BUILD)/pins_inside.log 2>&1
 	grep -q "lies off every edge" $(BUILD)/pins_inside.log
+	python3 scripts/port_budgets.py --sessions tests/cases/budgets/good --def tests/cases/budgets/top.def \
+	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_good.log
+	! python3 scripts/port_budgets.py --sessions tests/cases/budgets/over --def tests/cases/budgets/top.def \
+	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_over.log 2>&1
+	grep -q "u_lane1/upd_valid func SS setup: outside share over by 8.1 ps" $(BUILD)/budgets_over.log
+	! python3 scripts/port_budgets.py --sessions tests/cases/budgets/missing --def tests/cases/budgets/top.def \
+	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_missing.log 2>&1
+	grep -q "u_lane1 status in func FF: the session has no pin of the group" $(BUILD)/budgets_missing.log
 	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
 	  > $(BUILD)/bumps_sparse.log 2>&1
 	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
