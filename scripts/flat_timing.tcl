@@ -179,6 +179,27 @@ dict for {instance level} $partitions {
   report_checks -path_delay max -through $boundary -format end -digits 4 >> $paths
   report_checks -path_delay min -through $boundary -format end -digits 4 >> $paths
 }
+
+# worst path of each class: register to register, port and macro
+set registers [all_registers -edge_triggered]
+set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+set classes [list register [list -from $registers -to $registers] \
+  input [list -from [all_inputs]] output [list -to [all_outputs]]]
+if {[llength $macros]} {
+  lappend classes macro_out [list -from $macros] macro_in [list -to $macros]
+}
+foreach {class selection} $classes {
+  foreach side {max min} {
+    set found [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack]
+    if {![llength $found]} {
+      puts "FLAT_CLASS $class $side none"
+      continue
+    }
+    set path [lindex $found 0]
+    puts "FLAT_CLASS $class $side [format %.4f [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  }
+}
+
 puts $unchecked
 puts "unannotated drivers with loads: $examples"
 
