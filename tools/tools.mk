@@ -62,3 +62,11 @@ FLAT_TIMING_CMD = sta -threads $(THREADS) -no_splash -exit
 
 # clock arrival on the flow's routed databases, which only laypnr reads
 CLOCK_TIMING_CMD = laypnr -threads $(THREADS) -no_splash -exit
+
+# Port timing of the hand-off views runs in sta, like flat timing, so that the
+# level's side of the comparison is the sign-off command's slack.
+VIEW_TIMING_CMD = sta -threads $(THREADS) -no_splash -exit
+
+# netlist of the hand-off written afresh from the routed database, which only
+# laypnr reads
+HANDOFF_DB_CMD = laypnr -threads $(THREADS) -no_splash -exit
