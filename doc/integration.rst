@@ -51,6 +51,14 @@ Each Liberty view is written from the functional constraints without their
 clock port's driver into every arc, and with ``scan_en`` free so that both
 modes are in it. The typical corner (TT) is made as well for power.
 
+``make handoff-checks`` holds each view to the level that it stands for:
+the manifest against the folder, each LEF against the routed DEF (outline,
+pins to one grid step, blockages), each netlist against one written afresh
+from the routed database, each Liberty view against a timing session of the
+level at its corner within 5 ps, and the top's sign-off on the partitions'
+views against flat timing. The run record Hand-off views against their
+levels gives the results and what they leave unchecked.
+
 The top's LEF blocks the layers that the top routes on and has its power
 pins on M9. The partitions' LEF views block M1 to M6 and have their power
 pins on M6. The 30 x 30 um keep-out at the northeast corner is free of
