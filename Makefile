@@ -30,6 +30,7 @@ ifeq ($(LEVEL),)
 include tests/tests.mk
 include scripts/signoff.mk
 include scripts/budgets.mk
+include scripts/handoff.mk
 
 
 .PHONY: place early bumps $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))

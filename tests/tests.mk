@@ -55,6 +55,7 @@ check-scripts:
 	! python3 scripts/port_budgets.py --sessions tests/cases/budgets/missing --def tests/cases/budgets/top.def \
 	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_missing.log 2>&1
 	grep -q "u_lane1 status in func FF: the session has no pin of the group" $(BUILD)/budgets_missing.log
+	$(MAKE) --no-print-directory check-handoff-scripts
 	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
 	  > $(BUILD)/bumps_sparse.log 2>&1
 	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
