@@ -29,4 +29,7 @@ Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overfl
 2026-12-23  c69ea8a  mcg_lane     sign-off       80.4    0       8.9      0         0         24,192    first full pass
 2026-12-23  c69ea8a  mcg_normgen  sign-off       72.5    0       13.0     0         0         10,940    first full pass
 2026-12-23  c69ea8a  mcg_top      sign-off       46.9    0       13.8     0         0         149,410   first full pass
+2026-12-23  f0a1301  mcg_lane     sign-off       80.4    0       8.9      0         0         24,192    closure
+2026-12-23  f0a1301  mcg_normgen  sign-off       72.5    0       13.0     0         0         10,940    closure
+2026-12-23  f0a1301  mcg_top      sign-off       59.3    0       9.9      0         0         149,410   closure
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
