@@ -62,3 +62,6 @@ FLAT_TIMING_CMD = sta -threads $(THREADS) -no_splash -exit
 
 # clock arrival on the flow's routed databases, which only laypnr reads
 CLOCK_TIMING_CMD = laypnr -threads $(THREADS) -no_splash -exit
+
+# the cells of each stage database, for the count of what the layout adds
+STAGE_QUERY_CMD = laypnr -threads $(THREADS) -no_splash -exit
