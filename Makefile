@@ -7,6 +7,7 @@
 #   make equivalence-mcg_lane    placed netlist against the RTL
 #   make early-mcg_lane          sign-off's early checks on the placed DEF
 #   make check-mcg_lane          floorplan and scan targets on the placed DEF
+#   make cells-mcg_lane          cells that each stage of the layout adds, by step
 #   make picture-mcg_lane        layout picture of the placed DEF
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
 #   make signoff                 every level to GDS, sign-off on each, and the own checks
@@ -20,7 +21,7 @@
 BUILD ?= build
 LEVELS = mcg_lane mcg_normgen mcg_top
 PARTITIONS = mcg_lane mcg_normgen
-STAGES = synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check run
+STAGES = synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check cells run
 
 include tools/tools.mk
 
@@ -65,7 +66,7 @@ PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).le
 export DESIGN_NAME = $(DESIGN)
 export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
 
-.PHONY: synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check run FORCE
+.PHONY: synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check cells run FORCE
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -216,6 +217,10 @@ early: $(RESULTS_DIR)/placed.def
 check: $(RESULTS_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level $(DESIGN) --def $(RESULTS_DIR)/placed.def \
 	  --settings flow/$(DESIGN).mk --report $(RESULTS_DIR)/check_floorplan.txt
+
+# cells of the routed level against its netlist, by the stage and step that added them
+cells: $(RESULTS_DIR)/10_final.odb
+	python3 scripts/added_cells.py --level $(DESIGN) --results $(RESULTS_DIR) --query '$(STAGE_QUERY_CMD)'
 
 # a script of one's own in the level's setting, such as a timing query on a stage
 run:
