@@ -85,7 +85,7 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
 
 # floorplan: die, rows, tracks, macros, pins, keep-outs and taps
 $(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.stamp FORCE
-	@$(STAMP) $@ $< $(SETTINGS) flow/common.tcl flow/floorplan.py flow/floorplan.tcl $(filter %.lef,$(PARTITION_VIEWS))
+	@$(STAMP) $@ $< $(SETTINGS) tools/pnr_stage.tcl flow/common.tcl flow/floorplan.py flow/floorplan.tcl $(filter %.lef,$(PARTITION_VIEWS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp $(RESULTS_DIR)/1_synth.v $(PARTITION_VIEWS)
 	python3 flow/floorplan.py --level $(DESIGN) --netlist $(RESULTS_DIR)/1_synth.v \
