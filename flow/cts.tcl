@@ -37,15 +37,19 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
 # top sees one known load or driver at the pin. Repairs would take the buffer out
 # again, so it is kept by dont_touch. Its name leaves out the port's brackets,
 # because extracted parasitics of a bracketed instance name are not matched back.
+# An input that meets a repair buffer gets one as well, since that buffer stands by
+# its loads. At the top it left up to 85 um of wire after the pin, which global
+# routing priced at 1.7 times its extracted load, and hold at FF missed by 6 ps.
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
   if {$net eq "NULL" || [$net isSpecial] || $name in [list clk $::env(SCAN_ENABLE)]} {
     continue
   }
+  set kept [expr {[$port getIoType] eq "INPUT" ? {^(SDF|DFF)} : {^(SDF|DFF|BUF)}}]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp $kept [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }
