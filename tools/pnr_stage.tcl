@@ -16,4 +16,14 @@ switch -glob $::env(PNR_STAGE) {
   11_abstract { check_run {power_grid} }
   default { check_run {clocked timed} }
 }
+# Crosstalk cures off. Without set_signoff_aim, laypnr's repair still buffers resets,
+# inputs of blocks and wires over hardened blocks against what their neighbours may
+# couple onto them, which no limit or check of this flow asks for. The setting is kept
+# in the database, and each stage sets it again once its design is loaded.
+rename read_db read_stage_db
+proc read_db {args} {
+  read_stage_db {*}$args
+  set_signoff_parts -noise_cures 0
+}
+
 source $::env(PNR_SCRIPT)
