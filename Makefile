@@ -127,7 +127,7 @@ $(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/6_scan_stitch.odb
 cts: $(RESULTS_DIR)/8_cts.odb
 
 $(RESULTS_DIR)/8_cts.stamp: $(RESULTS_DIR)/6_scan_stitch.stamp FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/scenes.tcl
+	@$(STAMP) $@ $< flow/cts.tcl flow/scenes.tcl flow/scan_order.tcl
 
 $(RESULTS_DIR)/8_cts.odb: $(RESULTS_DIR)/8_cts.stamp $(RESULTS_DIR)/6_scan_stitch.odb
 	$(call run_pnr,flow/cts.tcl,8_cts)

@@ -20,6 +20,20 @@ The flow inserts scan in two steps, at each level in turn.
    snakes through it in bands of 20 rows, so every link is a short hop. The
    last flop of a chain is never the first stage of a port or retiming
    register.
+#. Once the clock tree is built, each chain keeps its flops but is put in
+   clock-leaf order (``flow/scan_order.tcl``). The flops of one leaf follow
+   each other, nearest first, and the chain steps from leaf to leaf in bands
+   of one leaf's height across its strip.
+
+The third step is there for hold. A link from one flop's ``QN`` to the next
+flop's ``SI`` has no logic, so at FF it meets hold by only 15 to 17 ps when
+both flops sit on one leaf, and any skew between two leaves comes straight
+off that. Ordered by location alone, 6,333 of the lane's 11,733 links
+joined two leaves, with up to 30 ps of skew between them, and 957 links
+missed hold before repair. In leaf order 601 links cross a leaf, and hold
+repair puts a third as many cells on the scan paths as before. The
+generator goes from 4,196 crossings to 473 and the top's own flops from
+1,156 to 181.
 
 Clock gates are ``ICG`` cells with ``scan_en`` on their test enable, so in
 shift every gate passes the clock, the AXI gate included. Every reset is
@@ -48,9 +62,9 @@ netlists.
 =================  ======================================  ==========================
 Level              Polarity of chains 0 to 3               Inverters added by routing
 =================  ======================================  ==========================
-``mcg_lane``       true, true, true, inverted              6, 2, 16, 28
-``mcg_normgen``    true, inverted, inverted, inverted      0, 0, 12, 24
-``mcg_top``        inverted, true, true, inverted          24, 8, 76, 136
+``mcg_lane``       true, true, true, inverted              12, 2, 14, 30
+``mcg_normgen``    true, inverted, inverted, inverted      2, 2, 4, 28
+``mcg_top``        inverted, true, true, inverted          50, 10, 62, 156
 =================  ======================================  ==========================
 
 Chain lengths

@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
+# scan chains in clock-leaf order
+source flow/scan_order.tcl
+
 # A port that meets logic other than a register gets a buffer of its own, so the
 # top sees one known load or driver at the pin. Repairs would take the buffer out
 # again, so it is kept by dont_touch. Its name leaves out the port's brackets,
