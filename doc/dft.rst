@@ -64,7 +64,7 @@ Level              Polarity of chains 0 to 3               Inverters added by ro
 =================  ======================================  ==========================
 ``mcg_lane``       true, true, true, inverted              12, 2, 14, 30
 ``mcg_normgen``    true, inverted, inverted, inverted      2, 2, 4, 28
-``mcg_top``        inverted, true, true, inverted          50, 10, 62, 156
+``mcg_top``        inverted, true, true, inverted          50, 10, 62, 154
 =================  ======================================  ==========================
 
 Chain lengths
