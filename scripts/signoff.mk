@@ -8,6 +8,7 @@
 #   make axi-gap                core registers that the AXI side samples, on the gap clock
 #   make signoff-summary        one table of the sign-off figures and the own checks
 #   make check-signoff-scripts  the own checks on inputs that they must reject
+#   make drc-seeds              the deck on other windows of every routed level, two more draws
 
 ifndef LIB_DIR
 include flow/asap7.mk
@@ -26,7 +27,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck axi-gap count-cycles check-signoff-scripts
+  reset-xcheck axi-gap count-cycles check-signoff-scripts drc-seeds
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -67,6 +68,24 @@ signoff-checks:
 signoff-summary:
 	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
 	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
+
+# The deck runs on a fifth of each level's windows. Two more draws cover
+# others, each in a folder of its own, since a run empties its folder.
+DRC_SEEDS ?= 2 3
+DRC_RUNS = $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+
+drc-seeds: $(DRC_RUNS)
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/drc_windows.py $(SIGNOFF_OUT)/$$level $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/$$level.drc$(seed)) \
+	    --json $(CHECKS_DIR)/drc_windows_$$level.json || status=1; \
+	done; exit $$status
+
+$(DRC_RUNS):
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(word 3,$(subst -, ,$@)).toml --only drc --seed $(lastword $(subst -, ,$@)) \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
+	  > $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log 2>&1; status=$$?; \
+	  tail -3 $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log; exit $$status
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py

@@ -56,6 +56,13 @@ check-scripts:
 	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_missing.log 2>&1
 	grep -q "u_lane1 status in func FF: the session has no pin of the group" $(BUILD)/budgets_missing.log
 	$(MAKE) --no-print-directory check-handoff-scripts
+	python3 tests/cases/drc/make_runs.py $(BUILD)/drc_cases
+	python3 scripts/drc_windows.py $(BUILD)/drc_cases/good_seed1 $(BUILD)/drc_cases/good_seed2 > $(BUILD)/drc_good.log
+	grep -q "windows checked in all: 3 of 12" $(BUILD)/drc_good.log
+	! python3 scripts/drc_windows.py $(BUILD)/drc_cases/good_seed1 $(BUILD)/drc_cases/outside_stock > $(BUILD)/drc_outside.log 2>&1
+	grep -q "markers outside the stock classes" $(BUILD)/drc_outside.log
+	! python3 scripts/drc_windows.py $(BUILD)/drc_cases/window_lost > $(BUILD)/drc_lost.log 2>&1
+	grep -q "holds 1 window layouts, the report says 2" $(BUILD)/drc_lost.log
 	! python3 scripts/bumps.py --def tests/cases/bumps/sparse_straps.def --out $(BUILD)/bumps_sparse.toml \
 	  > $(BUILD)/bumps_sparse.log 2>&1
 	grep -q "no VSS strap under the pad" $(BUILD)/bumps_sparse.log
