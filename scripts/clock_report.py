@@ -41,6 +41,16 @@ def main():
                   f"{1000 * row['mean_ns']:>9.1f}{1000 * row['max_ns']:>8.1f}{1000 * row['skew_ns']:>9.1f}")
         if CLOCK not in session["clocks"]:
             faults.append(f"{level} at {corner}: no register on {CLOCK}")
+        if "macros" not in session:
+            faults.append(f"{level} at {corner}: the session gives no macro arrivals")
+
+    # each level's own memories
+    print()
+    print(f"{'level':<13}{'corner':<7}{'clock':<9}{'macros':>10}{'min ps':>8}{'mean ps':>9}{'max ps':>8}")
+    for (level, corner), session in sessions.items():
+        for clock, row in session.get("macros", {}).items():
+            print(f"{level:<13}{corner:<7}{clock:<9}{row['macros']:>10}{1000 * row['min_ns']:>8.1f}"
+                  f"{1000 * row['mean_ns']:>9.1f}{1000 * row['max_ns']:>8.1f}")
 
     # The whole tree to a partition register: the top's arrival at the
     # partition's clock pin, then the partition's own tree from its port.
@@ -63,9 +73,14 @@ def main():
             if own is None or CLOCK not in own["clocks"]:
                 continue
             row = own["clocks"][CLOCK]
-            trees.append({"instance": instance, "level": level, "corner": corner, "clk_pin_ns": pin["clk_ns"],
-                          "insertion_ns": insertion, "mean_ns": pin["clk_ns"] + insertion,
-                          "min_ns": pin["clk_ns"] + row["min_ns"], "max_ns": pin["clk_ns"] + row["max_ns"]})
+            tree = {"instance": instance, "level": level, "corner": corner, "clk_pin_ns": pin["clk_ns"],
+                    "insertion_ns": insertion, "mean_ns": pin["clk_ns"] + insertion,
+                    "min_ns": pin["clk_ns"] + row["min_ns"], "max_ns": pin["clk_ns"] + row["max_ns"]}
+            memories = own.get("macros", {}).get(CLOCK)
+            if memories:
+                tree["macro_min_ns"] = pin["clk_ns"] + memories["min_ns"]
+                tree["macro_max_ns"] = pin["clk_ns"] + memories["max_ns"]
+            trees.append(tree)
 
     # The flat session times the same tree in one piece, without the driver
     # that each partition's own constraints put on its clock port.

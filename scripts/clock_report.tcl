@@ -53,16 +53,38 @@ proc arrival {pin} {
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "{\"level\": \"$level\", \"corner\": \"$corner\", \"clocks\": {"
 
-# registers of each clock, macros and clock gates left out
+# registers of each clock, clock gates left out, and the memories apart
 set entries {}
+set memories {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals {}
+  set memory_arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
       continue
     }
     lappend arrivals [arrival $pin]
+  }
+
+  # The timer counts no memory among the registers, so its clock pin is the
+  # input pin that the clock reaches.
+  foreach macro $::env(CLOCK_MACROS) {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {$clock in [get_property $pin clocks]} {
+          lappend memory_arrivals [arrival $pin]
+        }
+      }
+    }
+  }
+  if {[llength $memory_arrivals]} {
+    set sorted [lsort -real $memory_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$memory_arrivals] / [llength $memory_arrivals]}]
+    lappend memories [format {"%s": {"macros": %d, "min_ns": %.4f, "mean_ns": %.4f, "max_ns": %.4f}} \
+      $name [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end]]
+    puts [format "MACROS %s %s %s macros %d min %.4f mean %.4f max %.4f" \
+      $level $corner $name [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end]]
   }
   if {![llength $arrivals]} {
     continue
@@ -91,5 +113,7 @@ foreach instance $::env(CLOCK_INSTANCES) {
   puts [format "PARTITION %s %s clk %.4f" $instance $corner $at]
 }
 puts $out "  [join $entries ",\n  "]"
+puts $out "}, \"macros\": {"
+puts $out "  [join $memories ",\n  "]"
 puts $out "}}"
 close $out

@@ -141,10 +141,10 @@ clock-session-%: $(SEQ_COPIES)
 	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(clock_level).func.sdc \
 	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter mcg_top,$(clock_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(clock_corner).lib))" \
 	  CLOCK_DB=$(BUILD)/$(clock_level)/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
-	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" \
+	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" CLOCK_MACROS="$(ALL_MACROS)" \
 	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
 	  $(CLOCK_TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
-	  grep -h "^CLOCK\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
+	  grep -h "^CLOCK\|^MACROS\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
 
 # Self-tests: each check passes a good case and rejects every bad one for the
 # reason that the case was made for.
@@ -167,7 +167,7 @@ flat_case = FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=SS FLAT_INSTANCES=u_pa
 # $(1) case folder of the partition's parasitics
 clock_case = CLOCK_LEVEL=flat_part CLOCK_CORNER=SS CLOCK_LIBS="$(call timing_libs,SS)" CLOCK_DB=$(SELF_TEST)/flat_part.odb \
   CLOCK_SPEF=$(CHECK_CASES)/flat/$(1)/flat_part/parasitics/SS.spef CLOCK_SDC=$(CHECK_CASES)/clock/flat_part.sdc \
-  CLOCK_INSTANCES= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
+  CLOCK_INSTANCES= CLOCK_MACROS= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
 
 check-signoff-scripts: $(SEQ_COPIES)
 	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
