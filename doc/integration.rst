@@ -61,9 +61,18 @@ levels gives the results and what they leave unchecked.
 
 The top's LEF blocks the layers that the top routes on and has its power
 pins on M9. The partitions' LEF views block M1 to M6 and have their power
-pins on M6. The 30 x 30 um keep-out at the northeast corner is free of
-cells and of wiring on M1 to M7, and is left for the die's thermal diode
-and process monitor at the seam between engines.
+pins on M6.
+
+The 30 x 30 um keep-out at the northeast corner, from (466.21, 278.07) to
+(496.21, 308.07) um, is free of cells and of wiring on M1 to M7. It is left
+for the die's thermal diode and process monitor at the seam between
+engines. The chip reaches it on M1 to M7 from the block's north or east
+edge, neither of which carries a signal pin.
+The top's power grid is not cut there. Three VDD and three VSS straps on M8
+and five straps on M9 cross it, and one VSS bump of the pattern below sits
+over it, so the diode and monitor must tolerate the grid above them. Beside
+it, the top's rows up to 66 um to the west and the 7 um strip down to
+``u_lane2`` hold only filler and tap cells (routed top of commit f0a1301).
 
 Fabric pins
 -----------
@@ -197,20 +206,41 @@ and a parallel shift of every volatility. For example, after one job with
 ``0x000001F400000000`` is 500.0, so with ``df = 0.97`` the continuous part
 of the price is 0.97 x 500.0 / 640 = 0.758.
 
-Measured figures
+Sign-off figures
 ----------------
 
-The figures below are filled in from the runs recorded in ``runs/``. Until
-a level has been routed and signed off, its column gives only the plan.
+The tables below are written by ``scripts/integration_figures.py`` from one
+build folder and name the run that they come from. They are regenerated
+with ``make integration-figures RUN_COMMIT=COMMIT`` (``BUILD`` as for
+sign-off), which fails on any missing file or figure rather than leave a
+table stale.
 
-================================  ======================  =============
-Figure                            Plan                    Routed
-================================  ======================  =============
-top outline                       400 x 250 um            not yet run
-lane outline                      152 x 105 um            not yet run
-placed cells                      126,000                 not yet run
-setup WNS at SS                   0 ps or better          not yet run
-hold WNS at SS and FF             0 ps or better          not yet run
-static IR drop, top and lane      2.0% and 1.0%           not yet run
-farthest lane-to-bank route       5 cycles                not yet run
-================================  ======================  =============
+Clock insertion delay is the arrival at each sink from the top's ``clk``
+pin, taken midway between early and late arrival, so the 5% OCV of the
+constraints cancels out. A partition's sinks are its clock pin's arrival in
+the top plus its own tree from that pin. The chip's tree balances the
+block's ``clk`` pin against the fabric with these spans, and the last row
+gives the span over every sink.
+
+Each scan chain runs from ``scan_in[i]`` to ``scan_out[i]`` through the
+partitions in the order given, then the top's own flops. The polarity is
+that of the routed netlist, as traced by the scan shift check, and the
+tester must take it from the delivered netlist after any later repair.
+
+The bumps are the power sources of the top's sign-off, written by
+``scripts/bumps.py`` into ``signoff/mcg_top.bumps.toml`` from the routed
+top. Each 16 um pad lands on every M9 strap of its rail beneath it. The
+rail current is the workload's total power over the supply. The static IR
+limit of 3% per rail is shared out between the levels, because their drops
+add. The block's own share is the top's drop plus that of its worst
+partition, and the rest is left for the chip's package and grid down to the
+bumps.
+
+Power is that of the sign-off's workload at the typical corner. Each
+partition instance counts with its own level's figure, and the top's own
+share holds its cells and the eight bank SRAMs. The SRAMs' power is only
+what their Liberty views give plus the 1.5 mW per active SRAM that the
+specification asks us to assume, so every power and IR figure here is an
+estimate.
+
+.. include:: integration_figures.rst

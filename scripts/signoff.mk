@@ -7,6 +7,7 @@
 #   make clock-report           insertion delay and skew of every level at SS, TT and FF
 #   make axi-gap                core registers that the AXI side samples, on the gap clock
 #   make signoff-summary        one table of the sign-off figures and the own checks
+#   make integration-figures    the integration notes' tables, RUN_COMMIT=commit of the build
 #   make check-signoff-scripts  the own checks on inputs that they must reject
 
 ifndef LIB_DIR
@@ -26,7 +27,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck axi-gap count-cycles check-signoff-scripts
+  reset-xcheck axi-gap count-cycles check-signoff-scripts integration-figures
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -67,6 +68,14 @@ signoff-checks:
 signoff-summary:
 	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
 	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
+
+# The page names the commit that the build was made from, which make cannot
+# know. CLOCK_REPORT and CLOCK_COMMIT name a clock report rerun on the build's
+# databases by a later clock check.
+integration-figures:
+	@test -n "$(RUN_COMMIT)" || { echo "integration-figures: give RUN_COMMIT, the commit of $(BUILD)"; exit 1; }
+	python3 scripts/integration_figures.py --build $(BUILD) --commit $(RUN_COMMIT) \
+	  $(if $(CLOCK_REPORT),--clock-report $(CLOCK_REPORT) --clock-commit $(CLOCK_COMMIT)) --out doc/integration_figures.rst
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py

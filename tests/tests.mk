@@ -64,6 +64,9 @@ check-scripts:
 	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --out $(BUILD)/gds_missing.gds \
 	  > $(BUILD)/gds_missing.log 2>&1
 	grep -q "no layout for 1 cells, first mcg_block" $(BUILD)/gds_missing.log
+	! python3 scripts/integration_figures.py --build tests/cases/integration/no_power --commit 0000000 \
+	  --out $(BUILD)/integration_no_power.rst > $(BUILD)/integration_no_power.log 2>&1
+	grep -q "mcg_top/report.json has no figure power_mw" $(BUILD)/integration_no_power.log
 
 # sign-off's function checks, coverage and mutants at every level
 check-function:
