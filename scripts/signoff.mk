@@ -7,6 +7,7 @@
 #   make clock-report           insertion delay and skew of every level at SS, TT and FF
 #   make axi-gap                core registers that the AXI side samples, on the gap clock
 #   make signoff-summary        one table of the sign-off figures and the own checks
+#   make integration-figures    the integration notes' tables, RUN_COMMIT=commit of the build
 #   make check-signoff-scripts  the own checks on inputs that they must reject
 #   make drc-seeds              the deck on other windows of every routed level, two more draws
 
@@ -27,7 +28,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck axi-gap count-cycles check-signoff-scripts drc-seeds
+  reset-xcheck axi-gap count-cycles check-signoff-scripts drc-seeds integration-figures
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -86,6 +87,14 @@ $(DRC_RUNS):
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
 	  > $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log 2>&1; status=$$?; \
 	  tail -3 $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log; exit $$status
+
+# The page names the commit that the build was made from, which make cannot
+# know. CLOCK_REPORT and CLOCK_COMMIT name a clock report rerun on the build's
+# databases by a later clock check.
+integration-figures:
+	@test -n "$(RUN_COMMIT)" || { echo "integration-figures: give RUN_COMMIT, the commit of $(BUILD)"; exit 1; }
+	python3 scripts/integration_figures.py --build $(BUILD) --commit $(RUN_COMMIT) \
+	  $(if $(CLOCK_REPORT),--clock-report $(CLOCK_REPORT) --clock-commit $(CLOCK_COMMIT)) --out doc/integration_figures.rst
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py
@@ -160,10 +169,10 @@ clock-session-%: $(SEQ_COPIES)
 	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(clock_level).func.sdc \
 	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter mcg_top,$(clock_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(clock_corner).lib))" \
 	  CLOCK_DB=$(BUILD)/$(clock_level)/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
-	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" \
+	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" CLOCK_MACROS="$(ALL_MACROS)" \
 	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
 	  $(CLOCK_TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
-	  grep -h "^CLOCK\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
+	  grep -h "^CLOCK\|^MACROS\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status
 
 # Self-tests: each check passes a good case and rejects every bad one for the
 # reason that the case was made for.
@@ -186,7 +195,7 @@ flat_case = FLAT_TOP=flat_case FLAT_MODE=func FLAT_CORNER=SS FLAT_INSTANCES=u_pa
 # $(1) case folder of the partition's parasitics
 clock_case = CLOCK_LEVEL=flat_part CLOCK_CORNER=SS CLOCK_LIBS="$(call timing_libs,SS)" CLOCK_DB=$(SELF_TEST)/flat_part.odb \
   CLOCK_SPEF=$(CHECK_CASES)/flat/$(1)/flat_part/parasitics/SS.spef CLOCK_SDC=$(CHECK_CASES)/clock/flat_part.sdc \
-  CLOCK_INSTANCES= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
+  CLOCK_INSTANCES= CLOCK_MACROS= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
 
 check-signoff-scripts: $(SEQ_COPIES)
 	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
