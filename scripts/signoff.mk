@@ -216,5 +216,7 @@ check-signoff-scripts: $(SEQ_COPIES)
 	  --flat $(SELF_TEST) > $(SELF_TEST)/clock_good.log
 	$(call must_fail,python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions \
 	  --signoff $(CHECK_CASES)/clock/missing --flat $(SELF_TEST),no insertion of mcg_lane at FF)
+	$(call must_fail,python3 scripts/clock_report.py --clocks $(CHECK_CASES)/clock/sessions_no_macros \
+	  --signoff $(CHECK_CASES)/clock/signoff --flat $(SELF_TEST),mcg_lane at FF: the session gives no macro arrivals)
 	$(call must_fail,python3 scripts/signoff_summary.py --signoff $(CHECK_CASES)/summary/signoff \
 	  --checks $(CHECK_CASES)/summary/checks,SIGNOFF SUMMARY FAIL)
