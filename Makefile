@@ -12,6 +12,7 @@
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
 #   make signoff                 every level to GDS, sign-off on each, and the own checks
 #   make bumps                   the top's power bumps for sign-off, from its routed DEF
+#   make floorplan-routes        the floorplan note's route tables, from the routed top of BUILD at COMMIT
 #   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
@@ -33,12 +34,23 @@ include scripts/budgets.mk
 include scripts/handoff.mk
 
 
-.PHONY: place early bumps $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: place early bumps floorplan-routes $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
 place: $(addprefix place-,$(LEVELS))
 
 bumps: $(BUILD)/mcg_top/final.def
 	python3 scripts/bumps.py --def $< --out signoff/mcg_top.bumps.toml
+
+# Route tables of the floorplan note, from the routed top of BUILD and a simulation
+# of the RTL here, which must be that of COMMIT. The outputs go to ROUTES_OUT, so
+# that BUILD can be a release build that is only read.
+ROUTES_OUT ?= build/routes
+
+floorplan-routes:
+	$(if $(COMMIT),,$(error floorplan-routes needs COMMIT, the commit that BUILD was made from))
+	python3 scripts/count_cycles.py --build $(ROUTES_OUT)/cycles
+	python3 scripts/routes.py --build $(BUILD) --cycles $(ROUTES_OUT)/cycles/probe.log --out $(ROUTES_OUT) \
+	  --commit $(COMMIT) --include doc/floorplan_routes.rst
 
 early: $(addprefix early-,$(LEVELS))
 

@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 UPDATE_LIMIT = 8
+CLOCK_PERIOD_PS = 1250
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 GENERATOR = "u_normgen"
 BANKS = [f"g_bank[{bank}].u_bank.u_sram.u_macro" for bank in range(8)]
@@ -27,12 +28,12 @@ LINE_FORMATS = {
 }
 
 
-def make_inputs():
-    """LEF, Liberty and SDC files of the top, as the flow's make settings give them."""
+def make_inputs(build):
+    """LEF, Liberty and SDC files of the top, as the flow's make settings give them for a build."""
     rule = ("routes-inputs: ; @echo LEFS $(LEF_FILES) $(filter %.lef,$(PARTITION_VIEWS)); "
             "echo LIBS $(LIB_FILES_SS) $(MACRO_LIB_FILES) $(filter %_SS.lib,$(PARTITION_VIEWS)); "
             "echo SDC $(SDC_FILE)")
-    result = subprocess.run(["make", "-s", "--no-print-directory", "LEVEL=mcg_top", "--eval", rule, "routes-inputs"],
+    result = subprocess.run(["make", "-s", "--no-print-directory", "LEVEL=mcg_top", f"BUILD={build}", "--eval", rule, "routes-inputs"],
                             cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"routes: make could not give the top's inputs:\n{result.stderr}")
@@ -112,6 +113,25 @@ def worst_bits(records, kind):
     return worst
 
 
+def register_group(end, target):
+    """The register a stage ends at, without its bit and block indices (the target pin as its pin name)."""
+    if end == target:
+        return re.sub(r"\[\d+\]$", "", end.split("/")[-1])
+    return re.sub(r"\[\d+\]", "[]", end.split("$")[0])
+
+
+def stage_ends(records, kind):
+    """Each sequence of register groups that the routes of a kind take, with its count of routes."""
+    found = {}
+    for stage_kind, label, target, stage, end, nets, length in records["STAGE"]:
+        if stage_kind == kind:
+            found.setdefault((label, target), []).append(register_group(end, target))
+    counts = {}
+    for sequence in found.values():
+        counts[tuple(sequence)] = counts.get(tuple(sequence), 0) + 1
+    return counts
+
+
 def slack_table(records):
     slacks = {}
     for label, target, stage, slack, arrival, required in records["SLACK"]:
@@ -179,18 +199,18 @@ def report(records, cycles):
     lines.append(table(["Block", "Block", "Strip runs", "Width (um)"], rows))
 
     updates = worst_bits(records, "update")
+    normals = worst_bits(records, "normal")
     slacks = slack_table(records)
-    rows = []
+    routes = {"update": [], "normal": []}
     for lane_index, lane in enumerate(LANES):
         for bank_index, bank in enumerate(BANKS):
             entry = updates.get((lane, bank))
             if entry is None:
                 failures.append(f"no route traced from {lane} to {bank}")
                 continue
-            stages = entry["stages"]
             structural = entry["registers"] + 1
-            if len(stages) != structural:
-                failures.append(f"{lane} to {bank}: {len(stages)} stages for {entry['registers']} registers")
+            if len(entry["stages"]) != structural:
+                failures.append(f"{lane} to {bank}: {len(entry['stages'])} stages for {entry['registers']} registers")
             simulated = cycles.get((lane_index, bank_index)) if cycles is not None else None
             if cycles is not None and simulated is None:
                 failures.append(f"no simulated cycle count for lane {lane_index}, bank {bank_index}")
@@ -198,31 +218,37 @@ def report(records, cycles):
                 failures.append(f"{lane} to {bank}: {structural} register stages but {simulated} cycles in simulation")
             if structural > UPDATE_LIMIT:
                 failures.append(f"{lane} to {bank}: {structural} cycles, over {UPDATE_LIMIT}")
-            stage_slacks = slacks.get((entry["label"], entry["target"]), {})
-            worst_slack = min(stage_slacks.values()) if stage_slacks else None
-            rows.append([lane, bank_index, entry["bit"], f"{entry['total']:.1f}",
-                         " / ".join(f"{length:.1f}" for length in stages), f"{entry['longest']:.1f}",
-                         entry["registers"], structural, "-" if simulated is None else simulated,
-                         "-" if worst_slack is None else f"{worst_slack:.0f}"])
-    lines.append(table(["Lane", "Bank", "Bit", "Total (um)", "Stages (um)", "Longest (um)", "Registers",
-                        "Cycles", "Simulated", "Worst slack (ps)"], rows))
-
-    grid = [[lane] + [f"{updates[(lane, bank)]['total']:.0f} / {updates[(lane, bank)]['longest']:.0f}"
-                      if (lane, bank) in updates else "-" for bank in BANKS] for lane in LANES]
-    lines.append(table(["Lane"] + [f"Bank {bank}" for bank in range(len(BANKS))], grid))
-
-    normals = worst_bits(records, "normal")
-    rows = []
+            routes["update"].append(dict(entry, start=lane, bank=bank_index, cycles=structural, simulated=simulated,
+                                         slacks=slacks.get((entry["label"], entry["target"]), {})))
     for lane in LANES:
         entry = normals.get((GENERATOR, lane))
         if entry is None:
             failures.append(f"no route traced from {GENERATOR} to {lane}")
             continue
-        stage_slacks = slacks.get((entry["label"], entry["target"]), {})
-        worst_slack = min(stage_slacks.values()) if stage_slacks else None
-        rows.append([lane, entry["bit"], f"{entry['total']:.1f}", " / ".join(f"{length:.1f}" for length in entry["stages"]),
-                     f"{entry['longest']:.1f}", entry["registers"], entry["registers"] + 1,
-                     "-" if worst_slack is None else f"{worst_slack:.0f}"])
+        routes["normal"].append(dict(entry, start=lane, cycles=entry["registers"] + 1,
+                                     slacks=slacks.get((entry["label"], entry["target"]), {})))
+
+    # Every route of a kind must pass the same registers, which the note's stage table names.
+    for kind in routes:
+        sequences = stage_ends(records, kind)
+        lines.append(f"{kind} stage ends: " + "; ".join(f"{' > '.join(sequence)} ({count} routes)"
+                                                       for sequence, count in sorted(sequences.items())))
+        if len(sequences) > 1:
+            failures.append(f"the {kind} routes pass {len(sequences)} different sequences of registers")
+
+    def worst_slack(route):
+        return "-" if not route["slacks"] else f"{min(route['slacks'].values()):.0f}"
+
+    rows = [[route["start"], route["bank"], route["bit"], f"{route['total']:.1f}",
+             " / ".join(f"{length:.1f}" for length in route["stages"]), f"{route['longest']:.1f}", route["registers"],
+             route["cycles"], "-" if route["simulated"] is None else route["simulated"], worst_slack(route)]
+            for route in routes["update"]]
+    lines.append(table(["Lane", "Bank", "Bit", "Total (um)", "Stages (um)", "Longest (um)", "Registers",
+                        "Cycles", "Simulated", "Worst slack (ps)"], rows))
+    lines.append(table(*totals_grid(updates)))
+    rows = [[route["start"], route["bit"], f"{route['total']:.1f}", " / ".join(f"{length:.1f}" for length in route["stages"]),
+             f"{route['longest']:.1f}", route["registers"], route["cycles"], worst_slack(route)]
+            for route in routes["normal"]]
     lines.append(table(["Lane", "Bit", "Total (um)", "Stages (um)", "Longest (um)", "Registers", "Cycles",
                         "Worst slack (ps)"], rows))
 
@@ -237,33 +263,222 @@ def report(records, cycles):
         lines.append(f"worst stage slack {slack:.1f} ps at SS, stage {stage} of {label} to {target}")
     traced = len(records["ROUTE"])
     lines.append(f"{traced} bit routes traced, {len(records['NET'])} net lengths read")
-    return "\n\n".join(lines), failures
+    return "\n\n".join(lines), failures, routes
+
+
+def totals_grid(updates):
+    header = ["Lane"] + [f"Bank {bank}" for bank in range(len(BANKS))]
+    rows = [[lane] + [f"{updates[(lane, bank)]['total']:.0f} / {updates[(lane, bank)]['longest']:.0f}"
+                      if (lane, bank) in updates else "-" for bank in BANKS] for lane in LANES]
+    return header, rows
+
+
+def stage_header(routes):
+    counts = {len(route["stages"]) for route in routes}
+    return f"Stages 1 to {counts.pop()} (um)" if len(counts) == 1 else "Stages (um)"
+
+
+def span(values, unit=""):
+    low, high = min(values), max(values)
+    return f"{low}{unit}" if low == high else f"{low} to {high}{unit}"
+
+
+def include_text(records, routes, commit):
+    """The note's route tables and the figures that its text quotes, as reStructuredText."""
+    updates, normals = routes["update"], routes["normal"]
+    missing = [f"{route['start']} to {route['target'].split('/')[0]}" for route in updates + normals if not route["slacks"]]
+    missing += [f"{route['start']} bank {route['bank']} (simulated cycles)" for route in updates if route["simulated"] is None]
+    if missing or len(updates) != len(LANES) * len(BANKS) or len(normals) != len(LANES):
+        sys.exit("routes: FAIL, the note's tables would be incomplete: " + (", ".join(missing) or "routes missing"))
+
+    def worst_slack(route):
+        return min(route["slacks"].values())
+
+    def stage_slack(route):
+        return route["slacks"][route["stages"].index(route["longest"]) + 1]
+
+    longest_update = max(updates, key=lambda route: (route["longest"], route["total"]))
+    longest_normal = max(normals, key=lambda route: (route["longest"], route["total"]))
+    tightest = min(updates + normals, key=worst_slack)
+    tightest_stage = min(tightest["slacks"], key=tightest["slacks"].get)
+    if "bank" in tightest:
+        tightest_phrase = f"stage {tightest_stage} of the update from ``{tightest['start']}`` to bank {tightest['bank']}"
+    else:
+        tightest_phrase = f"stage {tightest_stage} of the normal bus to ``{tightest['start']}``"
+    longest = max([longest_update, longest_normal], key=lambda route: (route["longest"], route["total"]))
+    if longest is longest_normal:
+        longest_phrase = f"the normal bus to ``{longest['start']}``"
+    else:
+        longest_phrase = f"stage {longest['stages'].index(longest['longest']) + 1} of the updates from ``{longest['start']}``"
+    floorplan_figures, instances, strip_table = floorplan_text(records)
+    figures = dict(floorplan_figures, **{
+        "routes commit": f"``{commit}``",
+        "update cycles": span([route["cycles"] for route in updates]),
+        "update margin": str(UPDATE_LIMIT - max(route["cycles"] for route in updates)),
+        "longest update stage": f"{longest_update['longest']:.1f} um",
+        "longest update lane": f"``{longest_update['start']}``",
+        "longest update stage number": str(longest_update["stages"].index(longest_update["longest"]) + 1),
+        "longest update slack": f"{stage_slack(longest_update):.0f} ps",
+        "worst stage slack": f"{worst_slack(tightest):.0f} ps",
+        "tightest stage route": tightest_phrase,
+        "largest cycle share": f"{100 * (1 - worst_slack(tightest) / CLOCK_PERIOD_PS):.0f}%",
+        "longest stage": f"{longest['longest']:.1f} um",
+        "longest stage route": longest_phrase,
+        "longest stage slack": f"{stage_slack(longest):.0f} ps",
+    })
+
+    update_rows = [[route["start"], route["bank"], route["bit"], f"{route['total']:.1f}",
+                    " / ".join(f"{length:.1f}" for length in route["stages"]), f"{route['longest']:.1f}",
+                    route["registers"], route["cycles"], route["simulated"], f"{worst_slack(route):.0f}"]
+                   for route in updates]
+    normal_rows = [[route["start"], route["bit"], f"{route['total']:.1f}",
+                    " / ".join(f"{length:.1f}" for length in route["stages"]), f"{route['longest']:.1f}",
+                    route["registers"], route["cycles"], f"{worst_slack(route):.0f}"] for route in normals]
+    grid_header, grid_rows = totals_grid({(route["start"], BANKS[route["bank"]]): route for route in updates})
+
+    # The note takes each part by its markers (include with start-after and end-before).
+    parts = [
+        f".. Generated by scripts/routes.py (make floorplan-routes) from the routed top and the\n"
+        f"   RTL of commit {commit}. Do not edit.",
+        ".. figures-start\n\n" + "\n".join(f".. |{name}| replace:: {value}" for name, value in figures.items())
+        + "\n\n.. figures-end",
+        ".. instances-table-start\n\n" + instances + "\n\n.. instances-table-end",
+        ".. strips-table-start\n\n" + strip_table + "\n\n.. strips-table-end",
+        ".. update-table-start\n\n" + table(["Lane", "Bank", "Bit", "Total (um)", stage_header(updates), "Longest (um)",
+                                             "Registers", "Cycles", "Simulated", "Slack (ps)"], update_rows)
+        + "\n\n.. update-table-end",
+        ".. totals-table-start\n\n" + table(grid_header, grid_rows) + "\n\n.. totals-table-end",
+        ".. normal-table-start\n\n" + table(["Lane", "Bit", "Total (um)", stage_header(normals), "Longest (um)",
+                                             "Registers", "Cycles", "Slack (ps)"], normal_rows)
+        + "\n\n.. normal-table-end",
+    ]
+    return "\n\n".join(parts) + "\n", figures
+
+
+def layer_span(layers):
+    """M1 to M7 from a run of routing layers, or the layers listed."""
+    numbers = sorted(int(layer[1:]) for layer in layers if re.fullmatch(r"M\d+", layer))
+    if len(numbers) == len(layers) and numbers == list(range(numbers[0], numbers[-1] + 1)):
+        return f"M{numbers[0]}" if len(numbers) == 1 else f"M{numbers[0]} to M{numbers[-1]}"
+    return ", ".join(sorted(layers))
+
+
+def floorplan_text(records):
+    """The note's floorplan tables and the sizes that its text quotes."""
+    die = [float(value) for value in records["DIE"][0]]
+    core = [float(value) for value in records["CORE"][0]]
+    blocks = {name: (master, orient, tuple(float(value) for value in box))
+              for name, master, orient, *box in records["BLOCK"]}
+    missing = [name for name in LANES + [GENERATOR] + BANKS if name not in blocks]
+    if missing or not records["CORE"]:
+        sys.exit("routes: FAIL, the floorplan tables would be incomplete: " + (", ".join(missing) or "no core area"))
+
+    def corner(x, y):
+        return f"({x:.2f}, {y:.2f})"
+
+    def row(name, master, orient, box):
+        return [name, master, orient, corner(box[0], box[1]), corner(box[2], box[3]),
+                f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}"]
+
+    rows = [row(f"``{name}``", f"``{blocks[name][0]}``", blocks[name][1], blocks[name][2]) for name in LANES + [GENERATOR]]
+    rows += [row(f"``{name.split('.')[0]}``", blocks[name][0], blocks[name][1], blocks[name][2]) for name in BANKS]
+    rows += [row(f"``{name}``", "region", "\\-", tuple(float(value) for value in box)) for name, *box in records["REGION"]]
+    keep_outs = {}
+    for layer, *box in records["OBSTRUCTION"]:
+        keep_outs.setdefault(tuple(float(value) for value in box), []).append(layer)
+    blockages = {tuple(float(value) for value in box) for box in records["PLACEMENT_BLOCKAGE"]}
+    for box, layers in keep_outs.items():
+        rows.append(row("keep-out", layer_span(layers) + (", cells" if box in blockages else ""), "\\-", box))
+    rows += [row("keep-out", "cells", "\\-", box) for box in blockages if box not in keep_outs]
+
+    strips = [[f"``{first}``" if first in blocks else first, f"``{second}``" if second in blocks else second, axis,
+               f"{width:.2f}"] for first, second, axis, width in channels(blocks)]
+
+    # sizes that the text quotes, from the bank rows, the bank pairs and the keep-out above u_lane2
+    banks = [blocks[name][2] for name in BANKS]
+    north, south = banks[:4], banks[4:]
+    pair_gaps = [banks[index + 1][0] - banks[index][2] for index in (0, 2, 4, 6)]
+    lane2 = blocks[LANES[2]][2]
+    above_lane2 = [box[1] - lane2[3] for box in keep_outs if box[0] < lane2[2] and box[2] > lane2[0] and box[1] >= lane2[3]]
+    if not above_lane2:
+        sys.exit(f"routes: FAIL, no keep-out above {LANES[2]}")
+    if min(box[1] for box in north) <= max(box[3] for box in south) or min(pair_gaps) <= 0:
+        sys.exit("routes: FAIL, the banks no longer stand in a north and a south row of facing pairs")
+    width, height = die[2] - die[0], die[3] - die[1]
+    figures = {
+        "die": f"{width:.3f} x {height:.3f} um",
+        "die aspect": f"{max(width, height) / min(width, height):.2f}:1",
+        "core margin": span(sorted({f"{margin:.2f}" for margin in (core[0] - die[0], core[1] - die[1],
+                                                                   die[2] - core[2], die[3] - core[3])}), " um"),
+        "bank row gap": f"{min(box[1] for box in north) - max(box[3] for box in south):.2f} um",
+        "bank pair channel": span(sorted({f"{gap:.2f}" for gap in pair_gaps}), " um"),
+        "lane2 to keep-out": f"{min(above_lane2):.2f} um",
+    }
+    instances = table(["Instance", "Master", "Orient", "Lower left", "Upper right", "Size"], rows)
+    strip_table = table(["Block", "Block", "Strip runs", "Width (um)"], strips)
+    return figures, instances, strip_table
+
+
+def commit_matches(commit):
+    """Fails unless the commit is known and its RTL is the RTL that was simulated here."""
+    known = subprocess.run(["git", "rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}"],
+                           cwd=ROOT, capture_output=True, text=True)
+    if known.returncode != 0:
+        sys.exit(f"routes: FAIL, commit {commit} is not in this repository")
+    changed = subprocess.run(["git", "diff", "--name-only", commit, "--", "rtl", "models", "tests/cycles"],
+                             cwd=ROOT, capture_output=True, text=True)
+    if changed.returncode != 0 or changed.stdout.strip():
+        sys.exit(f"routes: FAIL, the RTL simulated here is not that of commit {commit}: "
+                 + (" ".join(changed.stdout.split()) or changed.stderr.strip()))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", default="build/mcg_top/final.def", help="routed DEF of the top")
-    parser.add_argument("--spef", default="build/mcg_top/final.spef",
-                        help="parasitics for the stage slacks; an empty value skips timing")
+    parser.add_argument("--build", default="build", help="build whose routed top and partition views are read")
+    parser.add_argument("--def", dest="def_file", help="routed DEF of the top (BUILD/mcg_top/final.def)")
+    parser.add_argument("--spef", help="parasitics for the stage slacks (BUILD/mcg_top/final.spef); "
+                        "an empty value skips timing")
     parser.add_argument("--lef", nargs="*", help="LEF files in place of the flow's")
     parser.add_argument("--lanes", nargs="+", default=LANES)
     parser.add_argument("--generator", default=GENERATOR)
     parser.add_argument("--bits", type=int, default=64, help="data bits to trace from bit 0")
     parser.add_argument("--cycles", help="probe log of scripts/count_cycles.py to compare with")
     parser.add_argument("--out", default="build/routes")
+    parser.add_argument("--log", help="read this trace log instead of running the trace")
+    parser.add_argument("--include", help="write the note's tables and figures to this file")
+    parser.add_argument("--commit", help="commit of the build, named in the include")
     args = parser.parse_args()
+    if args.include and not (args.commit and args.cycles and args.spef != ""):
+        sys.exit("routes: FAIL, the include needs --commit, --cycles and the stage slacks")
+    if args.commit:
+        commit_matches(args.commit)
+    build = (ROOT / args.build).resolve()
+    if args.def_file is None:
+        args.def_file = str(build / "mcg_top" / "final.def")
+    if args.spef is None:
+        args.spef = str(build / "mcg_top" / "final.spef")
 
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
-    inputs = make_inputs()
-    text = run_trace(args, inputs, out / "routes.log")
+    if args.log:
+        text = Path(args.log).read_text()
+        if "ROUTES DONE" not in text:
+            sys.exit(f"routes: FAIL, the trace log {args.log} stops before its end")
+    else:
+        text = run_trace(args, make_inputs(build), out / "routes.log")
     records = parse(text)
     if not records["DIE"]:
         sys.exit("routes: FAIL, the layout gave no die area")
     cycles = simulated_cycles(args.cycles) if args.cycles else None
-    summary, failures = report(records, cycles)
+    summary, failures, routes = report(records, cycles)
     (out / "routes.rst").write_text(summary + "\n")
     print(summary)
+    if args.include and not failures:
+        text, figures = include_text(records, routes, args.commit)
+        Path(args.include).write_text(text)
+        for name, value in figures.items():
+            print(f"{name}: {value}")
+        print("include written:", args.include)
     print("not run: stage slacks" if not args.spef else "stage slacks: SS, extracted parasitics")
     print("not run: comparison with simulated cycles" if cycles is None else "simulated cycles: compared")
     for failure in failures:

@@ -321,10 +321,16 @@ proc trace {kind source_inst source_pin targets label} {
     puts [format "ROUTE %s %s %s registers=%d total=%.2f worst_stage=%.2f" $kind $label $target \
       [llength $chain] $total $worst]
 
-    # the bit with the longest stage stands for its pair of blocks in the timing check
+    # the bit with the longest stage (ties to the longer total) stands for its pair of
+    # blocks in the timing check, as in scripts/routes.py
     set pair "$kind [lindex [split $label /] 0] [lindex [split $target /] 0]"
-    if {![dict exists $::worst_bit $pair] || $worst > [lindex [dict get $::worst_bit $pair] 0]} {
-      dict set ::worst_bit $pair [list $worst $label $target $timing_stages]
+    if {[dict exists $::worst_bit $pair]} {
+      lassign [dict get $::worst_bit $pair] kept_worst kept_total
+    } else {
+      lassign {-1 -1} kept_worst kept_total
+    }
+    if {$worst > $kept_worst || ($worst == $kept_worst && $total > $kept_total)} {
+      dict set ::worst_bit $pair [list $worst $total $label $target $timing_stages]
     }
   }
 }
@@ -368,7 +374,7 @@ if {[info exists ::env(ROUTES_SPEF)]} {
   read_sdc $::env(ROUTES_SDC)
   read_spef $::env(ROUTES_SPEF)
   dict for {pair entry} $worst_bit {
-    lassign $entry worst label target timing_stages
+    lassign $entry worst total label target timing_stages
     foreach timing_stage $timing_stages {
       lassign $timing_stage stage start end
       lassign $start direction start_pin

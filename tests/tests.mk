@@ -47,6 +47,12 @@ check-scripts:
 	! python3 scripts/pin_table.py tests/cases/pins/pin_inside_die.def --rst $(BUILD)/pins_inside.rst \
 	  > $(BUILD)/pins_inside.log 2>&1
 	grep -q "lies off every edge" $(BUILD)/pins_inside.log
+	python3 scripts/routes.py --log tests/cases/routes/worst_bits.log --cycles tests/cases/routes/probe.log \
+	  --commit HEAD --include $(BUILD)/routes_good/floorplan_routes.rst --out $(BUILD)/routes_good > $(BUILD)/routes_good.log
+	! python3 scripts/routes.py --log tests/cases/routes/missing_slack.log --cycles tests/cases/routes/probe.log \
+	  --commit HEAD --include $(BUILD)/routes_missing/floorplan_routes.rst --out $(BUILD)/routes_missing \
+	  > $(BUILD)/routes_missing.log 2>&1
+	grep -q "the note's tables would be incomplete: u_lane2 to g_bank" $(BUILD)/routes_missing.log
 	python3 scripts/port_budgets.py --sessions tests/cases/budgets/good --def tests/cases/budgets/top.def \
 	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_good.log
 	! python3 scripts/port_budgets.py --sessions tests/cases/budgets/over --def tests/cases/budgets/top.def \
