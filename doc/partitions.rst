@@ -256,11 +256,11 @@ Where the top uses most of its share
 The normal and update buses use little of the outside share. ``nrm_data``
 needs at most 176 ps in any lane and ``upd_data`` at most 325 ps, because
 the normal bus is landed at the generator's edge and the updates at the
-lane's landing register. The long crossings to the far lane (288.7 um to
-``u_lane1``) and to the far banks lie between two top registers, as the
-Floorplan and routed lengths note shows, and so fall outside every
-partition budget. The job words have no such register. ``job_data`` of
-``u_lane3`` runs 213 um from the sequencer's word register in the front
+lane's landing register. The long crossings of the normal bus to the
+western lanes and of the updates to the far banks lie between two top
+registers, as the Floorplan and routed lengths note shows, and so fall
+outside every partition budget. The job words have no such register.
+``job_data`` of ``u_lane3`` runs 213 um from the sequencer's word register in the front
 band at (182.2, 150.7) um to the lane's pin at (304.6, 59.7) um and takes
 574 ps, the most of any data bus.
 
