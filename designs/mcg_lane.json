@@ -35,47 +35,21 @@
     "sync": true
   },
   "bench": {
-    "top": "mcg_tb",
+    "top": "mcg_lane_tb",
     "files": [
-      "rtl/mcg_pkg.sv",
-      "rtl/mcg_axi.sv",
-      "rtl/mcg_bank.sv",
-      "rtl/mcg_clkrst.sv",
-      "rtl/mcg_front.sv",
-      "rtl/mcg_ng_corr.sv",
-      "rtl/mcg_ng_ctrl.sv",
-      "rtl/mcg_ng_icdf.sv",
-      "rtl/mcg_ng_q21.sv",
-      "rtl/mcg_ng_rng.sv",
-      "rtl/mcg_normgen.sv",
-      "rtl/mcg_seq.sv",
-      "rtl/mcg_sram_128x64.sv",
-      "rtl/mcg_sram_256x64.sv",
-      "rtl/mcg_top.sv",
-      "rtl/mcg_xbar.sv",
-      "tb/mcg_tb.sv"
+      "tb/mcg_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench",
-      "tests/cases/icdf_table.hex"
+      "tests/cases/lane"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=smallest",
-      "+test=odd_underlyings",
-      "+test=contention",
-      "+test=malformed",
-      "+test=drain_fence",
-      "+test=table_load",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=reset_lengths",
-      "+test=correlation",
-      "+test=batches"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=shapes",
+      "+test=pressure",
+      "+test=resets",
+      "+test=wide"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",

@@ -264,7 +264,8 @@ clock that it led to, raised these cases.
      - medium
      - A job whose spot is 1e-12 above its level, so that every first
        update adds a product 2^33 or more below the step term.
-     - ``batches``, and the model's exact-rounding tests
+     - ``batches``, ``shapes`` of the lane bench, and the model's
+       exact-rounding tests
    * - 21
      - A burst of updates from the lane after reset, with no job, is
        dropped by the bank clear, so the system testbench cannot see it.

@@ -49,11 +49,42 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# the lane alone on its partition ports, with normals that the generator never sends
+# the lane in the system, instanced four times under the top
 [[extra_bench]]
-top = "mcg_lane_tb"
-files = ["tb/mcg_lane_tb.sv"]
-plusargs = ["+test=shapes", "+test=pressure", "+test=resets", "+test=wide"]
+top = "mcg_tb"
+files = [
+  "rtl/mcg_pkg.sv",
+  "rtl/mcg_axi.sv",
+  "rtl/mcg_bank.sv",
+  "rtl/mcg_clkrst.sv",
+  "rtl/mcg_front.sv",
+  "rtl/mcg_ng_corr.sv",
+  "rtl/mcg_ng_ctrl.sv",
+  "rtl/mcg_ng_icdf.sv",
+  "rtl/mcg_ng_q21.sv",
+  "rtl/mcg_ng_rng.sv",
+  "rtl/mcg_normgen.sv",
+  "rtl/mcg_seq.sv",
+  "rtl/mcg_sram_128x64.sv",
+  "rtl/mcg_sram_256x64.sv",
+  "rtl/mcg_top.sv",
+  "rtl/mcg_xbar.sv",
+  "tb/mcg_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=smallest",
+  "+test=odd_underlyings",
+  "+test=contention",
+  "+test=malformed",
+  "+test=drain_fence",
+  "+test=table_load",
+  "+test=core_reset",
+  "+test=axi_reset",
+  "+test=reset_lengths",
+  "+test=correlation",
+  "+test=batches",
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -65,11 +96,6 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 module = "mcg_exp32"
 text = ["mant_raw[24] ? mant_raw[23:1]"]
 reason = "T[i] * poly stays below 2^44 for every table index and reduced fraction (the largest mantissa, at i = 63, is 16,777,180), so mant_raw[24] is never set and the renormalizing arm is never taken"
-
-[[coverage.exclude]]
-module = "mcg_fp32_zq"
-text = ["if (is_nan)"]
-reason = "in the system the score unit converts only the generator's normals, which are integer conversions and never NaN; the lane's own bench drives NaN normals, but it does not count at a release"
 
 [[coverage.exclude]]
 module = "mcg_lane_ctrl"

@@ -210,6 +210,10 @@ def shapes(table):
     case.traffic(ready_percent=90, normal_percent=100, normal_gap=4, word_gap_percent=0)
     case.job(*case.build(8, 64, 1, 1, position=255, tag=0xFF))
     case.job(*case.build(1, 8, 1, 64, position=0, tag=0x80))
+
+    # With price and rate multipliers of 2^-40 the carried term sits more than 27 bits under the
+    # step term, so the update FMA must keep it as a sticky bit and round the step term alone.
+    case.job(*case.build(2, 8, 1, 3, change=with_multipliers({"m_price": 2.0 ** -40, "m_rate": 2.0 ** -40})))
     return case
 
 
