@@ -45,6 +45,7 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=shapes",
       "+test=pressure",
       "+test=resets",

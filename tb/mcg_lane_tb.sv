@@ -6,10 +6,11 @@ module mcg_lane_tb;
   // sizes
   localparam int SCRIPT_ENTRIES = 256;
   localparam int WORD_ENTRIES = 2048;
-  localparam int NORMAL_ENTRIES = 4096;
+  localparam int NORMAL_ENTRIES = 16384;
   localparam int UPDATE_ENTRIES = 1024;
   localparam int NRM_DEPTH = 16;
   localparam int MAX_ERRORS = 20;
+  localparam int CREDIT_HISTORY = 64;
 
   // line types of the data files
   localparam logic [3:0] LINE_DATA = 4'h0;
@@ -22,6 +23,7 @@ module mcg_lane_tb;
   localparam logic [7:0] OP_RESET = 8'h02;
   localparam logic [7:0] OP_IDLE = 8'h03;
   localparam logic [7:0] OP_TRAFFIC = 8'h04;
+  localparam logic [7:0] OP_FIGURES = 8'h05;
   localparam logic [7:0] OP_END = 8'h0F;
 
   // where a job is cut short by a reset
@@ -96,6 +98,7 @@ module mcg_lane_tb;
   int normal_percent = 100;
   int normal_gap = 1;
   int word_gap_percent = 0;
+  int normal_delay = 0;
 
   // the job being sent: its place in the files and what the lane has taken of it
   int job_tag = 0;
@@ -119,6 +122,7 @@ module mcg_lane_tb;
   int normals_taken = 0;
   int credits_returned = 0;
   int updates_left = 0;
+  int credit_history [CREDIT_HISTORY];
   bit done_next = 1'b0;
   bit done_due = 1'b0;
   bit running = 1'b0;
@@ -131,6 +135,14 @@ module mcg_lane_tb;
   bit word_taken = 1'b0;
   bit update_held = 1'b0;
   logic [74:0] held_update;
+
+  // figures of the jobs after OP_FIGURES
+  bit figures_on = 1'b0;
+  bit rate_pending = 1'b0;
+  bit rate_measured = 1'b0;
+  longint unsigned figures_from = 0;
+  longint unsigned last_done_cycle = 0;
+  real steps_per_cycle = 0.0;
 
   // reset noise
   int noise_left = 0;
@@ -188,6 +200,9 @@ module mcg_lane_tb;
       normals_taken = 0;
       credits_returned = 0;
       updates_left = 0;
+      foreach (credit_history[i]) begin
+        credit_history[i] = 0;
+      end
       done_next = 1'b0;
       done_due = 1'b0;
       running = 1'b0;
@@ -207,6 +222,7 @@ module mcg_lane_tb;
       done_next = 1'b0;
       check_job_port();
       check_normals();
+      credit_history[cycle % CREDIT_HISTORY] = credits_returned;
       check_updates();
       check_status();
     end
@@ -312,6 +328,7 @@ module mcg_lane_tb;
       fail("sts_busy is high with no job");
     end
     if (done_due) begin
+      last_done_cycle = cycle;
       running = 1'b0;
       in_job = 1'b0;
       finished = 1'b1;
@@ -348,6 +365,19 @@ module mcg_lane_tb;
     end
   end
 
+  // Credits as the generator sees them. In the system a returned credit
+  // reaches the generator and its next word reaches the lane normal_delay
+  // cycles later, so the lane holds fewer than NRM_DEPTH words.
+  function automatic int credits_seen();
+    if (normal_delay == 0) begin
+      return credits_returned;
+    end
+    if (cycle < longint'(normal_delay)) begin
+      return 0;
+    end
+    return credit_history[(cycle - longint'(normal_delay)) % CREDIT_HISTORY];
+  endfunction
+
   // normals, one word per credit
   always @(negedge clk) begin
     #(drive_delay);
@@ -360,7 +390,7 @@ module mcg_lane_tb;
       nrm_valid = 1'b1;
       noise_left--;
     end else if (rst_n && normals_on && normal_wait == 0 && normal_first + job_normals_taken < normal_end
-                 && normals_taken - credits_returned < NRM_DEPTH && $urandom_range(0, 99) < normal_percent) begin
+                 && normals_taken - credits_seen() < NRM_DEPTH && $urandom_range(0, 99) < normal_percent) begin
       nrm_valid = 1'b1;
       nrm_data = normals[1 + normal_first + job_normals_taken][63:0];
       normal_wait = normal_gap;
@@ -427,6 +457,28 @@ module mcg_lane_tb;
     endcase
   endfunction
 
+  // Steps of the run descriptor whose low half is job word first
+  function automatic longint unsigned job_steps(int first);
+    logic [63:0] head;
+    head = words[1 + first][63:0];
+    return longint'(head[27:24]) * longint'(head[38:32]) * longint'(head[55:40]) * longint'(head[62:56]);
+  endfunction
+
+  // Steps per cycle over the steady part of a started job, two to a normal
+  // word taken, over the window that the system testbench uses
+  task automatic measure_rate(longint unsigned steps);
+    int job_cycles;
+    int first_normals;
+    int window;
+    job_cycles = int'(steps * 4 / longint'(mcg_pkg::FMA_PIPES));
+    window = job_cycles * 3 / 4;
+    repeat (job_cycles / 8) @(negedge clk);
+    first_normals = normals_taken;
+    repeat (window) @(negedge clk);
+    steps_per_cycle = 2.0 * real'(normals_taken - first_normals) / real'(window);
+    rate_measured = 1'b1;
+  endtask
+
   task automatic run_job(logic [111:0] fields);
     int word_total;
     int normal_total;
@@ -462,8 +514,14 @@ module mcg_lane_tb;
     limit = cycle + 4000 + 64 * (word_total + normal_total + update_total);
     forever begin
       @(negedge clk);
-      if (started) begin
+      if (started && cycle >= start_cycle + longint'(normal_delay)) begin
         normals_on = 1'b1;
+      end
+      if (started && rate_pending) begin
+        rate_pending = 1'b0;
+        fork
+          measure_rate(job_steps(word_first));
+        join_none
       end
       if (cut != CUT_NONE && cut_reached(cut, cut_at)) begin
         reset_lane(cut_cycles, 0);
@@ -489,6 +547,23 @@ module mcg_lane_tb;
     normal_first = normal_end;
     update_first = update_end;
   endtask
+
+  // A lane's full rate is a quarter step per cycle for each FMA pipe.
+  function automatic void print_figures();
+    real share;
+    if (!rate_measured) begin
+      fail("the first job after OP_FIGURES ended before its rate window");
+      return;
+    end
+    share = steps_per_cycle / (real'(mcg_pkg::FMA_PIPES) / 4.0);
+    $display("%s: %0.4f steps per cycle, %0.3f of full rate", test_name, steps_per_cycle, share);
+    if (share < 0.97) begin
+      fail($sformatf("the lane ran at %0.3f of full rate", share));
+    end
+    $display("FIGURE steps_per_cycle %0.4f", steps_per_cycle);
+    $display("FIGURE fma_pipes %0d", mcg_pkg::FMA_PIPES);
+    $display("FIGURE cycles %0d", last_done_cycle - figures_from);
+  endfunction
 
   initial begin
     logic [127:0] line;
@@ -524,6 +599,12 @@ module mcg_lane_tb;
           normal_percent = int'(line[95:80]);
           normal_gap = int'(line[79:64]);
           word_gap_percent = int'(line[63:48]);
+          normal_delay = int'(line[47:32]);
+        end
+        OP_FIGURES: begin
+          figures_on = 1'b1;
+          rate_pending = 1'b1;
+          figures_from = cycle;
         end
         OP_END: begin
           ended = 1'b1;
@@ -541,6 +622,9 @@ module mcg_lane_tb;
                      word_first, word_count, normal_first, normal_count, update_first, update_count));
     end
     repeat (8) @(negedge clk);
+    if (figures_on) begin
+      print_figures();
+    end
     if (error_count != 0) begin
       $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
     end else begin
