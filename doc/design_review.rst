@@ -293,3 +293,29 @@ clock that it led to, raised these cases.
      - low
      - The crosstalk cures are off in every stage.
      - The cell count of the routed top, 31,595 to 27,119
+   * - 25
+     - The scan stitch ordered each chain by location, so half the lane's
+       links joined flops on different clock leaves, and hold repair at FF
+       put a buffer on about one scan link in two.
+     - medium
+     - The chains are stitched again in clock-leaf order once the tree is
+       built, with the same chains and lengths (the DFT document).
+     - ``make cells-LEVEL`` (scan-in hold cells 7,044 to 558 in the lane),
+       the scan shift check and sign-off's hold at FF
+   * - 26
+     - A top input whose first load is a repair buffer had up to 85 um of
+       wire after the pin, which global routing priced at 1.7 times its
+       extracted load, so hold at FF missed by 6 ps after routing.
+     - low
+     - Such an input gets a kept buffer at its pin, as every other port
+       does.
+     - Sign-off's hold at FF on the top
+   * - 27
+     - At a release only the design's own bench counts, and the lane's
+       own bench was the system testbench, so two lane mutants that only
+       the lane bench catches left the lane under its release bar.
+     - medium
+     - The lane bench is the lane's own bench, with a ``workload`` run that
+       loads the lane as the system workload loads one lane, and the system
+       testbench is its extra bench.
+     - Sign-off's mutants on the lane bench alone (27 of 30, 20 of 20)
