@@ -29,6 +29,15 @@ define run_pnr
 	  || { tail -40 $(RESULTS_DIR)/$(2).log; exit 1; }
 endef
 
+# Hand-off timing views: the same, through a wrapper that has the timer take a gate's
+# inputs that carry one signal one by one, as the sign-off's timer does. The stage
+# wrapper itself is an input of every stage's stamp, so it stays as it is.
+define run_handoff_view
+	THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
+	  $(PNR_CMD) -log $(RESULTS_DIR)/$(2).log tools/handoff_stage.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(RESULTS_DIR)/$(2).log; exit 1; }
+endef
+
 # equivalence: placed netlist against the RTL, run in the real folder with the
 # inputs one folder below, since eqcheck refuses links and inputs beside itself
 EQ_DIR = $(realpath $(BUILD))/$(DESIGN)/eqcheck
