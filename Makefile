@@ -12,7 +12,7 @@
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
 #   make signoff                 every level to GDS, sign-off on each, and the own checks
 #   make bumps                   the top's power bumps for sign-off, from its routed DEF
-#   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level
+#   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a signed-off level
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
 # content of its inputs changes: each stage keeps a stamp that hashes its own inputs and
@@ -190,14 +190,30 @@ $(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_scan_stitch.odb $(RESULTS_DIR)/
 	CORNER=$* $(call run_pnr,flow/timing_view.tcl,7_timing_view_$*)
 endif
 
+# Hand-off timing views, written once the level is signed off, on the sign-off's
+# parasitics of each corner. The flow's own views above stay as the top was placed
+# with them.
+HANDOFF_VIEW_DIR = $(RESULTS_DIR)/handoff_views
+HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_VIEW_DIR)/$(DESIGN)_$(corner).lib)
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics
+
+$(HANDOFF_VIEW_DIR)/$(DESIGN)_%.lib: $(SIGNOFF_PARASITICS)/%.spef $(RESULTS_DIR)/views.sdc flow/handoff_timing_view.tcl
+	python3 scripts/signed_off.py --report $(BUILD)/signoff/$(DESIGN)/report.json \
+	  --file $(RESULTS_DIR)/final.def --name build/$(DESIGN)/final.def
+	@mkdir -p $(@D)
+	CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@ $(call run_handoff_view,flow/handoff_timing_view.tcl,12_handoff_view_$*)
+
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "$@ is missing: the hand-off timing views need the level's sign-off (make signoff)"; exit 1
+
 # hand-off views of a routed level, gathered in one folder
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
-HANDOFF_FILES = $(RESULTS_DIR)/final.gds $(VIEW_FILES) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef \
-  constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+HANDOFF_FILES = $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(RESULTS_DIR)/final.v \
+  $(RESULTS_DIR)/final.spef constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
 	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(RESULTS_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(HANDOFF_DIR)/

@@ -30,17 +30,18 @@ SDC              top, lane, generator                    one per mode (``func`` 
 ===============  ======================================  ================================================
 
 ``make handoff-mcg_top`` (likewise ``handoff-mcg_lane`` and
-``handoff-mcg_normgen``) builds a level to GDS and gathers its views in
-``build/LEVEL/handoff/`` with their SHA-256 sums. The views come from these
-targets and files:
+``handoff-mcg_normgen``) gathers a level's views in ``build/LEVEL/handoff/``
+with their SHA-256 sums, once ``make signoff`` has built and signed off the
+level. The views come from these targets and files:
 
 ===============  ===================================  ==============================================
 View             Made by                              File
 ===============  ===================================  ==============================================
 GDS              ``make final-LEVEL``                 ``LEVEL.gds``, merged from the cells' layouts
 LEF              ``make views-LEVEL``                 ``LEVEL.lef``, abstract of the routed level
-Liberty          ``make views-LEVEL``                 ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
-                                                      ``LEVEL_FF.lib``, one session for each corner
+Liberty          ``make handoff-LEVEL``               ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
+                                                      ``LEVEL_FF.lib``, one session for each corner,
+                                                      on the sign-off's parasitics of that corner
 netlist          ``make final-LEVEL``                 ``LEVEL.v``, with fill and tap cells
 SPEF             ``make final-LEVEL``                 ``LEVEL.spef``, extracted from the routed level
 SDC              ``constraints/``                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -50,6 +51,16 @@ Each Liberty view is written from the functional constraints without their
 ``set_driving_cell`` lines, since the timing model would otherwise count the
 clock port's driver into every arc, and with ``scan_en`` free so that both
 modes are in it. The typical corner (TT) is made as well for power.
+
+The hand-off Liberty views are written again after sign-off, on the
+sign-off's own extraction, which sets a resistance on every cut layer where
+the flow's extraction has none. The flow's views (``make views-LEVEL``, on
+the flow's extraction) are the ones that the top is placed and signed off
+with, and they are left as they are. Note that an output pin of a view
+carries the load of the level's own wire to that pin as its capacitance,
+and the load axis of its tables starts there. The placing level's timer adds
+that capacitance to the load of the net that the pin drives, so a table is
+read at the outside load plus the pin's capacitance.
 
 ``make handoff-checks`` holds each view to the level that it stands for:
 the manifest against the folder, each LEF against the routed DEF (outline,

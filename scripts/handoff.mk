@@ -105,6 +105,8 @@ abstract_case = python3 scripts/check_abstract.py --lef $(HANDOFF_CASES)/abstrac
   --def $(HANDOFF_CASES)/abstract/part.def --tech $(TECH_LEF)
 netlist_case = python3 scripts/compare_netlists.py $(HANDOFF_CASES)/netlist/$(1).v $(HANDOFF_CASES)/netlist/database.v --top part
 liberty_case = python3 scripts/view_timing.py --corner SS $(HANDOFF_CASES)/liberty/$(1).lib $(HANDOFF_CASES)/liberty/part_SS.tsv
+signed_off_case = python3 scripts/signed_off.py --report $(HANDOFF_CASES)/signed_off/report.json \
+  --file $(HANDOFF_CASES)/signed_off/$(1).def --name build/part/final.def
 views_flat_case = python3 scripts/compare_flat.py --signoff $(HANDOFF_CASES)/flat/signoff --flat $(HANDOFF_CASES)/flat/$(1) \
   --partitions u_lane0 u_normgen --sessions func_SS
 
@@ -117,5 +119,7 @@ check-handoff-scripts:
 	$(call must_reject,$(call netlist_case,swapped),fault: part: data_in_0__port_buffer1/Y meets word[1])
 	@$(call liberty_case,part_SS) > $(HANDOFF_SELF_TEST)/liberty_good.log || { cat $(HANDOFF_SELF_TEST)/liberty_good.log; exit 1; }
 	$(call must_reject,$(call liberty_case,part_SS_setup_off),worst data_in[0] setup rise by -8.80 ps)
+	@$(call signed_off_case,part) > $(HANDOFF_SELF_TEST)/signed_off_good.log || { cat $(HANDOFF_SELF_TEST)/signed_off_good.log; exit 1; }
+	$(call must_reject,$(call signed_off_case,part_changed),is not the build/part/final.def that was signed off)
 	@$(call views_flat_case,good) > $(HANDOFF_SELF_TEST)/flat_good.log || { cat $(HANDOFF_SELF_TEST)/flat_good.log; exit 1; }
 	$(call must_reject,$(call views_flat_case,views_optimistic),is 14.0 ps below the views)

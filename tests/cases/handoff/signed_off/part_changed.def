@@ -1,0 +1,5 @@
+VERSION 5.8 ;
+DESIGN part ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 12000 ) ;
+END DESIGN
