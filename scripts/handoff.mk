@@ -119,6 +119,7 @@ check-handoff-scripts:
 	$(call must_reject,$(call netlist_case,swapped),fault: part: data_in_0__port_buffer1/Y meets word[1])
 	@$(call liberty_case,part_SS) > $(HANDOFF_SELF_TEST)/liberty_good.log || { cat $(HANDOFF_SELF_TEST)/liberty_good.log; exit 1; }
 	$(call must_reject,$(call liberty_case,part_SS_setup_off),worst data_in[0] setup rise by -8.80 ps)
+	$(call must_reject,$(call liberty_case,part_SS_pin_cap),worst ready early rise by +27.65 ps)
 	@$(call signed_off_case,part) > $(HANDOFF_SELF_TEST)/signed_off_good.log || { cat $(HANDOFF_SELF_TEST)/signed_off_good.log; exit 1; }
 	$(call must_reject,$(call signed_off_case,part_changed),is not the build/part/final.def that was signed off)
 	@$(call views_flat_case,good) > $(HANDOFF_SELF_TEST)/flat_good.log || { cat $(HANDOFF_SELF_TEST)/flat_good.log; exit 1; }

@@ -129,9 +129,19 @@ def view_arcs(path, load):
     for bus in cells[0].children('bus'):
         pins.extend(bus.children('pin'))
 
+    # The placing level's timer adds an output pin's own capacitance to the load
+    # that it drives, and the view's load axis starts there.
+    pin_caps = {}
     arcs = {}
     for pin in pins:
         port = pin.name()
+        if pin.attrs.get('direction') == 'output':
+            for edge in ('rise', 'fall'):
+                value = pin.attrs.get(f'{edge}_capacitance', pin.attrs.get('capacitance', '0'))
+                try:
+                    pin_caps[(port, edge)] = float(value)
+                except ValueError:
+                    sys.exit(f'{path}: pin {port} has the capacitance {value!r}')
         for timing in pin.children('timing'):
             kind = timing.attrs.get('timing_type', '')
             if kind in ('setup_rising', 'hold_rising'):
@@ -153,7 +163,7 @@ def view_arcs(path, load):
 
     def value(key, slew):
         point = {'related_pin_transition': slew, 'constrained_pin_transition': slew,
-                 'input_net_transition': slew, 'total_output_net_capacitance': load}
+                 'input_net_transition': slew, 'total_output_net_capacitance': load + pin_caps.get(key[:2], 0.0)}
         return lookup(arcs[key], templates, point)
 
     return arcs, value

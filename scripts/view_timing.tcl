@@ -160,11 +160,18 @@ proc clock_tree {out slew} {
 }
 
 # Each slew is given at every input, the clock port's included, so that the
-# tables are read at one of their own index points.
+# tables are read at one of their own index points. After a new input slew the
+# timer keeps a generated clock's latency from the first search (the top's
+# axi_clk arrived 11.5 ps early at 40 ps), so every arrival is found afresh.
+proc set_slew {slew} {
+  set_input_transition $slew [all_inputs]
+  sta::arrivals_invalid
+}
+
 set_cmd_units -time ps
 set slews $::env(VIEW_SLEWS)
 foreach slew $slews {
-  set_input_transition $slew [all_inputs]
+  set_slew $slew
   input_checks $out $slew
 }
 unset_timing_derate
@@ -175,7 +182,7 @@ if {[llength $::env(VIEW_BLOCKS)]} {
   puts $out "# clock tree not measured: registers inside $::env(VIEW_BLOCKS)"
 }
 foreach slew $slews {
-  set_input_transition $slew [all_inputs]
+  set_slew $slew
   output_arcs $out $slew
   if {![llength $::env(VIEW_BLOCKS)]} {
     clock_tree $out $slew
