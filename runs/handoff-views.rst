@@ -1,16 +1,14 @@
 Hand-off views against their levels
 ===================================
 
-Draft. We checked every hand-off view of the three levels against the routed
-level that it stands for. The layouts are those of the first full pass
-(commit ``c69ea8a``). They were rebuilt here from commit ``dc82892``, whose
-flow, RTL and constraints are the same, and came out bit for bit as signed
-off: the top's ``final.def`` has the SHA-256 ``3af6e6b6...`` and its
-synthesized netlist ``be081366...`` that the top's sign-off report records,
-and the partitions' LEF and Liberty views match the hashes that the top's
-sign-off read. The sign-off outputs (netlists, parasitics, timing facts,
-``report.json``) are those of the runs of the first full pass. The checks
-are those of commit ``4664431`` (``scripts/handoff.mk``).
+We checked every hand-off view of the three levels against the routed level
+that it stands for, on the signed-off layouts of commit ``f0a1301`` (the
+closure build, with its sign-off outputs). The databases, DEFs, netlists and
+parasitics were copied from that build into a scratch build, and the views
+and checks were made there with the scripts of commit ``7f6f641``. The
+first pass of this record, on the layouts of ``c69ea8a``, found the timing
+views up to 185 ps away from their levels. The causes and fixes come first
+below, then what is still off.
 
 =======================================  =========================================  ==========
 Check                                    What it compares                           Result
@@ -20,194 +18,197 @@ Check                                    What it compares                       
 ``make abstract-check``                  LEF against ``final.def``                  PASS
 ``make netlist-check``                   ``LEVEL.v`` against a netlist written      PASS
                                          afresh from ``10_final.odb``
-``make view-timing``                     each Liberty view against a timing         FAIL
-                                         session of its level, SS, TT and FF
-``make views-against-flat``              the top's sign-off on the partitions'      PASS
+``make view-timing``                     each Liberty view against a timing         FAIL, at SS only,
+                                         session of its level, SS, TT and FF        by 2.3 ps at most
+``make views-against-flat``              the top's sign-off on the partitions'      FAIL, by 0.6 ps
                                          views against flat timing
 ``make check-handoff-scripts``           each check on its bad inputs               PASS
 =======================================  =========================================  ==========
-
-The views cannot be called true of their levels yet. The abstracts and
-netlists are exact, but the timing views miss the wire from the last cell to
-each output pin, and the views' input arcs rest on the flow's extraction,
-which at the top lies up to 25 ps from the sign-off's.
-
-Hand-off target
----------------
-
-``make handoff-LEVEL`` builds all nine views for every level, the top's own
-LEF and Liberty included (``VIEW_SOURCE = routed`` in the top's settings), and
-every view is listed in the manifest with a sum that checks. Two things were
-seen on the way:
-
-* The GDS merge writes the time into the GDS header and every cell, so the
-  GDS and its sum change at every rebuild (1,398 bytes of the lane's 94 MB
-  differ between two merges of the same DEF, all of them dates).
-* The top's synthesis stamp hashes ``flow/mcg_top.mk``, so adding
-  ``VIEW_SOURCE`` there re-synthesizes the top. The rebuild gave the same
-  netlist and layout, so nothing was lost but the time.
-
-Abstracts and netlists
-----------------------
-
-Each LEF matches its DEF in size, in every pin's name, direction, use and
-layer, and in every pin shape to one grid step (0.001 um). Every routing
-layer that the level wires on is blocked over the whole outline and no other,
-so the partitions leave M7 free for the top:
-
-.. code-block:: text
-
-   mcg_lane: 189.216 x 131.49 um, 233 pins, 279 pin shapes, blocked M1 M2 M3 M4 M5 M6, routed on M1 M2 M3 M4 M5 M6
-   mcg_normgen: 96.174 x 118.53 um, 232 pins, 274 pin shapes, blocked M1 M2 M3 M4 M5 M6, routed on M1 M2 M3 M4 M5 M6
-   mcg_top: 496.206 x 308.07 um, 319 pins, 415 pin shapes, blocked M1 M2 M3 M4 M5 M6 M7 M8 M9, routed on M1 M2 M3 M4 M5 M6 M7 M8 M9
-
-Note that the blockages also cover the pins, as the router's abstract draws
-them. The top routed to its partitions' pins without a violation all the
-same.
-
-The netlist written from each routed database in a fresh session has the
-same instances, cells and nets, terminal by terminal, as the handed-off one
-(397,975 instances on 67,557 nets in the lane, 188,882 on 39,108 in the
-generator, 786,689 on 33,245 at the top, fill and tap cells included). The
-files differ only in the tool's header line.
 
 Timing views
 ------------
 
 Each session reads the level as its sign-off did (the sign-off's netlist and
 its parasitics of the corner, the corner's LVT and SLVT cells, and at the top
-the partitions' views of the corner), with ``views.sdc``, the functional
-constraints that the views were written from. Like the views, it frees
-``scan_en``. It then measures every arc in the view's own terms. Setup is
-the late data delay from the pin to the register, plus the setup time, less
-the early clock latency. Hold is the late latency plus the hold time less the
-early data delay. Both keep this level's derates and leave out the
-uncertainty, which the placing level adds. Clock to output is the arrival at
-the pin without derates, since the placing level derates a view's arcs as
-those of a cell. Each arc is compared at input slews of 0 and 40 ps, both
-index points of the tables, and at the SDC's 10 fF load. We traced the
-first cases by hand in the router's own timer, and each view value there
-equalled the router's figure to 0.1 ps (``upd_ready`` setup 63.10 ps,
-``tbl_data[51]`` hold 110.33 ps), so the views hold what the router's timer
-sees on the flow's own extraction.
+the partitions' views of the corner that the top's sign-off read), with
+``views.sdc``, the functional constraints that the views are written from.
+Like the views, it frees ``scan_en``. It then measures every arc in the
+view's own terms. Setup is the late data delay from the pin to the register,
+plus the setup time, less the early clock latency. Hold is the late latency
+plus the hold time less the early data delay. Both keep this level's
+derates and leave out the uncertainty, which the placing level adds. Clock
+to output is the arrival at the pin without derates, since the placing
+level derates a view's arcs as those of a cell. Each arc is compared at
+input slews of 0 and 40 ps, both index points of the tables, with the SDC's
+10 fF on every output.
 
-The table gives the worst difference (view less level) of each kind of arc,
-on the sign-off's parasitics. A positive difference on a setup or hold arc
-is pessimistic at the placing level and a negative one optimistic. A negative
-difference on a clock-to-output arc is optimistic there for setup and
-pessimistic for hold.
+The hand-off Liberty views are now written by ``make handoff-LEVEL`` once
+the level is signed off, one session a corner, on the sign-off's parasitics
+of that corner (``flow/handoff_timing_view.tcl``). The flow's own views,
+which the top is placed and signed off with, are left as they were. The
+table gives the worst difference (view less level) of each kind, over 1,844
+arcs in the lane, 1,836 in the generator and 2,528 at the top. A positive
+difference on a setup or hold arc is pessimistic at the placing level.
 
-===========  ======  =====  =========================================  =======================  =========
-Level        Corner  Arcs   Setup and hold (ps)                        Clock to output (ps)     Over 5 ps
-===========  ======  =====  =========================================  =======================  =========
-mcg_lane     SS      1,844  +12.6 ``upd_ready``, -5.0 ``scan_in[3]``   -66.6 ``scan_out[0]``    67
-mcg_lane     TT      1,844  +10.6, -3.7                                -59.6                    54
-mcg_lane     FF      1,844  +9.2, -3.0                                 -56.1                    50
-mcg_normgen  SS      1,836  +9.6 ``cfg_valid``, +8.1 ``tbl_data[51]``  -53.1 ``scan_out[1]``    80
-mcg_normgen  TT      1,836  -9.0, +7.9 ``tbl_data[51]``                -47.0                    64
-mcg_normgen  FF      1,836  -8.9, +7.9                                 -44.5                    48
-mcg_top      SS      2,528  +27.4, -24.7 ``job_data[25]``              +184.3 ``s_axi_wready``  1,729
-mcg_top      TT      2,528  +18.6, -17.3                               +114.4                   1,567
-mcg_top      FF      2,528  +13.6, -12.9                               +79.9                    1,471
-===========  ======  =====  =========================================  =======================  =========
+===========  ======  ================================  ==================  =========
+Level        Corner  Setup and hold (ps)               Clock to output     Over 5 ps
+===========  ======  ================================  ==================  =========
+mcg_lane     SS      +7.3 ``job_last`` setup, -0.2     +0.3, -0.5          4
+mcg_lane     TT      +3.7, -0.1                        +0.5, -0.2          0
+mcg_lane     FF      +2.4, -0.1                        +0.2, -0.3          0
+mcg_normgen  SS      +5.3 ``cfg_valid`` setup, -0.1    +0.3, -0.4          2
+mcg_normgen  TT      +3.0, -0.0                        +0.5, -0.3          0
+mcg_normgen  FF      +2.2, -0.1                        +0.2, -0.2          0
+mcg_top      SS      +5.0 ``s_axi_bready`` setup,      +0.7, -0.9          2
+                     -0.3
+mcg_top      TT      +2.6, -0.2                        +0.8, -0.5          0
+mcg_top      FF      +2.0, -0.1                        +0.7, -0.3          0
+===========  ======  ================================  ==================  =========
 
-The clock tree arcs of the partitions agree within 2.2 ps (lane) and 1.0 ps
-(generator) at every corner. To split the differences by cause, the SS
-sessions were run once more on the flow's own parasitics
-(``build/LEVEL/final.spef``, the ones the views were written from):
+Every hold arc and every clock-to-output arc is within 0.9 ps of its level,
+and so is every arc that would be optimistic at the placing level. The eight
+comparisons over 5 ps are four setup arcs at SS, at both slews, and all
+pessimistic. The partitions'
+clock tree arcs agree within 0.1 ps. The same check of the flow's views,
+as the first pass read them, and with the two fixes of the check alone:
 
-===================================  ===================  ===================
-Arc (SS)                             Sign-off SPEF (ps)   Flow SPEF (ps)
-===================================  ===================  ===================
-lane, worst hold                     -5.0                 +1.9
-lane, ``upd_ready`` setup            +12.6                +9.6
-lane, clock tree                     -2.1                 -0.1
-lane, ``scan_out[0]`` late           -66.1                -63.4
-generator, ``tbl_data[51]`` hold     +8.1                 -0.1
-generator, ``scan_out[1]`` late      -53.1                -55.0
-top, ``job_data[25]`` hold           -24.7                +0.7
-top, ``s_axi_wready`` late           +184.3               +187.8
-===================================  ===================  ===================
+===========  ======  ====================  ====================  ====================
+Level        Corner  Flow's views, first   Flow's views, pin     Hand-off views
+                     reading (ps, over 5)  counted (ps, over 5)  (ps, over 5)
+===========  ======  ====================  ====================  ====================
+mcg_lane     SS      -66.6, 67             +12.6, 19             +7.3, 4
+mcg_lane     FF      -56.1, 50             +9.2, 2               +2.4, 0
+mcg_normgen  SS      -53.1, 80             +9.6, 36              +5.3, 2
+mcg_normgen  FF      -44.5, 48             -8.9, 16              +2.2, 0
+mcg_top      SS      -85.2, 1,318          +17.1, 717            +5.0, 2
+mcg_top      FF      -71.4, 812            +10.1, 340            +2.0, 0
+===========  ======  ====================  ====================  ====================
 
-Three causes come out of this.
+The top had no flow views in the closure build, so its column was written
+the flow's way (``flow/routed_timing_view.tcl``) for this table.
 
-1. The views leave out the wire between the last cell and each output pin.
-   The lane's ``nrm_credit`` arrives at its port buffer's output at
-   336.74 ps in the router's timer (no derates), and the view gives
-   336.65 ps, while the pin sees 351.41 ps after another 14.67 ps of wire.
-   The buffer stands at x = 110.3 um and the pin at the east edge,
-   x = 189.2 um. The worst case, ``scan_out[0]``, is driven from 171 um
-   away through a ``BUFx3`` that sees 31 fF, and the pin's slew is 210 ps.
-   The views are then early on every such output (late arc optimistic for
-   setup at the top, early arc pessimistic for hold). This is a fault of the
-   view, not of the extraction. The fix belongs in the flow: keep the port
-   buffers at their pins, as the plan asks of partition ports, or write the
-   views from a level whose outputs end at the pin in a cell.
-2. The sign-off extraction differs from the flow's. With the flow's SPEF the
-   partitions' input arcs agree within 0.4 ps apart from a few setup arcs,
-   and the top's ``job_data[25]`` hold moves from -24.7 to +0.7 ps. The
-   sign-off sets a resistance for every cut layer before it extracts, which
-   the flow's extraction does not, and the top's input paths run long wires
-   with hold buffers, where that counts most. Until the views are written on the sign-off's
-   parasitics, the top's view is optimistic for hold at its inputs by up to
-   25 ps at SS (13 ps at FF).
-3. The router's timer and the sign-off's differ on a few setup paths, by up
-   to 9.6 ps on the same parasitics (``upd_ready``, through an ``INVx3``
-   that drives 25 fF with a 98 ps slew). These views are pessimistic, so
-   they cost margin but hide nothing.
+What was wrong
+--------------
 
-Two more at the top are not explained yet. The AXI outputs' late arcs are
-80 to 188 ps later than the arrival that both timers find (675.9 ps in the
-router's own timer for ``s_axi_wready`` against 852.4 ps in the view, at SS
-and no clock slew). The view is then pessimistic. Also, the session's
-arrivals on ``axi_clk`` do not move with the clock port's slew
-(``s_axi_wready`` arrives at 679.4 ps with 0 and with 40 ps), while the
-view's tables do, so the session's timer does not carry the port's slew
-through the AXI clock gate. The comparison at 40 ps is therefore not sound
-for the top's ``axi_clk`` arcs, which differ by 11 to 17 ps there even on the
-flow's SPEF.
+1. **The check read the output tables at the wrong load.** Each output pin of
+   a view carries the load of the level's own wire to the pin as its
+   capacitance (20.76 fF on the lane's ``scan_out[0]`` at SS), and the load
+   axis of its tables starts there. The placing level's timer adds that
+   capacitance to the net that the pin drives. At the top, with the sign-off's
+   parasitics, ``u_lane0/scan_out[0]`` sees a pi model of C2 = 22.23 fF and
+   C1 = 9.86 fF, 31.6 fF in all. The check read the tables at the SDC's
+   10 fF alone, below the axis, and so found the outputs 44 to 85 ps early.
+   It now reads them at 10 fF plus the pin's capacitance. The views never
+   left out the last wire: ``scan_out[0]`` arrives at 377.47 ps (late, rise,
+   SS, no clock slew) at the level, and the flow's view gives 374.72 ps at
+   30.76 fF. In the hand-off view the lane's worst output, ``scan_out[1]``,
+   is 0.36 ps early.
+2. **The flow's extraction is not the sign-off's.** The sign-off sets a
+   resistance on every cut layer (17.2 ohm on V1 to V3 down to 6.3 ohm on
+   V8 and V9) before it extracts, and the flow does not. On the flow's
+   parasitics the top's input arcs were 17.1 ps pessimistic (``job_data[39]``
+   setup) and 14.2 ps optimistic (``job_data[89]`` hold) at SS, and its
+   outputs up to 15 ps apart. Written on the sign-off's parasitics, those
+   two arcs agree within 0.14 ps.
+3. **The router's timer took a gate's inputs on one net as switching
+   together**, and added a delay for it, which the sign-off's timer does not.
+   The lane's ``upd_ready`` reaches ``out_data[67]`` through an ``INVx3``
+   that drives two inputs of one ``OA331x1``, and that stage took 51.85 ps
+   there against 41.07 ps in the sign-off's timer, from an added 10.29 ps
+   ("Inputs that switch together" in its delay report). The hand-off views
+   are written with that setting off, in a stage wrapper of their own
+   (``tools/handoff_stage.tcl``), so the stamped stage wrapper and every
+   layout stay as they are. On the sign-off's parasitics ``upd_ready``
+   setup went from +9.7 to +0.1 ps, and the top's ``res_ready`` from +7.5 to
+   under 5 ps.
+4. **The check's timer kept the AXI clock's latency from its first search.**
+   After ``set_input_transition`` it updated the arrivals on ``clk`` but
+   not the source latency of ``axi_clk``, the clock generated at the AXI
+   clock gate. ``s_axi_wready`` then arrived at 655.38 ps with 0 and with
+   40 ps on the clock port, and at 666.89 ps once the arrivals were searched
+   afresh, which is what the view has (+11.5 ps). The check now searches
+   every arrival afresh at each slew. This accounted for 428 of the top's
+   438 arcs over 5 ps at SS, all of them on the AXI side and at 40 ps.
 
-Views against flat timing
--------------------------
+The 185 ps of the first pass on ``s_axi_wready`` (late) came from the layout
+of ``c69ea8a``, in which a buffer on the net of the output ``s_axi_awready``
+drove ``s_axi_wready``, so that one output pin's net fed the other. The
+timing model gave that arc 853.8 ps against 679.4 ps in the check's timer
+(675.9 ps in the router's), while every other AXI output was within 6 ps.
+In the closure layout a port buffer drives ``s_axi_awready`` and the other
+buffer hangs on an inside net, and the two arcs agree within 0.7 ps in the
+hand-off views and 1.7 ps in the flow's. We did
+not find what the model writer does with such a net. The check stops it if
+it comes back.
 
-``make flat-timing`` was run again on the same sign-off outputs and gave the
-figures of the first full pass. The top's sign-off on the partitions' views
-and the flat sessions differ by at most 3.6 ps on the worst slack, where the
-flat worst hold lies inside a partition and so is covered by that
-partition's own sign-off:
+What is still off
+-----------------
 
-==========  ======  ==========  =========  ===========  ==============================================
-Session     Check   Views (ps)  Flat (ps)  Flat-views   Worst path, views / flat
-==========  ======  ==========  =========  ===========  ==============================================
-func SS     setup   46.9        46.9       0.0          bank 1 SRAM read to write, both
-func SS     hold    33.7        30.1       -3.6         ``u_seq.error_word[15]`` / inside ``u_normgen``
-func FF     setup   335.9       337.2      +1.3         ``rst_n`` to ``u_axi.read_valid``, both
-func FF     hold    13.8        12.0       -1.8         ``u_front.u_port.spare_data[108]`` / inside
-                                                        ``u_lane2``
-shift SS    setup   5,349.4     5,356.5    +7.1         ``res_ready`` to ``u_seq.u_result``, both
-shift SS    hold    33.7        30.1       -3.6         as func SS
-shift FF    setup   5,616.3     5,616.3    0.0          as shift SS
-shift FF    hold    13.8        12.0       -1.8         as func FF
-==========  ======  ==========  =========  ===========  ==============================================
+Four setup arcs at SS, each at both slews, are 5.0 to 7.3 ps pessimistic:
+``job_last`` and ``job_valid`` (fall) in the lane, ``cfg_valid`` (fall) in
+the generator and ``s_axi_bready`` (fall) at the top. The wires and the timer are not
+the cause. The router's own timer, in a session on the same parasitics and
+constraints, gives ``job_last`` (fall, 40 ps) -60.56 ps to ``word_last``,
+as the sign-off's timer gives -60.62 ps, while the view written in that
+session says -53.34 ps. The difference lies in the model writer, which gives the
+lane's ``job_valid``, ``job_last`` and ``job_data[0]`` 3.4 to 7.3 ps of it. It is pessimistic
+at the placing level and costs it that much setup margin on these pins,
+which have 290 ps of slack there. Going below it would take a view
+written by another tool, or the arcs patched after writing, and we did
+neither.
 
-On the top endpoints that both reports list (5 to 25 a session, the ten worst
-of each group and the worst across each partition's edge), flat slack is
-never more than 3.8 ps below the views' (hold at ``nrm_land_valid[0]``,
-across ``u_normgen``). So at this layout the view faults above hide no
-violation: the paths across the partitions' edges have at least 35.3 ps of
-hold (FF) and 291.8 ps of setup (func SS) in the flat sessions.
+``make views-against-flat`` fails on the closure layouts by 0.6 ps over its
+5 ps. Flat timing reads hold at the top's ``u_front.u_port.out_data[74]``
+5.4 ps below the top's sign-off (func SS, 28.3 against 33.7 ps worst), and
+setup at ``u_axi.read_addr[1]`` SI 5.6 ps below it (func FF). Both
+endpoints lie in the top itself, not across a partition's edge, and so do
+not involve the views. We did not look further. The flat slack is still
+28.3 ps of hold and 1,026 ps of setup there.
+
+Run and commands
+----------------
+
+The views and checks of a signed-off build ``S`` are made in a scratch
+build ``B`` of copies, so that nothing is written into ``S``. In a checkout
+of this commit, with ``S`` and ``B`` set:
+
+.. code-block:: sh
+
+   for l in mcg_lane mcg_normgen mcg_top; do
+     mkdir -p $B/$l $B/signoff/$l $B/checks
+     cp $S/$l/10_final.odb $S/$l/final.def $S/$l/final.gds $S/$l/final.v $S/$l/final.spef $B/$l/
+     cp -r $S/signoff/$l/parasitics $S/signoff/$l/layout $S/signoff/$l/timing $S/signoff/$l/report.json $B/signoff/$l/
+   done
+   for l in mcg_lane mcg_normgen; do cp $S/$l/$l.lef $S/$l/${l}_SS.lib $S/$l/${l}_TT.lib $S/$l/${l}_FF.lib $B/$l/; done
+   cp -r $S/checks/flat $B/checks/
+   for l in mcg_lane mcg_normgen mcg_top; do
+     make BUILD=$B LEVEL=$l $B/$l/views.sdc
+     test -s $B/$l/$l.lef || make BUILD=$B LEVEL=$l --eval='abstract: ; $(call run_pnr,flow/routed_abstract.tcl,11_abstract)' abstract
+     make BUILD=$B LEVEL=$l -o $B/$l/final.gds -o $B/$l/final.v -o $B/$l/final.spef -o $B/$l/$l.lef handoff
+   done
+   make -k BUILD=$B handoff-checks
+
+The ``-o`` options keep make from redoing the layout, since the scratch
+build has no stage stamps. In a build made by ``make signoff`` from this
+commit, ``make handoff-LEVEL`` and ``make handoff-checks`` do the same
+without copies. Each hand-off view is refused unless the sign-off's
+``report.json`` lists the level's ``final.def`` with its present SHA-256.
+The nine views took 35 s in all, and ``make handoff-checks`` 15.7 minutes
+at four threads, nearly all of it in the nine timing sessions (about 2.7
+minutes a corner for the lane, 1.6 for the generator and 1.3 for the top).
+The commands above, run once more from the closure build into a fresh
+scratch build, took 15.1 minutes, copies included, and gave the same views
+byte for byte (but for the tool's header line) and the same results.
 
 Tolerance
 ---------
 
 A view may differ from its level by 5 ps on any arc. When both sides are
-right, little separates them. The session reproduces the sign-off's slack
-(the timer was chosen for that, see the Tools page, section Notes), the tables are read
-at their own slew index points, and the load lies between two index points
-of near-linear tables. The top's margin for a view error is its hold
-uncertainty of 8 ps, since sign-off accepts any hold slack from zero. The
-first full pass already showed 3.6 ps between the top's hold on the views and
-flat, which leaves 5 ps of the 8 ps uncertainty for a view's own error.
+right, little separates them: the hold and clock-to-output arcs above agree
+within 0.9 ps. The top's margin for a view error is its hold uncertainty of
+8 ps, since sign-off accepts any hold slack from zero, and the first full
+pass already showed 3.6 ps between the top's hold on the views and flat,
+which leaves 5 ps of the 8 ps for a view's own error.
 
 Not checked
 -----------
@@ -222,3 +223,6 @@ Not checked
 * Shift mode on its own. The views and the sessions take the functional
   constraints with ``scan_en`` free, so the shift arcs are in them, but at
   the functional period.
+* The top placed on the hand-off views of the partitions. Its layout and
+  sign-off use the flow's views, and a release sign-off of these layouts is
+  running on them.
