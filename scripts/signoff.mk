@@ -71,22 +71,25 @@ signoff-summary:
 	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
 
 # The deck runs on a fifth of each level's windows. Two more draws cover
-# others, each in a folder of its own, since a run empties its folder.
+# others, each in a folder of its own, since a run empties its folder. They
+# stay out of the sign-off folder, where the top's levels check would take
+# them for its partitions' sign-off.
 DRC_SEEDS ?= 2 3
+DRC_SEED_OUT = $(BUILD)/drc_seeds
 DRC_RUNS = $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
 
 drc-seeds: $(DRC_RUNS)
 	@status=0; for level in $(LEVELS); do \
-	  python3 scripts/drc_windows.py $(SIGNOFF_OUT)/$$level $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/$$level.drc$(seed)) \
-	    --json $(CHECKS_DIR)/drc_windows_$$level.json || status=1; \
+	  python3 scripts/drc_windows.py $(SIGNOFF_OUT)/$$level $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_OUT)/$$level.drc$(seed)) \
+	    --json $(DRC_SEED_OUT)/drc_windows_$$level.json || status=1; \
 	done; exit $$status
 
 $(DRC_RUNS):
-	@mkdir -p $(SIGNOFF_OUT)
+	@mkdir -p $(DRC_SEED_OUT)
 	signoff run signoff/$(word 3,$(subst -, ,$@)).toml --only drc --seed $(lastword $(subst -, ,$@)) \
-	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
-	  > $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log 2>&1; status=$$?; \
-	  tail -3 $(SIGNOFF_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log; exit $$status
+	  -j $(SIGNOFF_JOBS) --out $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
+	  > $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log 2>&1; status=$$?; \
+	  tail -3 $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log; exit $$status
 
 # The page names the commit that the build was made from, which make cannot
 # know. CLOCK_REPORT and CLOCK_COMMIT name a clock report rerun on the build's
