@@ -1,47 +1,47 @@
 name,figure,value
-mcg_lane,bench_cycles,99008
+mcg_lane,bench_cycles,98568
 mcg_lane,bench_fma_pipes,1
-mcg_lane,bench_steps_per_cycle,0.9999
-mcg_lane,cell_area_um2,9471.05
+mcg_lane,bench_steps_per_cycle,0.25
+mcg_lane,cell_area_um2,9016.68
 mcg_lane,core_area_um2,24192
 mcg_lane,die_area_um2,24880
 mcg_lane,excepted_endpoints,0
 mcg_lane,exceptions,2
-mcg_lane,hold_slack_ns,0.008889
+mcg_lane,hold_slack_ns,0.009369
 mcg_lane,period_ns,1.25
-mcg_lane,power_mw,27.0519
-mcg_lane,setup_slack_ns,0.080422
+mcg_lane,power_mw,28.6038
+mcg_lane,setup_slack_ns,0.056991
 mcg_lane,synth_cells,50852
 mcg_lane,timed_endpoints,47664
-mcg_lane,wire_length_um,307770
+mcg_lane,wire_length_um,301508
 mcg_normgen,bench_cycles,99008
 mcg_normgen,bench_fma_pipes,1
 mcg_normgen,bench_steps_per_cycle,0.9999
-mcg_normgen,cell_area_um2,5631.76
+mcg_normgen,cell_area_um2,5417.14
 mcg_normgen,core_area_um2,10940.4
 mcg_normgen,die_area_um2,11399.5
 mcg_normgen,excepted_endpoints,0
 mcg_normgen,exceptions,2
-mcg_normgen,hold_slack_ns,0.012995
+mcg_normgen,hold_slack_ns,0.010842
 mcg_normgen,period_ns,1.25
-mcg_normgen,power_mw,17.7224
-mcg_normgen,setup_slack_ns,0.07245
+mcg_normgen,power_mw,17.6402
+mcg_normgen,setup_slack_ns,0.062448
 mcg_normgen,synth_cells,28671
 mcg_normgen,timed_endpoints,27960
-mcg_normgen,wire_length_um,189083
+mcg_normgen,wire_length_um,183526
 mcg_top,bench_cycles,99008
 mcg_top,bench_fma_pipes,1
 mcg_top,bench_steps_per_cycle,0.9999
-mcg_top,cell_area_um2,3794.04
+mcg_top,cell_area_um2,3717.75
 mcg_top,core_area_um2,149410
 mcg_top,die_area_um2,152866
 mcg_top,excepted_endpoints,0
 mcg_top,exceptions,2
-mcg_top,hold_slack_ns,0.009857
+mcg_top,hold_slack_ns,0.00402
 mcg_top,period_ns,1.25
-mcg_top,power_mw,164.413
-mcg_top,setup_slack_ns,0.059297
+mcg_top,power_mw,170.055
+mcg_top,setup_slack_ns,0.060804
 mcg_top,steps_per_cycle_per_pipe,0.9999
 mcg_top,synth_cells,21284
 mcg_top,timed_endpoints,22780
-mcg_top,wire_length_um,362791
+mcg_top,wire_length_um,361203
