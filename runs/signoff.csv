@@ -32,16 +32,16 @@ mcg_normgen,wire_length_um,183526
 mcg_top,bench_cycles,99008
 mcg_top,bench_fma_pipes,1
 mcg_top,bench_steps_per_cycle,0.9999
-mcg_top,cell_area_um2,3717.75
+mcg_top,cell_area_um2,3825.89
 mcg_top,core_area_um2,149410
 mcg_top,die_area_um2,152866
 mcg_top,excepted_endpoints,0
 mcg_top,exceptions,2
-mcg_top,hold_slack_ns,0.00402
+mcg_top,hold_slack_ns,0.009179
 mcg_top,period_ns,1.25
-mcg_top,power_mw,170.055
-mcg_top,setup_slack_ns,0.060804
+mcg_top,power_mw,170.065
+mcg_top,setup_slack_ns,0.038299
 mcg_top,steps_per_cycle_per_pipe,0.9999
 mcg_top,synth_cells,21284
 mcg_top,timed_endpoints,22780
-mcg_top,wire_length_um,361203
+mcg_top,wire_length_um,362246
