@@ -71,16 +71,16 @@ Chain lengths
 -------------
 
 These are the lengths of the placed and routed netlists of every level,
-measured at commit 1feb0d2. Stitching fixes them, and routing has not
-changed them.
+measured by the scan shift check on the routed netlists of commit 8148f55.
+Stitching fixes them, and routing has not changed them.
 
 =================  =======  =======  =======  =======  ======
 Level              Chain 0  Chain 1  Chain 2  Chain 3  Flops
 =================  =======  =======  =======  =======  ======
 ``mcg_lane``       2,934    2,934    2,934    2,935    11,737
 ``mcg_normgen``    1,710    1,711    1,711    1,711    6,843
-``mcg_top`` own    1,247    1,247    1,247    1,248    4,989
-``mcg_top`` chain  14,693   14,694   14,694   14,699   58,780
+``mcg_top`` own    1,247    1,248    1,248    1,248    4,991
+``mcg_top`` chain  14,693   14,695   14,695   14,699   58,782
 =================  =======  =======  =======  =======  ======
 
 The top's chain adds four lane chains, the generator's chain and its own
