@@ -139,9 +139,9 @@ net therefore counts outside. In the lane the first or last cell sits
 4.4 um from the pin (median over all 231 pins). The scan pins are the
 exception, with up to 172 um of the lane's own wire counted outside.
 
-For example, ``upd_valid`` of ``u_lane1`` leaves the lane's port buffer
-153.5 ps after the lane's reference, so the partition's part is
-153.5 + 40 = 193.5 ps. The path has 298.4 ps of setup slack, which leaves
+For example, on the first pass ``upd_valid`` of ``u_lane1`` left the lane's port buffer
+153.5 ps after the lane's reference, so the partition's part was
+153.5 + 40 = 193.5 ps. The path had 298.4 ps of setup slack, which leaves
 1,250 - 298.4 - 193.5 = 758.1 ps for the top's part, 8.1 ps over its
 share.
 
@@ -155,103 +155,49 @@ take about 26 minutes.
 Results
 ~~~~~~~
 
-The tables below are the output of ``scripts/port_budgets.py`` (commit
-``58672ba``) from ``make port-budgets`` on the routed layouts of commit
-``c69ea8a``, the first full pass. Setup is at SS and hold at FF. Each cell
-gives the worst slack of the group's pins in that placement.
+The tables below are the output of ``scripts/port_budgets.py`` from
+``make port-budgets`` on the routed layouts of commit ``8148f55``, the
+release layouts, which are the same files bit for bit as those of the
+release sign-off. Setup is at SS and hold at FF. Each cell gives the worst
+slack of the group's pins in that placement.
 
-===================  =====  ======  =======  ================  ===============  ================  ================
-Group                Mode   Inside  Outside  u_lane0 (R0)      u_lane1 (MX)     u_lane2 (MY)      u_lane3 (R180)
-===================  =====  ======  =======  ================  ===============  ================  ================
-job words            func   500.0   750.0    +478.6 / +81.4    +532.5 / +72.9   +464.2 / +104.5   +315.0 / +131.5
-normals and credits  func   500.0   750.0    +867.4 / +53.9    +859.7 / +60.7   +879.3 / +59.8    +887.2 / +60.2
-updates              func   500.0   750.0    +501.6 / +62.2    +298.4 / +43.3   +576.5 / +35.3    +420.3 / +41.2
-status               func   500.0   750.0    +858.2 / +52.6    +859.4 / +57.7   +668.1 / +59.4    +742.3 / +82.8
-reset                func   500.0   750.0    +674.0 / +84.4    +712.2 / +71.7   +715.0 / +71.3    +715.7 / +70.3
-scan                 func   500.0   750.0    +624.3 / +162.4   +291.8 / +45.9   +680.9 / +159.6   +682.4 / +75.8
-job words            shift  4000.0  6000.0   +9228.6 / +81.4   +9282.5 / +72.9  +9214.2 / +104.5  +9065.0 / +131.5
-normals and credits  shift  4000.0  6000.0   +9617.4 / +53.9   +9609.7 / +60.7  +9629.3 / +59.8   +9637.2 / +60.2
-updates              shift  4000.0  6000.0   +9251.6 / +62.2   +9048.4 / +43.3  +9326.5 / +35.3   +9170.3 / +41.2
-status               shift  4000.0  6000.0   +9608.2 / +52.6   +9609.4 / +57.7  +9418.1 / +59.4   +9492.3 / +82.8
-reset                shift  4000.0  6000.0   +9424.0 / +84.4   +9462.2 / +71.7  +9465.0 / +71.3   +9465.7 / +70.3
-scan                 shift  4000.0  6000.0   +9374.3 / +162.4  +5592.4 / +44.7  +9430.9 / +159.6  +9432.4 / +75.8
-===================  =====  ======  =======  ================  ===============  ================  ================
+.. include:: port_budgets.rst
 
-The largest part of any path that the top and the partition take, at SS
-(outside / inside, in ps):
+Every setup path now keeps the top's part within its 750 ps share in all
+four lane placements and in the generator. The largest is 700.7 ps on the
+scan inputs of ``u_lane1`` in func, where each chain enters the top at the
+south edge and goes straight into ``u_lane1``, the first partition of every
+chain, with no top register in between. The largest data bus is
+``job_data`` of ``u_lane2`` at 627.6 ps.
 
-===================  =====  =============  ==============  =============  ==============
-Group                Mode   u_lane0 (R0)   u_lane1 (MX)    u_lane2 (MY)   u_lane3 (R180)
-===================  =====  =============  ==============  =============  ==============
-job words            func   577.7 / 209.8  520.6 / 205.9   587.5 / 212.5  737.6 / 205.0
-normals and credits  func   176.4 / 206.7  189.6 / 200.7   165.9 / 204.8  163.0 / 201.5
-updates              func   545.8 / 313.6  758.1 / 316.5   398.0 / 320.8  636.1 / 311.9
-status               func   177.6 / 272.2  161.5 / 277.2   317.6 / 264.3  264.1 / 272.1
-reset                func   188.1 / 387.9  157.8 / 380.0   149.4 / 385.6  151.2 / 383.1
-scan                 func   470.2 / 186.0  794.8 / 204.5   400.9 / 185.0  413.4 / 186.0
-job words            shift  577.7 / 209.8  520.6 / 205.9   587.5 / 212.5  737.6 / 205.0
-normals and credits  shift  176.4 / 206.7  189.6 / 200.7   165.9 / 204.8  163.0 / 201.5
-updates              shift  545.8 / 313.6  758.1 / 316.4   398.0 / 320.8  636.1 / 311.9
-status               shift  177.6 / 272.2  161.5 / 277.2   317.6 / 264.3  264.1 / 272.1
-reset                shift  188.1 / 387.9  157.8 / 380.0   149.4 / 385.6  151.2 / 383.1
-scan                 shift  470.2 / 186.0  4244.3 / 204.5  400.9 / 185.0  413.4 / 186.0
-===================  =====  =============  ==============  =============  ==============
+Four update bits miss the outside hold margin at SS, although every flat
+hold slack is positive at both corners:
 
-===================  =====  ======  =======  ================
-Group                Mode   Inside  Outside  u_normgen (R0)
-===================  =====  ======  =======  ================
-lane contexts        func   500.0   750.0    +365.9 / +87.7
-table load           func   500.0   750.0    +775.6 / +60.4
-normals and credits  func   500.0   750.0    +523.4 / +52.6
-reset                func   500.0   750.0    +745.8 / +88.9
-scan                 func   500.0   750.0    +670.9 / +162.4
-lane contexts        shift  4000.0  6000.0   +9115.9 / +87.7
-table load           shift  4000.0  6000.0   +9525.6 / +60.4
-normals and credits  shift  4000.0  6000.0   +9273.4 / +52.6
-reset                shift  4000.0  6000.0   +9495.8 / +88.9
-scan                 shift  4000.0  6000.0   +9420.9 / +162.4
-===================  =====  ======  =======  ================
+=============  =============  ============  ========
+Instance       Pin            Check         Miss
+=============  =============  ============  ========
+``u_lane3``    upd_data[13]   hold, SS      2.6 ps
+``u_lane3``    upd_data[37]   hold, SS      2.3 ps
+``u_lane3``    upd_data[60]   hold, SS      0.9 ps
+``u_lane0``    upd_data[61]   hold, SS      0.2 ps
+=============  =============  ============  ========
 
-===================  =====  ==============
-Group                Mode   u_normgen (R0)
-===================  =====  ==============
-lane contexts        func   633.8 / 328.4
-table load           func   265.7 / 208.7
-normals and credits  func   507.3 / 221.5
-reset                func   156.5 / 347.7
-scan                 func   387.9 / 234.7
-lane contexts        shift  633.8 / 328.4
-table load           shift  265.7 / 208.7
-normals and credits  shift  507.3 / 221.5
-reset                shift  156.5 / 347.7
-scan                 shift  387.9 / 234.7
-===================  =====  ==============
-
-Hold was checked at SS as well. The least outside hold margin is -1.7 ps
-at SS and +0.3 ps at FF, both on ``upd_data[52]`` of ``u_lane2``, and the
-least inside margin is +24.7 ps at SS and +8.5 ps at FF on ``scan_in[2]``
-of ``u_lane1``. The lane's own sign-off gives +8.9 ps of hold at FF, so the
-inside figures agree with it. The largest inside part, 387.9 ps on
-``rst_n``, stays within the 500 ps share in every placement.
-
-Every flat slack is positive, but four pins of the lanes miss a share:
-
-=============  ============  =====  ===========  ==================  ========
-Instance       Pin           Mode   Check        Top's part          Miss
-=============  ============  =====  ===========  ==================  ========
-``u_lane1``    scan_in[1]    func   setup, SS    794.8 of 750 ps     44.8 ps
-``u_lane1``    upd_valid     func   setup, SS    758.1 of 750 ps     8.1 ps
-``u_lane1``    scan_in[0]    func   setup, SS    755.7 of 750 ps     5.7 ps
-``u_lane2``    upd_data[52]  both   hold, SS     -1.7 ps margin      1.7 ps
-=============  ============  =====  ===========  ==================  ========
-
-The top is closed against the partitions' routed timing views, which give
-the real inside delay (about 200 ps of the 500 ps share), so nothing in the
-top's flow keeps its own part to 750 ps. These misses are where its repair
-used the room that the partition left.
+We have not traced these four paths one by one. The same kind of miss on
+the first pass, on ``upd_data[52]`` of ``u_lane2``, came from a single
+AND-OR gate between the lane's pin and a landing register whose clock
+arrives after the lane's mean (see below). The top is closed against the
+partitions' routed timing views, which give the real inside delay, and its
+hold repair stops once the path is met rather than at the budget. The fix
+is a hold buffer on the top's side of each such pin, which has not been
+made. At FF the least outside margin is +0.4 ps, on ``upd_data[37]`` of ``u_lane3``.
 
 Where the top uses most of its share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section were traced on the routed layouts of the
+first full pass (commit ``c69ea8a``), where the top's part of
+``upd_valid`` and of the scan inputs of ``u_lane1`` was over its share.
+We have not traced them again on the release layouts.
 
 The normal and update buses use little of the outside share. ``nrm_data``
 needs at most 176 ps in any lane and ``upd_data`` at most 325 ps, because
