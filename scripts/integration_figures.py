@@ -77,8 +77,9 @@ def reports(build):
         if not total:
             raise Missing(f"{path} has no total of the power check")
         corner = match(r"corner (\w+)$", total[0], f"{path} (power total)").group(1)
+        run = match(r"on the run (\S+),", total[0], f"{path} (power total)").group(1)
         found[level] = {"verdict": figure(report, "verdict", path), "figures": figure(report, "figures", path),
-                        "path": path, "power_corner": corner}
+                        "path": path, "power_corner": corner, "power_run": run}
     return found
 
 
@@ -365,7 +366,8 @@ def main():
         workload = figure(top, "workload_ns", where[TOP])
         power_rows = []
         for level in PARTITIONS:
-            if figure(signoff[level]["figures"], "workload_ns", where[level]) != workload:
+            # a partition's own bench loads it as the system workload does, in a run of that name
+            if signoff[level]["power_run"] != signoff[TOP]["power_run"]:
                 raise Missing(f"{where[level]} ran another workload than the top")
             power_rows.append([f"``{level}``", counts[level], f"{power[level]:.2f}",
                                f"{counts[level] * power[level]:.2f}"])
