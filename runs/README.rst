@@ -32,4 +32,7 @@ Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overfl
 2026-12-23  f0a1301  mcg_lane     sign-off       80.4    0       8.9      0         0         24,192    closure
 2026-12-23  f0a1301  mcg_normgen  sign-off       72.5    0       13.0     0         0         10,940    closure
 2026-12-23  f0a1301  mcg_top      sign-off       59.3    0       9.9      0         0         149,410   closure
+2026-12-23  8148f55  mcg_lane     sign-off       57.0    0       9.4      0         0         24,192    release 1.0
+2026-12-23  8148f55  mcg_normgen  sign-off       62.4    0       10.8     0         0         10,940    release 1.0
+2026-12-23  8148f55  mcg_top      sign-off       38.3    0       9.2      0         0         149,410   release 1.0
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
