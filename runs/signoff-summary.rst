@@ -1,22 +1,22 @@
-Sign-off at commit f0a1301: PASS.
+Sign-off at commit 8148f55: PASS.
 
 ===========  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 Level        Verdict  Setup ps  Hold ps  Cells   Util %  IR %  Power mW  Latency ps  Router  Checks not passed
 ===========  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
-mcg_lane     PASS     +80.4     +8.9     62,448  57.6    0.32  27.1      222.0       0
-mcg_normgen  PASS     +72.5     +13.0    35,191  58.6    0.41  17.7      182.6       0
-mcg_top      PASS     +59.3     +9.9     27,119  80.7    1.69  163.9     385.6       0
+mcg_lane     PASS     +57.0     +9.4     55,491  55.7    0.32  28.6      219.9       0
+mcg_normgen  PASS     +62.4     +10.8    31,694  56.6    0.41  17.6      182.9       0
+mcg_top      PASS     +38.3     +9.2     27,779  80.7    1.79  170.1     397.6       0
 ===========  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 
-============  =======  =====================================================================================================================================================
+============  =======  ===================================================================================================================================================
 Own check     Verdict  Figures
-============  =======  =====================================================================================================================================================
+============  =======  ===================================================================================================================================================
 scan-shift    PASS
 reset-xcheck  PASS
 axi-gap       PASS
 count-cycles  PASS
-flat-timing   PASS     func SS setup +59.3, hold +28.3 ps; func FF setup +318.9, hold +12.0 ps; shift SS setup +5393.9, hold +28.1 ps; shift FF setup +5618.9, hold +12.0 ps
-ir-sum        PASS     VDD 2.10 % (1.69 top, 0.41 mcg_normgen); VSS 1.97 % (1.57 top, 0.39 mcg_normgen)
-cell-mix      PASS     mcg_top SLVT 1.3 %; mcg_lane SLVT 5.5 %; mcg_normgen SLVT 11.4 %; all SLVT 5.8 %
-clock-report  PASS     SS 366 to 414 ps; TT 269 to 310 ps; FF 214 to 252 ps
-============  =======  =====================================================================================================================================================
+flat-timing   PASS     func SS setup +38.3, hold +13.9 ps; func FF setup +355.0, hold +1.5 ps; shift SS setup +5455.5, hold +13.9 ps; shift FF setup +5655.2, hold +1.7 ps
+ir-sum        PASS     VDD 2.20 % (1.79 top, 0.41 mcg_normgen); VSS 2.06 % (1.66 top, 0.39 mcg_normgen)
+cell-mix      PASS     mcg_top SLVT 3.7 %; mcg_lane SLVT 6.8 %; mcg_normgen SLVT 12.1 %; all SLVT 7.1 %
+clock-report  PASS     SS 376 to 413 ps; TT 276 to 311 ps; FF 220 to 253 ps
+============  =======  ===================================================================================================================================================
