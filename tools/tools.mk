@@ -82,3 +82,11 @@ VIEW_TIMING_CMD = sta -threads $(THREADS) -no_splash -exit
 # netlist of the hand-off written afresh from the routed database, which only
 # laypnr reads
 HANDOFF_DB_CMD = laypnr -threads $(THREADS) -no_splash -exit
+
+# Hold ECO on the routed top: laypnr through tools/eco_stage.tcl, which sets the
+# final stage's end-of-run checks. $(1) ECO script, $(2) log name
+define run_eco
+	THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
+	  $(PNR_CMD) -log $(ECO_DIR)/$(2).log tools/eco_stage.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(ECO_DIR)/$(2).log; exit 1; }
+endef
