@@ -109,8 +109,9 @@ def shares(pin, side, budget, head):
     return rest + uncertainty - low, at_pin - uncertainty + low, None, None
 
 
-def check_session(data, expected, budgets, side, faults):
-    """Figures of every instance and group in one session."""
+def check_session(data, expected, budgets, side, faults, pins=None):
+    """Figures of every instance and group in one session. Each timed pin's
+    share slacks are added to pins, where a list is given."""
     results = {}
     for instance, level in expected.items():
         head = data["instances"].get(instance)
@@ -140,6 +141,12 @@ def check_session(data, expected, budgets, side, faults):
             group["timed"] += 1
             outside_slack, inside_slack, outside, inside = shares(pin, side, budget, head)
             figures = pin[side]
+            if pins is not None:
+                pins.append({"instance": instance, "level": level, "port": pin["port"], "direction": pin["direction"],
+                             "mode": data["mode"], "corner": data["corner"], "side": side,
+                             "slack_ns": figures["slack_ns"], "outside_slack_ns": round(outside_slack, 6),
+                             "inside_slack_ns": round(inside_slack, 6), "startpoint": figures["startpoint"],
+                             "endpoint": figures["endpoint"]})
             for key, value in (("slack", figures["slack_ns"]), ("outside_slack", outside_slack),
                                ("inside_slack", inside_slack)):
                 if key not in group or value < group[key][0]:
@@ -165,6 +172,19 @@ def check_session(data, expected, budgets, side, faults):
     return results
 
 
+PIN_FIELDS = ("instance", "level", "port", "direction", "mode", "corner", "side", "slack_ns", "outside_slack_ns",
+              "inside_slack_ns", "startpoint", "endpoint")
+
+
+def write_pins(path, pins, faults):
+    """Tab-separated, one line a pin, check and session; faults as comment lines."""
+    lines = [f"# fault\t{fault}" for fault in faults]
+    lines.append("\t".join(PIN_FIELDS))
+    lines += ["\t".join(str(pin[field]) for field in PIN_FIELDS) for pin in pins]
+    lines.append(f"# end\t{len(pins)} pins")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def ps(value, sign=True):
     return f"{value * 1000:+.1f}" if sign else f"{value * 1000:.1f}"
 
@@ -180,6 +200,30 @@ def table(rows):
 
 def no_figure(group):
     return "constant" if group["pins"] and group["constant"] == group["pins"] else "none"
+
+
+def render_hold(results):
+    """Least hold margins alone, for sessions that timed only hold."""
+    out = ["Port budgets in flat timing, hold only, written by scripts/port_budgets.py.", ""]
+    return least_hold(results, out)
+
+
+def least_hold(results, out):
+    for corner in ("SS", "FF"):
+        least = {}
+        for (mode, session_corner, side), instances in results.items():
+            if side != "min" or session_corner != corner:
+                continue
+            for instance, entry in instances.items():
+                for name, group in entry["groups"].items():
+                    for share in ("outside_slack", "inside_slack"):
+                        if share in group and (share not in least or group[share][0] < least[share][0]):
+                            least[share] = (group[share][0], instance, group[share][1], mode)
+        for share, (value, instance, port, mode) in sorted(least.items()):
+            side = share.split("_")[0]
+            out.append(f"Least {side} hold margin at {corner}: {ps(value)} ps ({instance}/{port}, {mode}).")
+    out.append("")
+    return "\n".join(out)
 
 
 def render(results, expected, places, budgets, periods):
@@ -221,22 +265,7 @@ def render(results, expected, places, budgets, periods):
                         row.append(no_figure(group))
                 rows.append(row)
         out += [table(rows), ""]
-
-    for corner in ("SS", "FF"):
-        least = {}
-        for (mode, session_corner, side), instances in results.items():
-            if side != "min" or session_corner != corner:
-                continue
-            for instance, entry in instances.items():
-                for name, group in entry["groups"].items():
-                    for share in ("outside_slack", "inside_slack"):
-                        if share in group and (share not in least or group[share][0] < least[share][0]):
-                            least[share] = (group[share][0], instance, group[share][1], mode)
-        for share, (value, instance, port, mode) in sorted(least.items()):
-            side = share.split("_")[0]
-            out.append(f"Least {side} hold margin at {corner}: {ps(value)} ps ({instance}/{port}, {mode}).")
-    out.append("")
-    return "\n".join(out)
+    return least_hold(results, out)
 
 
 def main():
@@ -247,7 +276,10 @@ def main():
     parser.add_argument("--instances", nargs="+", required=True, help="INSTANCE:LEVEL of every partition")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--json", type=Path)
+    parser.add_argument("--pins", type=Path, help="every timed pin's share slacks as a table, for a hold fix to query")
+    parser.add_argument("--hold-only", action="store_true", help="the sessions timed hold alone")
     args = parser.parse_args()
+    checks = [check for check in CHECKS if check[0] == "hold"] if args.hold_only else CHECKS
 
     faults = []
     try:
@@ -259,7 +291,8 @@ def main():
         places = orientations(args.def_path, expected)
         results = {}
         periods = {}
-        for _, corner, side in CHECKS:
+        pins = []
+        for _, corner, side in checks:
             for mode in MODES:
                 path = args.sessions / f"{mode}_{corner}" / "budgets.json"
                 if not path.is_file():
@@ -267,8 +300,10 @@ def main():
                 data = json.loads(path.read_text())
                 if (data.get("mode"), data.get("corner")) != (mode, corner):
                     raise BudgetError(f"{path} holds {data.get('mode')} {data.get('corner')}")
+                if side not in data.get("sides", ["max", "min"]):
+                    raise BudgetError(f"{path} has no {side} figures: its session timed {', '.join(data['sides'])}")
                 faults += [f"{mode} {corner}: {fault}" for fault in data.get("faults", [])]
-                results[(mode, corner, side)] = check_session(data, expected, budgets, side, faults)
+                results[(mode, corner, side)] = check_session(data, expected, budgets, side, faults, pins)
                 for head in data["instances"].values():
                     if periods.setdefault(mode, head["period_ns"]) != head["period_ns"]:
                         raise BudgetError(f"{mode} {corner}: the instances' clocks differ in period")
@@ -277,7 +312,7 @@ def main():
         print("PORT BUDGETS FAIL")
         return 1
 
-    text = render(results, expected, places, budgets, periods)
+    text = render_hold(results) if args.hold_only else render(results, expected, places, budgets, periods)
     print(text)
     if args.out:
         args.out.write_text(text)
@@ -287,6 +322,8 @@ def main():
                                                 for instance, entry in instances.items()}
                    for (mode, corner, side), instances in results.items()}
         args.json.write_text(json.dumps({"orientations": places, "faults": faults, "figures": figures}, indent=1))
+    if args.pins:
+        write_pins(args.pins, pins, faults)
     for fault in faults:
         print(f"port budgets: {fault}")
     print("PORT BUDGETS " + ("FAIL" if faults else "PASS"))

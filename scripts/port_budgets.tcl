@@ -35,10 +35,40 @@ foreach lib $::env(FLAT_LIBS) {
   read_liberty [need_file $lib]
 }
 
+# Netlist and parasitics of each level: the sign-off's by default, or with
+# BUDGET_LAYOUTS given as LEVEL:NETLIST:SPEF, one SPEF for every corner (the
+# flow's own extraction, which is what a layout stage can read before sign-off).
+set layouts {}
+if {[info exists ::env(BUDGET_LAYOUTS)] && $::env(BUDGET_LAYOUTS) ne ""} {
+  foreach entry $::env(BUDGET_LAYOUTS) {
+    lassign [split $entry :] level netlist spef
+    if {$spef eq ""} {
+      error "BUDGET_LAYOUTS entry $entry is not LEVEL:NETLIST:SPEF"
+    }
+    dict set layouts $level [list $netlist $spef]
+  }
+  puts "BUDGET layouts from BUDGET_LAYOUTS: $::env(BUDGET_LAYOUTS)"
+} else {
+  foreach level [concat $top [dict values $partitions]] {
+    dict set layouts $level [list $signoff_dir/$level/layout/final.v $signoff_dir/$level/parasitics/$corner.spef]
+  }
+}
+foreach level [concat $top [dict values $partitions]] {
+  if {![dict exists $layouts $level]} {
+    error "no netlist and parasitics are given for $level"
+  }
+}
+
+# Sides of each pin to time: setup and hold, or hold alone where only hold is asked.
+set sides [expr {[info exists ::env(BUDGET_SIDES)] ? $::env(BUDGET_SIDES) : "max min"}]
+if {![llength $sides] || [llength [lsearch -all -not -inline -regexp $sides {^(max|min)$}]]} {
+  error "BUDGET_SIDES must list max, min or both, not '$sides'"
+}
+
 # netlists, the top's first
-read_verilog [need_file $signoff_dir/$top/layout/final.v]
+read_verilog [need_file [lindex [dict get $layouts $top] 0]]
 foreach level [lsort -unique [dict values $partitions]] {
-  read_verilog [need_file $signoff_dir/$level/layout/final.v]
+  read_verilog [need_file [lindex [dict get $layouts $level] 0]]
 }
 if {$with_database} {
   link_design -hier $top
@@ -47,9 +77,9 @@ if {$with_database} {
 }
 
 # parasitics of every level
-read_spef [need_file $signoff_dir/$top/parasitics/$corner.spef]
+read_spef [need_file [lindex [dict get $layouts $top] 1]]
 dict for {instance level} $partitions {
-  read_spef -path $instance [need_file $signoff_dir/$level/parasitics/$corner.spef]
+  read_spef -path $instance [need_file [lindex [dict get $layouts $level] 1]]
 }
 
 # The top's constraints with the built tree, and the partitions' SRAM derate
@@ -245,7 +275,7 @@ dict for {instance level} $partitions {
 
     set checks {}
     if {$state eq "timed"} {
-      foreach side {max min} {
+      foreach side $sides {
         set found [worst_through $pin $instance $side $ref $period]
         if {![llength $found]} {
           continue
@@ -276,8 +306,8 @@ dict for {instance level} $partitions {
 # worst setup and hold path through the pins of each instance, in full
 set paths $report_dir/paths.rpt
 close [open $paths w]
-dict for {instance sides} $worst {
-  dict for {side entry} $sides {
+dict for {instance worst_sides} $worst {
+  dict for {side entry} $worst_sides {
     report_checks -path_delay $side -through [lindex $entry 1] -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $paths
   }
 }
@@ -285,7 +315,7 @@ dict for {instance sides} $worst {
 # figures of every pin
 set figures [open $report_dir/budgets.json w]
 puts $figures "{"
-puts $figures "  \"top\": \"$top\", \"mode\": \"$mode\", \"corner\": \"$corner\","
+puts $figures "  \"top\": \"$top\", \"mode\": \"$mode\", \"corner\": \"$corner\", \"sides\": \[[join [lmap side $sides { format \"%s\" $side }] {, }]\],"
 puts $figures "  \"faults\": \[[join [lmap fault $faults { format \"%s\" $fault }] {, }]\],"
 puts $figures "  \"instances\": {"
 set blocks {}

@@ -61,6 +61,16 @@ check-scripts:
 	! python3 scripts/port_budgets.py --sessions tests/cases/budgets/missing --def tests/cases/budgets/top.def \
 	  --instances u_lane1:mcg_lane > $(BUILD)/budgets_missing.log 2>&1
 	grep -q "u_lane1 status in func FF: the session has no pin of the group" $(BUILD)/budgets_missing.log
+	! python3 scripts/port_budgets.py --hold-only --sessions tests/cases/budgets/hold_only --def tests/cases/budgets/top.def \
+	  --instances u_lane1:mcg_lane --pins $(BUILD)/budgets_hold_pins.tsv > $(BUILD)/budgets_hold.log 2>&1
+	grep -q "u_lane1/upd_data\[7\] func SS hold: outside margin short by 2.0 ps" $(BUILD)/budgets_hold.log
+	grep -q "^u_lane1	mcg_lane	upd_data\[7\]	output	func	SS	min	.*	-0.002	" $(BUILD)/budgets_hold_pins.tsv
+	grep -q "^# end	24 pins" $(BUILD)/budgets_hold_pins.tsv
+	rm -f $(BUILD)/budgets_setup_pins.tsv
+	! python3 scripts/port_budgets.py --hold-only --sessions tests/cases/budgets/setup_only --def tests/cases/budgets/top.def \
+	  --instances u_lane1:mcg_lane --pins $(BUILD)/budgets_setup_pins.tsv > $(BUILD)/budgets_setup.log 2>&1
+	grep -q "has no min figures: its session timed max" $(BUILD)/budgets_setup.log
+	test ! -e $(BUILD)/budgets_setup_pins.tsv
 	$(MAKE) --no-print-directory check-handoff-scripts
 	python3 tests/cases/drc/make_runs.py $(BUILD)/drc_cases
 	python3 scripts/drc_windows.py $(BUILD)/drc_cases/good_seed1 $(BUILD)/drc_cases/good_seed2 > $(BUILD)/drc_good.log
