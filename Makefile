@@ -14,6 +14,7 @@
 #   make bumps                   the top's power bumps for sign-off, from its routed DEF
 #   make floorplan-routes        the floorplan note's route tables, from the routed top of BUILD at COMMIT
 #   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a signed-off level
+#   make eco                     the hold ECO on the routed top (eco/), from the start layout's port budgets
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
 # content of its inputs changes: each stage keeps a stamp that hashes its own inputs and
@@ -32,6 +33,7 @@ include tests/tests.mk
 include scripts/signoff.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 
 .PHONY: place early bumps floorplan-routes $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
@@ -41,7 +43,7 @@ place: $(addprefix place-,$(LEVELS))
 bumps: $(BUILD)/mcg_top/final.def
 	python3 scripts/bumps.py --def $< --out signoff/mcg_top.bumps.toml
 
-# Route tables of the floorplan note, from the routed top of BUILD and a simulation
+# Route tables of the floorplan note, from the signed-off top of BUILD (the ECO's) and a simulation
 # of the RTL here, which must be that of COMMIT. The outputs go to ROUTES_OUT, so
 # that BUILD can be a release build that is only read.
 ROUTES_OUT ?= build/routes
@@ -49,7 +51,8 @@ ROUTES_OUT ?= build/routes
 floorplan-routes:
 	$(if $(COMMIT),,$(error floorplan-routes needs COMMIT, the commit that BUILD was made from))
 	python3 scripts/count_cycles.py --build $(ROUTES_OUT)/cycles
-	python3 scripts/routes.py --build $(BUILD) --cycles $(ROUTES_OUT)/cycles/probe.log --out $(ROUTES_OUT) \
+	python3 scripts/routes.py --build $(BUILD) --def $(call layout_dir,mcg_top)/final.def --spef $(call layout_dir,mcg_top)/final.spef \
+	  --cycles $(ROUTES_OUT)/cycles/probe.log --out $(ROUTES_OUT) \
 	  --commit $(COMMIT) --include doc/floorplan_routes.rst
 
 early: $(addprefix early-,$(LEVELS))
@@ -79,6 +82,9 @@ PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).le
 
 export DESIGN_NAME = $(DESIGN)
 export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
+
+# the hold ECO on the routed top, and the top's signed-off layout
+include eco/eco.mk
 
 .PHONY: synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check cells run FORCE
 
@@ -204,30 +210,33 @@ endif
 
 # Hand-off timing views, written once the level is signed off, on the sign-off's
 # parasitics of each corner. The flow's own views above stay as the top was placed
-# with them.
+# with them. LAYOUT_DIR is the signed-off layout (the ECO's at the top, set in
+# eco/eco.mk), and LAYOUT_NAME its folder as the sign-off configuration names it.
+LAYOUT_DIR ?= $(RESULTS_DIR)
+LAYOUT_NAME ?= build/$(DESIGN)
 HANDOFF_VIEW_DIR = $(RESULTS_DIR)/handoff_views
 HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_VIEW_DIR)/$(DESIGN)_$(corner).lib)
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics
 
-$(HANDOFF_VIEW_DIR)/$(DESIGN)_%.lib: $(SIGNOFF_PARASITICS)/%.spef $(RESULTS_DIR)/views.sdc flow/handoff_timing_view.tcl
+$(HANDOFF_VIEW_DIR)/$(DESIGN)_%.lib: $(SIGNOFF_PARASITICS)/%.spef $(LAYOUT_DIR)/views.sdc flow/handoff_timing_view.tcl
 	python3 scripts/signed_off.py --report $(BUILD)/signoff/$(DESIGN)/report.json \
-	  --file $(RESULTS_DIR)/final.def --name build/$(DESIGN)/final.def
+	  --file $(LAYOUT_DIR)/final.def --name $(LAYOUT_NAME)/final.def
 	@mkdir -p $(@D)
-	CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@ $(call run_handoff_view,flow/handoff_timing_view.tcl,12_handoff_view_$*)
+	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@ $(call run_handoff_view,flow/handoff_timing_view.tcl,12_handoff_view_$*)
 
 $(SIGNOFF_PARASITICS)/%.spef:
 	@echo "$@ is missing: the hand-off timing views need the level's sign-off (make signoff)"; exit 1
 
 # hand-off views of a routed level, gathered in one folder
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
-HANDOFF_FILES = $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(RESULTS_DIR)/final.v \
-  $(RESULTS_DIR)/final.spef constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+HANDOFF_FILES = $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(LAYOUT_DIR)/final.v \
+  $(LAYOUT_DIR)/final.spef constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
-	cp $(RESULTS_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(RESULTS_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(LAYOUT_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 

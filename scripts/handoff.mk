@@ -9,8 +9,8 @@
 #   make check-handoff-scripts   the checks on inputs that they must reject
 #
 # Each check also runs for one level, as abstract-check-mcg_lane. The checks read
-# build/LEVEL/handoff, the routed databases and build/signoff, and write to
-# build/checks/handoff.
+# build/LEVEL/handoff, the signed-off databases (the ECO's at the top) and
+# build/signoff, and write to build/checks/handoff.
 
 HANDOFF_CHECKS = $(CHECKS_DIR)/handoff
 HANDOFF_CASES = tests/cases/handoff
@@ -50,7 +50,7 @@ handoff-manifest-%:
 
 # abstract
 abstract-check-%:
-	python3 scripts/check_abstract.py --lef $(BUILD)/$*/handoff/$*.lef --def $(BUILD)/$*/final.def --tech $(TECH_LEF)
+	python3 scripts/check_abstract.py --lef $(BUILD)/$*/handoff/$*.lef --def $(call layout_dir,$*)/final.def --tech $(TECH_LEF)
 
 # Timing views. Each session reads the level as its sign-off did (netlist and
 # parasitics of the sign-off run, the corner's cells, and at the top the
@@ -66,7 +66,7 @@ view-timing-session-%: $(SEQ_COPIES)
 	  VIEW_BLOCKS="$(if $(filter mcg_top,$(view_level)),$(PARTITIONS))" \
 	  VIEW_LIBS="$(call timing_libs,$(view_corner)) $(if $(filter mcg_top,$(view_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(view_corner).lib))" \
 	  VIEW_NETLIST=$(SIGNOFF_OUT)/$(view_level)/layout/final.v VIEW_SPEF=$(SIGNOFF_OUT)/$(view_level)/parasitics/$(view_corner).spef \
-	  VIEW_SDC=$(BUILD)/$(view_level)/views.sdc VIEW_REPORT=$(view_report).tsv \
+	  VIEW_SDC=$(call layout_dir,$(view_level))/views.sdc VIEW_REPORT=$(view_report).tsv \
 	  $(VIEW_TIMING_CMD) scripts/view_timing.tcl > $(view_report).log 2>&1; status=$$?; \
 	  grep -h "^VIEW\|^Error" $(view_report).log; exit $$status
 
@@ -77,7 +77,7 @@ view-timing-%: $(foreach corner,$(CORNERS),view-timing-session-%-$(corner))
 # netlist
 netlist-check-%:
 	@mkdir -p $(HANDOFF_CHECKS)/$*
-	@NETLIST_DB=$(BUILD)/$*/10_final.odb NETLIST_OUT=$(HANDOFF_CHECKS)/$*/database.v \
+	@NETLIST_DB=$(call layout_dir,$*)/10_final.odb NETLIST_OUT=$(HANDOFF_CHECKS)/$*/database.v \
 	  $(HANDOFF_DB_CMD) scripts/handoff_netlist.tcl > $(HANDOFF_CHECKS)/$*/netlist.log 2>&1 \
 	  || { tail -5 $(HANDOFF_CHECKS)/$*/netlist.log; exit 1; }
 	python3 scripts/compare_netlists.py $(BUILD)/$*/handoff/$*.v $(HANDOFF_CHECKS)/$*/database.v --top $*

@@ -208,7 +208,8 @@ def scan_route(build):
 
 
 def top_pins(build):
-    path = build / TOP / "final.def"
+    # the DEF that the top was signed off on: from release 1.1 the hold ECO's
+    path = build / "signoff" / TOP / "layout" / "final.def"
     if not path.is_file():
         raise Missing(f"{path} is missing")
     pins = set()

@@ -226,7 +226,7 @@ def read_rst(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", nargs="?", default="build/mcg_top/final.def")
+    parser.add_argument("def_file", nargs="?", default="build/mcg_top_eco1/final.def", help="the signed-off top's DEF, the hold ECO's")
     parser.add_argument("--rst", default="doc/fabric_pins.rst")
     parser.add_argument("--csv")
     args = parser.parse_args()

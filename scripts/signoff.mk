@@ -42,20 +42,29 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary; summary=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0 -a $$summary -eq 0
 
+# Each configuration and the folder that its run fills. The top is signed off as
+# the hold ECO leaves it (signoff/mcg_top_eco1.toml), in the top's own folder, which
+# the own checks and the hand-off read.
+SIGNOFF_RUNS = mcg_lane:mcg_lane mcg_normgen:mcg_normgen $(ECO_NAME):mcg_top
+SIGNOFF_RECORD ?=
+
 signoff-levels:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  config=$${run%%:*}; folder=$${run##*:}; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$folder || status=1; \
 	done; \
 	exit $$status
 
-# partitions and their views before the top that places them
+# partitions and their views before the top that places them, then the hold ECO
+# on the routed top
 signoff-build:
 	$(MAKE) --no-print-directory final-mcg_lane
 	$(MAKE) --no-print-directory final-mcg_normgen
 	$(MAKE) --no-print-directory views-mcg_lane
 	$(MAKE) --no-print-directory views-mcg_normgen
 	$(MAKE) --no-print-directory final-mcg_top
+	$(MAKE) --no-print-directory eco
 
 signoff-checks:
 	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
@@ -171,7 +180,7 @@ clock-report:
 clock-session-%: $(SEQ_COPIES)
 	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(clock_level).func.sdc \
 	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter mcg_top,$(clock_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(clock_corner).lib))" \
-	  CLOCK_DB=$(BUILD)/$(clock_level)/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
+	  CLOCK_DB=$(call layout_dir,$(clock_level))/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
 	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" CLOCK_MACROS="$(ALL_MACROS)" \
 	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
 	  $(CLOCK_TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \

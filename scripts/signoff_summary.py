@@ -57,7 +57,9 @@ def level_rows(signoff):
         failed = [f"{name} ({check.get('status')})" for name, check in report.get("checks", {}).items()
                   if check.get("status") not in ("pass", "n/a")]
         verdicts[level] = report.get("verdict", "unknown")
-        rows.append([level, verdicts[level], ps(figures.get("setup_slack_ns")), ps(figures.get("hold_slack_ns")),
+        # a folder signed off under another configuration's name (the top's, by the hold ECO's)
+        label = level if report.get("name", level) == level else f"{level} ({report['name']})"
+        rows.append([label, verdicts[level], ps(figures.get("setup_slack_ns")), ps(figures.get("hold_slack_ns")),
                      number(figures.get("placed_cells"), 0), number(figures.get("utilisation_pct")),
                      number(figures.get("ir_drop_pct"), 2), number(figures.get("power_mw")),
                      number(1000 * figures["clock_latency_ns"] if "clock_latency_ns" in figures else None),

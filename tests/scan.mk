@@ -5,7 +5,8 @@ SCAN_BUILD = $(BUILD)/scan
 SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/asap7.mk)
 SCAN_ORDER := $(shell sed -n 's/^export SCAN_PARTITION_ORDER = //p' flow/mcg_top.mk)
 
-# the top's netlist comes first, then those of the partitions it places
+# the top's netlist comes first, then those of the partitions it places; the final
+# netlists are those of the signed-off layouts, the ECO's at the top
 SCAN_NETLISTS_mcg_lane = mcg_lane
 SCAN_NETLISTS_mcg_normgen = mcg_normgen
 SCAN_NETLISTS_mcg_top = mcg_top mcg_lane mcg_normgen
@@ -16,7 +17,7 @@ scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
 	python3 scripts/scan_shift.py --top $* \
-	  --netlist $(foreach level,$(SCAN_NETLISTS_$*),$(BUILD)/$(level)/$(NETLIST_STAGE).v) \
+	  --netlist $(foreach level,$(SCAN_NETLISTS_$*),$(if $(filter final,$(NETLIST_STAGE)),$(call layout_dir,$(level)),$(BUILD)/$(level))/$(NETLIST_STAGE).v) \
 	  --simulator '$(SCAN_SIM)' --chains $(SCAN_CHAIN_COUNT) --order $(SCAN_ORDER) \
 	  --build $(SCAN_BUILD)/$*.$(NETLIST_STAGE)
 

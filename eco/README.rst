@@ -1,0 +1,58 @@
+Hold ECO on the routed top
+==========================
+
+What it changes
+---------------
+
+Release 1.1 is the routed top of release 1.0 with one delay or buffer cell
+added on the top's side of each partition pin whose outside hold share is
+under the ECO margin. Nothing else changes: the RTL, constraints and flow of
+1.0 build the same databases of all three levels, the partitions' GDS, LEF
+and Liberty views are the same files, and no start cell moves. Fill gives
+way to each cell and goes back into the rest of its gap, and only the two
+nets of each added cell (the pin's own net and the new one) are rerouted.
+
+Why
+---
+
+The top's hold repair stops once a path meets hold, not at the partitions'
+port budgets (the Partitions document, section Port budgets). At 1.0 four
+update bits of the lanes left the top's outside hold share short at SS by up
+to 2.6 ps in ``make port-budgets``, although every flat slack was positive.
+
+How
+---
+
+``make eco`` runs two steps after the top's route and final stages:
+
+1. ``make eco-budgets`` times the start layout flat, hold only, at SS and FF
+   in both modes, on the flow's own extraction of every level
+   (``scripts/port_budgets.tcl`` with ``BUDGET_LAYOUTS``), and writes every
+   pin's share slacks to ``build/mcg_top_eco1/start_budgets/pins.tsv``.
+2. ``hold_eco.tcl`` reads that table and picks every pin whose outside hold
+   share is under the margin at SS or FF. For each it inserts a cell between
+   the pin and the top's logic (after a partition output, before a partition
+   input), places it on a span of fill nearest the top's first cell on the
+   pin's worst hold path (within 10 um), and tries the kit's ``BUFx2`` and
+   ``HB1xp67`` to ``HB4xp67`` in that order on the placement estimate, until
+   the gain covers the need with 2 ps to spare. It then routes the touched
+   nets incrementally, puts fill back, extracts as the final stage does and
+   times every fixed pin again. It writes the database, DEF, netlist and SPEF
+   only if every fixed pin reaches the margin at SS and FF, the setup through
+   it stays positive and the worst setup slack falls by no more than 1 ps;
+   otherwise it stops with an error and leaves only ``*.unchecked`` files.
+
+The margin is 11.5 ps on the flow's extraction: the budget's own outside hold
+share of 0 ps plus the gap between the flow's extraction and the sign-off on
+a port path that the closure record measured (Cells that the layout adds,
+section Crosstalk cures at the top: +5.3 ps against -6.2 ps on the hold path
+from ``job_data[118]``). It stands in ``hold_eco.tcl``.
+
+The ECO's log (``build/mcg_top_eco1/eco.log``) gives each pin's share before
+and after, each trial, each added cell with its place and distance, and the
+rerouted nets. ``signoff/mcg_top_eco1.toml`` signs the ECO top off under the
+top's locked limits, with a ``[frozen]`` table against the 1.0 top and goals
+on the cells added, the cells moved and the nets rerouted.
+``make check-eco-script`` runs the ECO on three start tables of
+``tests/cases/eco`` that it must refuse. The release record of 1.1 in
+``runs/`` holds the figures of the run.
