@@ -29,19 +29,19 @@ mcg_normgen,setup_slack_ns,0.062448
 mcg_normgen,synth_cells,28671
 mcg_normgen,timed_endpoints,27960
 mcg_normgen,wire_length_um,183526
-mcg_top,bench_cycles,99008
-mcg_top,bench_fma_pipes,1
-mcg_top,bench_steps_per_cycle,0.9999
-mcg_top,cell_area_um2,3825.89
-mcg_top,core_area_um2,149410
-mcg_top,die_area_um2,152866
-mcg_top,excepted_endpoints,0
-mcg_top,exceptions,2
-mcg_top,hold_slack_ns,0.009179
-mcg_top,period_ns,1.25
-mcg_top,power_mw,170.065
-mcg_top,setup_slack_ns,0.038299
-mcg_top,steps_per_cycle_per_pipe,0.9999
-mcg_top,synth_cells,21284
-mcg_top,timed_endpoints,22780
-mcg_top,wire_length_um,362246
+mcg_top_eco1,bench_cycles,99008
+mcg_top_eco1,bench_fma_pipes,1
+mcg_top_eco1,bench_steps_per_cycle,0.9999
+mcg_top_eco1,cell_area_um2,3830.15
+mcg_top_eco1,core_area_um2,149410
+mcg_top_eco1,die_area_um2,152866
+mcg_top_eco1,excepted_endpoints,0
+mcg_top_eco1,exceptions,2
+mcg_top_eco1,hold_slack_ns,0.00918
+mcg_top_eco1,period_ns,1.25
+mcg_top_eco1,power_mw,170.065
+mcg_top_eco1,setup_slack_ns,0.038299
+mcg_top_eco1,steps_per_cycle_per_pipe,0.9999
+mcg_top_eco1,synth_cells,21284
+mcg_top_eco1,timed_endpoints,22780
+mcg_top_eco1,wire_length_um,362303
