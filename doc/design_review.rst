@@ -319,3 +319,15 @@ clock that it led to, raised these cases.
        loads the lane as the system workload loads one lane, and the system
        testbench is its extra bench.
      - Sign-off's mutants on the lane bench alone (27 of 30, 20 of 20)
+   * - 28
+     - The top's hold repair stops once a path is met, not at the port
+       budget, so four update bits of the lanes at 1.0 left the top's
+       outside hold share short by up to 2.6 ps at SS, with every flat
+       slack positive.
+     - low
+     - A hold ECO on the routed top (``eco/``) puts a delay cell on the
+       top's side of every partition pin whose outside hold share, on the
+       flow's extraction, is under a margin of 11.5 ps, and the ECO top is
+       the released top from 1.1.
+     - ``make port-budgets`` on the ECO layout, on the sign-off's
+       parasitics, at SS and FF in every placement

@@ -40,11 +40,18 @@ Running them
 
 ``make signoff`` starts from whatever ``build/`` holds, so from a clean
 checkout it builds everything. It routes the lane and the generator to GDS,
-writes their views, routes the top, and runs the sign-off command on
-``mcg_lane``, ``mcg_normgen`` and ``mcg_top``, one at a time, each into
-``build/signoff/LEVEL``. It then runs every own check and the summary. A
-failing level or check does not stop the others, and the target fails at
-the end if anything failed.
+writes their views, routes the top, and runs the hold ECO on the routed top
+(``eco/``). It then runs the sign-off command on ``mcg_lane``,
+``mcg_normgen`` and the ECO top (``signoff/mcg_top_eco1.toml``), one at a
+time, each into ``build/signoff/LEVEL``; the ECO top's run goes to
+``build/signoff/mcg_top``, since it is the released top, and every own check
+and hand-off target reads it there and its layout in
+``build/mcg_top_eco1``. The 1.0 top that the ECO starts from keeps its own
+configuration, ``signoff/mcg_top.toml``, which ``make signoff`` no longer
+runs. It then runs every own check and the summary. A failing level or
+check does not stop the others, and the target fails at the end if
+anything failed. ``make signoff SIGNOFF_RECORD=1`` records every level's
+figures in ``runs/signoff.csv``.
 
 ===============================  ==========================================================
 Command                          What it does
