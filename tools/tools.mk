@@ -90,3 +90,11 @@ define run_eco
 	  $(PNR_CMD) -log $(ECO_DIR)/$(2).log tools/eco_stage.tcl > /dev/null 2>&1 \
 	  || { tail -40 $(ECO_DIR)/$(2).log; exit 1; }
 endef
+
+# A stage script on a database in another folder than the level's own, such as the
+# hold ECO's: $(1) stage script, $(2) log and stage name, $(3) folder
+define run_pnr_in
+	RESULTS_DIR=$(3) THREADS=$(THREADS) PNR_STAGE=$(2) PNR_SCRIPT=$(1) \
+	  $(PNR_CMD) -log $(3)/$(2).log tools/pnr_stage.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(3)/$(2).log; exit 1; }
+endef
