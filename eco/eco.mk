@@ -117,7 +117,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 
 # the hand-off's abstract and view constraints, from the ECO's database
 $(ECO_DIR)/$(DESIGN).lef: $(ECO_DIR)/10_final.odb flow/routed_abstract.tcl
-	RESULTS_DIR=$(ECO_DIR) $(call run_pnr,flow/routed_abstract.tcl,11_eco_abstract)
+	$(call run_pnr_in,flow/routed_abstract.tcl,11_abstract,$(ECO_DIR))
 
 $(ECO_DIR)/views.sdc: $(SDC_FILE)
 	grep -v set_driving_cell $< > $@
