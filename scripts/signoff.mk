@@ -46,6 +46,7 @@ signoff:
 # the hold ECO leaves it (signoff/mcg_top_eco1.toml), in the top's own folder, which
 # the own checks and the hand-off read.
 SIGNOFF_RUNS = mcg_lane:mcg_lane mcg_normgen:mcg_normgen $(ECO_NAME):mcg_top
+signoff_config = $(if $(filter mcg_top,$(1)),$(ECO_NAME),$(1))
 SIGNOFF_RECORD ?=
 
 signoff-levels:
@@ -95,7 +96,7 @@ drc-seeds: $(DRC_RUNS)
 
 $(DRC_RUNS):
 	@mkdir -p $(DRC_SEED_OUT)
-	signoff run signoff/$(word 3,$(subst -, ,$@)).toml --only drc --seed $(lastword $(subst -, ,$@)) \
+	signoff run signoff/$(call signoff_config,$(word 3,$(subst -, ,$@))).toml --only drc --seed $(lastword $(subst -, ,$@)) \
 	  -j $(SIGNOFF_JOBS) --out $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
 	  > $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log 2>&1; status=$$?; \
 	  tail -3 $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)).log; exit $$status
