@@ -156,40 +156,45 @@ Results
 ~~~~~~~
 
 The tables below are the output of ``scripts/port_budgets.py`` from
-``make port-budgets`` on the routed layouts of commit ``8148f55``, the
-release layouts, which are the same files bit for bit as those of the
-release sign-off. Setup is at SS and hold at FF. Each cell gives the worst
-slack of the group's pins in that placement.
+``make port-budgets`` on the routed layouts of release 1.1: the
+partitions of 1.0 and the top after the hold ECO (``eco/``), on the
+sign-off's parasitics of the build of ``ece5c51``, whose layouts equal
+those of the release commit ``9d2309c``. Setup is at SS and hold at FF.
+Each cell gives the worst slack of the group's pins in that placement.
 
 .. include:: port_budgets.rst
 
-Every setup path now keeps the top's part within its 750 ps share in all
-four lane placements and in the generator. The largest is 700.7 ps on the
-scan inputs of ``u_lane1`` in func, where each chain enters the top at the
-south edge and goes straight into ``u_lane1``, the first partition of every
-chain, with no top register in between. The largest data bus is
-``job_data`` of ``u_lane2`` at 627.6 ps.
+Every setup share and every hold share is met in all four lane placements
+and in the generator, at SS and FF in both modes. The largest top part of a
+setup path is 700.5 ps on the scan inputs of ``u_lane1`` in func, where each
+chain enters the top at the south edge and goes straight into ``u_lane1``,
+the first partition of every chain, with no top register in between. The
+largest data bus is ``job_data`` of ``u_lane2`` at 627.6 ps.
 
-Four update bits miss the outside hold margin at SS, although every flat
-hold slack is positive at both corners:
+At 1.0 four update bits missed the outside hold margin at SS, although
+every flat hold slack was positive at both corners. The top is closed
+against the partitions' routed timing views, which give the real inside
+delay, and its hold repair stops once the path is met rather than at the
+budget. The hold ECO of 1.1 put a delay or buffer cell on the top's side
+of every pin whose outside hold share, on the flow's own extraction of the
+start layout, was under 11.5 ps (59 pins), which covers the gap between
+that extraction and the sign-off's. On the sign-off's parasitics the four
+pins now read:
 
-=============  =============  ============  ========
-Instance       Pin            Check         Miss
-=============  =============  ============  ========
-``u_lane3``    upd_data[13]   hold, SS      2.6 ps
-``u_lane3``    upd_data[37]   hold, SS      2.3 ps
-``u_lane3``    upd_data[60]   hold, SS      0.9 ps
-``u_lane0``    upd_data[61]   hold, SS      0.2 ps
-=============  =============  ============  ========
+=============  =============  ==============  ==============
+Instance       Pin            1.0, SS / FF    1.1, SS / FF
+=============  =============  ==============  ==============
+``u_lane3``    upd_data[13]   -2.6 / n.r.     +20.6 / +13.5
+``u_lane3``    upd_data[37]   -2.3 / +0.4     +37.0 / +20.6
+``u_lane3``    upd_data[60]   -0.9 / n.r.     +23.8 / +14.0
+``u_lane0``    upd_data[61]   -0.2 / n.r.     +20.7 / +17.6
+=============  =============  ==============  ==============
 
-We have not traced these four paths one by one. The same kind of miss on
-the first pass, on ``upd_data[52]`` of ``u_lane2``, came from a single
-AND-OR gate between the lane's pin and a landing register whose clock
-arrives after the lane's mean (see below). The top is closed against the
-partitions' routed timing views, which give the real inside delay, and its
-hold repair stops once the path is met rather than at the budget. The fix
-is a hold buffer on the top's side of each such pin, which has not been
-made. At FF the least outside margin is +0.4 ps, on ``upd_data[37]`` of ``u_lane3``.
+Outside hold share in ps; n.r. is a figure that the 1.0 report did not
+print, which gave only each group's worst. The least outside hold margin
+is now +14.4 ps at SS (``u_lane2`` upd_data[59]) and +10.1 ps at FF
+(``u_lane1`` upd_data[19]); the least inside margin, the partition's own,
+is +1.1 ps at FF on ``scan_in[2]`` of ``u_lane1``, as at 1.0.
 
 Where the top uses most of its share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
