@@ -35,4 +35,7 @@ Date        Commit   Level        Stage          WNS ps  TNS ps  Hold ps  Overfl
 2026-12-23  8148f55  mcg_lane     sign-off       57.0    0       9.4      0         0         24,192    release 1.0
 2026-12-23  8148f55  mcg_normgen  sign-off       62.4    0       10.8     0         0         10,940    release 1.0
 2026-12-23  8148f55  mcg_top      sign-off       38.3    0       9.2      0         0         149,410   release 1.0
+2026-12-24  07b99c4  mcg_lane     sign-off       57.0    0       9.4      0         0         24,192    release 1.1
+2026-12-24  07b99c4  mcg_normgen  sign-off       62.4    0       10.8     0         0         10,940    release 1.1
+2026-12-24  ff89ba3  mcg_top      ECO sign-off   38.3    0       9.2      0         0         149,410   release 1.1
 ==========  =======  ===========  =============  ======  ======  =======  ========  ========  ========  ===========
