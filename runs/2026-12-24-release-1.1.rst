@@ -34,15 +34,15 @@ measured between the flow's extraction and the sign-off on a port path
 (``eco/README.rst``). The four pins that missed at 1.0 on the sign-off's
 parasitics read close to that on the flow's extraction:
 
-=======================  ============================  ==========================  ===========================
-Pin                      1.0, sign-off parasitics, SS  start, flow's extraction    ECO, flow's extraction
-                         (``make port-budgets``)       SS / FF                     SS / FF
-=======================  ============================  ==========================  ===========================
-``u_lane3/upd_data[13]`` -2.6                          -2.1 / +2.5                 +21.7 / +14.7 (HB1xp67)
-``u_lane3/upd_data[37]`` -2.3                          -2.0 / +0.9                 +37.7 / +21.3 (HB2xp67)
-``u_lane3/upd_data[60]`` -0.9                          -1.2 / +1.5                 +24.3 / +14.6 (HB1xp67)
-``u_lane0/upd_data[61]`` -0.2                          -2.5 / +5.9                 +18.4 / +16.3 (BUFx2)
-=======================  ============================  ==========================  ===========================
+========================  ============================  ==========================  ===========================
+Pin                       1.0, sign-off parasitics, SS  start, flow's extraction    ECO, flow's extraction
+\                         (``make port-budgets``)       SS / FF                     SS / FF
+========================  ============================  ==========================  ===========================
+``u_lane3/upd_data[13]``  -2.6                          -2.1 / +2.5                 +21.7 / +14.7 (HB1xp67)
+``u_lane3/upd_data[37]``  -2.3                          -2.0 / +0.9                 +37.7 / +21.3 (HB2xp67)
+``u_lane3/upd_data[60]``  -0.9                          -1.2 / +1.5                 +24.3 / +14.6 (HB1xp67)
+``u_lane0/upd_data[61]``  -0.2                          -2.5 / +5.9                 +18.4 / +16.3 (BUFx2)
+========================  ============================  ==========================  ===========================
 
 Outside hold share in ps; the after column is the ECO's own check on its
 extracted layout. On the sign-off's parasitics of the ECO
@@ -123,18 +123,18 @@ Sign-off of the ECO top
 All other checks of that run passed; with the goal's bound at 119 the
 run's checks give PASS. Figures against 1.0:
 
-==========================  ================  ================
+==========================  =================  ================
 Figure                      1.0 (``8148f55``)  1.1 (ECO top)
-==========================  ================  ================
-setup at SS (views)         +38.3 ps          +38.3 ps
-hold, worst of SS and FF    +9.2 ps           +9.2 ps
-routed cells                27,779            27,838
-wire length                 362,246 um        362,303 um
-power in all                170.1 mW          170.1 mW
-IR drop                     1.79%             1.79%
-clock latency at SS         397.6 ps          397.6 ps
-router violations           0                 0
-==========================  ================  ================
+==========================  =================  ================
+setup at SS (views)         +38.3 ps           +38.3 ps
+hold, worst of SS and FF    +9.2 ps            +9.2 ps
+routed cells                27,779             27,838
+wire length                 362,246 um         362,303 um
+power in all                170.1 mW           170.1 mW
+IR drop                     1.79%              1.79%
+clock latency at SS         397.6 ps           397.6 ps
+router violations           0                  0
+==========================  =================  ================
 
 Every row of ``runs/signoff.csv`` now comes from a whole run with
 ``--record``: the lane's (42 min) and the generator's (29 min), in a checkout of
