@@ -216,10 +216,13 @@ More DRC windows
 ----------------
 
 The ECO top's sign-off ran the deck on 310 of its 1,550 windows and found
-no marker outside the 14 stock classes. ``make drc-seeds`` draws two more
-sets (seeds 2 and 3) of the top; at the time of writing they are running,
-and their result follows below when they end. The partitions' layouts are
-1.0's, whose two extra draws passed (release record of 1.0).
+no marker outside the 14 stock classes. ``make drc-seeds`` drew one more
+set of the top (seed 2, 310 windows, 163 of them new): no marker outside
+the stock classes, 473 of 1,550 windows covered in all
+(``scripts/drc_windows.py``: pass). The draw of seed 3 was stopped part
+way to leave the machine to the release run, and was not run again. The
+partitions' layouts are 1.0's, whose two extra draws passed (release
+record of 1.0).
 
 Release run
 -----------
@@ -227,10 +230,20 @@ Release run
 ``make signoff`` in a fresh clone of ``9d2309c`` with an empty build
 folder (``/usr/bin/time -v``), started at 04:30 beside the work above. It
 rebuilt every level and the ECO (every DEF equal to this build's, byte for
-byte), and gave SIGNOFF PASS at ``mcg_lane`` and at ``mcg_normgen`` with
-their record checks passing. The ECO top's sign-off and the own checks
-were still running when this record was written; their result follows
-below when they end.
+byte) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcg_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcg_normgen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcg_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the record check passing at every level against the rows of the
+whole runs above, and the frozen check and every goal passing at the ECO
+top. The sign-off logs are ``runs/signoff-LEVEL.txt``. The run's own
+checks were still running when this record was committed (flat timing had
+passed func SS and FF with the figures above); the summary of that run has
+not landed, and the own checks of this record come from the build above.
 
 What failed or went unchecked
 -----------------------------
@@ -261,9 +274,10 @@ What failed or went unchecked
   simulates the routed chains and passes.
 * **Hand-off views.** The partitions' view timing and views against flat
   fail as at 1.0 and stay open items.
-* **Not run:** ``signoff run --release`` (it fails on any open item), and
-  the two extra DRC draws of the partitions, whose layouts are 1.0's and
-  were drawn at 1.0.
+* **Not run:** ``signoff run --release`` (it fails on any open item), the
+  third DRC draw of the top (stopped), and the two extra DRC draws of the
+  partitions, whose layouts are 1.0's and were drawn at 1.0.
+* **Release run's own checks** had not ended when this record landed.
 * **Release run, later commits.** The DRC draws of the top needed the fix
   of ``6d748d9`` (the draw rule named the 1.0 top's configuration), and
   the top's hand-off the abstract rule of ``ece5c51``; neither is part of
