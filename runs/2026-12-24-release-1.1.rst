@@ -240,10 +240,9 @@ byte) and gave:
 
 with the record check passing at every level against the rows of the
 whole runs above, and the frozen check and every goal passing at the ECO
-top. The sign-off logs are ``runs/signoff-LEVEL.txt``. The run's own
-checks were still running when this record was committed (flat timing had
-passed func SS and FF with the figures above); the summary of that run has
-not landed, and the own checks of this record come from the build above.
+top. The sign-off logs are ``runs/signoff-LEVEL.txt``. Every own check
+of the run then passed and it ended with SIGNOFF SUMMARY PASS
+(``runs/signoff-summary.rst``).
 
 What failed or went unchecked
 -----------------------------
@@ -277,7 +276,6 @@ What failed or went unchecked
 * **Not run:** ``signoff run --release`` (it fails on any open item), the
   third DRC draw of the top (stopped), and the two extra DRC draws of the
   partitions, whose layouts are 1.0's and were drawn at 1.0.
-* **Release run's own checks** had not ended when this record landed.
 * **Release run, later commits.** The DRC draws of the top needed the fix
   of ``6d748d9`` (the draw rule named the 1.0 top's configuration), and
   the top's hand-off the abstract rule of ``ece5c51``; neither is part of
