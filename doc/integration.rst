@@ -83,7 +83,9 @@ The top's power grid is not cut there. Three VDD and three VSS straps on M8
 and five straps on M9 cross it, and one VSS bump of the pattern below sits
 over it, so the diode and monitor must tolerate the grid above them. Beside
 it, the top's rows up to 66 um to the west and the 7 um strip down to
-``u_lane2`` hold only filler and tap cells (routed top of commit 8148f55).
+``u_lane2`` hold only filler and tap cells (routed top of commit 8148f55;
+the hold ECO of release 1.1 places its 59 cells at x under 300 um, well
+west of it, as its final DEF of the release run of 9d2309c shows).
 
 Fabric pins
 -----------
