@@ -210,7 +210,10 @@ regenerated from the ECO top: one route changed, ``upd_data[42]`` of
 the simulated cycle counts are unchanged and the check passes. The fabric
 pin table was written again from the ECO DEF and equals 1.0's; the pin
 part of the floorplan check holds all 317 fabric pins of the ECO DEF to it.
-The routed picture of the top is the ECO's.
+The routed picture of the top is the ECO's. The integration notes' figures
+(``make integration-figures``) were regenerated from the release run of
+``9d2309c``: 281,496 placed cells and 170.07 mW in all; the clock
+insertion, scan chains, bumps and rail currents equal 1.0's.
 
 More DRC windows
 ----------------
@@ -219,8 +222,14 @@ The ECO top's sign-off ran the deck on 310 of its 1,550 windows and found
 no marker outside the 14 stock classes. ``make drc-seeds`` drew one more
 set of the top (seed 2, 310 windows, 163 of them new): no marker outside
 the stock classes, 473 of 1,550 windows covered in all
-(``scripts/drc_windows.py``: pass). The draw of seed 3 was stopped part
-way to leave the machine to the release run, and was not run again. The
+(``scripts/drc_windows.py``: pass). The draw of seed 3 was first stopped
+part way to leave the machine to the release run; it was run again later
+on the same ECO layout (``make drc-seed-mcg_top-3`` at ``fbf8859``, whose
+ECO DEF equals the release run's byte for byte): 310 windows, 132 of them
+new, no marker outside the stock classes (213,525 stock markers, not
+judged), 83 minutes at four threads. With the release run's own draw, the
+three draws cover 605 of the 1,550 windows (39%), as at 1.0
+(``scripts/drc_windows.py`` over the three folders: pass). The
 partitions' layouts are 1.0's, whose two extra draws passed (release
 record of 1.0).
 
@@ -273,9 +282,9 @@ What failed or went unchecked
   simulates the routed chains and passes.
 * **Hand-off views.** The partitions' view timing and views against flat
   fail as at 1.0 and stay open items.
-* **Not run:** ``signoff run --release`` (it fails on any open item), the
-  third DRC draw of the top (stopped), and the two extra DRC draws of the
-  partitions, whose layouts are 1.0's and were drawn at 1.0.
+* **Not run:** ``signoff run --release`` (it fails on any open item), and
+  the two extra DRC draws of the partitions, whose layouts are 1.0's and
+  were drawn at 1.0.
 * **Release run, later commits.** The DRC draws of the top needed the fix
   of ``6d748d9`` (the draw rule named the 1.0 top's configuration), and
   the top's hand-off the abstract rule of ``ece5c51``; neither is part of
