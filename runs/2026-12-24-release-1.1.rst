@@ -253,6 +253,18 @@ top. The sign-off logs are ``runs/signoff-LEVEL.txt``. Every own check
 of the run then passed and it ended with SIGNOFF SUMMARY PASS
 (``runs/signoff-summary.rst``).
 
+A second ``make signoff`` ran in a fresh clone of ``23d464f`` (1.1 with the
+tools, hand-off, DRC-draw, note and record commits after it) with an empty
+build folder, beside the third DRC draw and a CI run. It rebuilt every DEF of the four
+layouts byte for byte equal to those of ``9d2309c``, gave the same three
+lines (SIGNOFF PASS at ``mcg_lane`` with 29 passed, ``mcg_normgen`` with 29
+and ``mcg_top_eco1`` with 31, the record check passing at every level) and
+ended with SIGNOFF SUMMARY PASS, in 4 h 18 min 47 s of wall time at a peak
+of 12,294,400 kB (``/usr/bin/time -v``).
+
+``.ci/run`` (``make -j3 check``) with an empty home folder in a fresh clone
+of ``37eb668`` passed in 29 min 27 s.
+
 What failed or went unchecked
 -----------------------------
 
