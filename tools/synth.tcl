@@ -34,6 +34,12 @@ set rtl_options [list -top $design]
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
+# a derivative's defines, such as MCG_FMA_PIPES=2
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
