@@ -1,7 +1,13 @@
 package mcg_pkg;
 
   // sizing
+  // FMA pipes per lane: 1 in release 1.x, 2 in the two-pipe derivative, whose file
+  // lists define MCG_FMA_PIPES=2
+`ifdef MCG_FMA_PIPES
+  parameter int FMA_PIPES = `MCG_FMA_PIPES;
+`else
   parameter int FMA_PIPES = 1;
+`endif
   parameter int LANES = 4;
   parameter int MAX_UNDERLYINGS = 8;
   parameter int MAX_PATHS = 64;

@@ -13,6 +13,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["mcg_top", "mcg_lane", "mcg_normgen"]
+DERIVATIVE_DEFINES = {"MCG_FMA_PIPES": "2"}
+# the generator of the derivative is the 1.x layout
+DERIVATIVE_FLOW = {"mcg_top": "flow/mcg_top_p2.mk", "mcg_lane": "flow/mcg_lane_p2.mk", "mcg_normgen": "flow/mcg_normgen.mk"}
 
 
 def code(path):
@@ -65,8 +68,25 @@ def main():
                 design["bench"]["files"] = want["bench"]
             if args.write:
                 path.write_text(json.dumps(design, indent=2) + "\n")
-    for level in stale:
-        print(f"designs/{level}.json: file lists {'rewritten' if args.write else 'differ from the RTL hierarchy'}")
+        # the two-pipe derivative: the same design with the pipe count defined
+        derived_path = ROOT / "designs" / f"{level}_p2.json"
+        derived = json.loads(derived_path.read_text())
+        if derived.get("defines") != DERIVATIVE_DEFINES or derived["flow"]["config"] != DERIVATIVE_FLOW[level]:
+            stale.append(f"{level}_p2")
+        derived = {key: value for key, value in derived.items() if key != "defines"}
+        derived["flow"] = dict(derived["flow"], config=design["flow"]["config"])
+        if derived != design:
+            stale.append(f"{level}_p2")
+            if args.write:
+                rewritten = {}
+                for key, value in design.items():
+                    rewritten[key] = value
+                    if key == "inc":
+                        rewritten["defines"] = DERIVATIVE_DEFINES
+                rewritten["flow"] = dict(design["flow"], config=DERIVATIVE_FLOW[level])
+                derived_path.write_text(json.dumps(rewritten, indent=2) + "\n")
+    for level in sorted(set(stale)):
+        print(f"designs/{level}.json: {'rewritten' if args.write else 'differs from the RTL hierarchy or its base design'}")
     if stale and not args.write:
         return 1
     print("design file lists match the RTL hierarchy" if not stale else "design file lists rewritten")
