@@ -12,6 +12,7 @@
 #   make run-mcg_lane SCRIPT=x   a script of one's own in the level's setting
 #   make signoff                 every level to GDS, sign-off on each, and the own checks
 #   make bumps                   the top's power bumps for sign-off, from its routed DEF
+#   make bumps-p2                the same for the two-pipe derivative's top
 #   make floorplan-routes        the floorplan note's route tables, from the routed top of BUILD at COMMIT
 #   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a signed-off level
 #   make eco                     the hold ECO on the routed top (eco/), from the start layout's port budgets
@@ -23,11 +24,33 @@
 BUILD ?= build
 LEVELS = mcg_lane mcg_normgen mcg_top
 PARTITIONS = mcg_lane mcg_normgen
+# The two-pipe derivative's own layouts (make signoff-p2); its generator is the 1.x layout.
+P2_LEVELS = mcg_lane_p2 mcg_top_p2
 STAGES = synth floorplan power scan_swap place scan_stitch cts route final views handoff picture equivalence early check cells run
 
 include tools/tools.mk
 
 ifeq ($(LEVEL),)
+
+# Sign-off and own checks run on release 1.x, or on the two-pipe derivative with
+# VARIANT=p2 (make signoff-p2). Each run names its sign-off folder: the derivative's
+# generator is the 1.x layout, signed off again as mcg_normgen_p2.
+ifeq ($(VARIANT),p2)
+RUN_LANE = mcg_lane_p2
+RUN_GENERATOR = mcg_normgen_p2
+RUN_TOP = mcg_top_p2
+RTL_DEFINE_ARGS = --define MCG_FMA_PIPES=2
+else
+RUN_LANE = mcg_lane
+RUN_GENERATOR = mcg_normgen
+RUN_TOP = mcg_top
+RTL_DEFINE_ARGS =
+endif
+RUN_LEVELS = $(RUN_LANE) $(RUN_GENERATOR) $(RUN_TOP)
+RUN_PARTITIONS = $(RUN_LANE)=mcg_lane $(RUN_GENERATOR)=mcg_normgen
+run_module = $(patsubst %_p2,%,$(1))
+run_build_dir = $(BUILD)/$(if $(filter mcg_normgen_p2,$(1)),mcg_normgen,$(1))
+run_layout_dir = $(if $(filter %_p2,$(1)),$(call run_build_dir,$(1)),$(call layout_dir,$(1)))
 
 include tests/tests.mk
 include scripts/signoff.mk
@@ -36,12 +59,15 @@ include scripts/handoff.mk
 include eco/eco.mk
 
 
-.PHONY: place early bumps floorplan-routes $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: place early bumps bumps-p2 floorplan-routes floorplan-routes-p2 $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS) $(P2_LEVELS)))
 
 place: $(addprefix place-,$(LEVELS))
 
 bumps: $(BUILD)/mcg_top/final.def
 	python3 scripts/bumps.py --def $< --out signoff/mcg_top.bumps.toml
+
+bumps-p2: $(BUILD)/mcg_top_p2/final.def
+	python3 scripts/bumps.py --def $< --out signoff/mcg_top_p2.bumps.toml
 
 # Route tables of the floorplan note, from the signed-off top of BUILD (the ECO's) and a simulation
 # of the RTL here, which must be that of COMMIT. The outputs go to ROUTES_OUT, so
@@ -55,11 +81,19 @@ floorplan-routes:
 	  --cycles $(ROUTES_OUT)/cycles/probe.log --out $(ROUTES_OUT) \
 	  --commit $(COMMIT) --include doc/floorplan_routes.rst
 
+# the same tables for the derivative's routed top, from its sign-off layout
+floorplan-routes-p2:
+	python3 scripts/count_cycles.py --define MCG_FMA_PIPES=2 --build $(BUILD)/routes_p2/cycles
+	python3 scripts/routes.py --build $(BUILD) --level mcg_top_p2 --def $(BUILD)/mcg_top_p2/final.def \
+	  --spef $(BUILD)/mcg_top_p2/final.spef --cycles $(BUILD)/routes_p2/cycles/probe.log --out $(BUILD)/routes_p2 \
+	  --commit $(or $(COMMIT),$(shell git rev-parse --short HEAD)) --include doc/floorplan_routes_p2.rst
+
 early: $(addprefix early-,$(LEVELS))
 
 place-mcg_top: $(addprefix views-,$(PARTITIONS))
+place-mcg_top_p2: views-mcg_lane_p2 views-mcg_normgen
 
-$(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))):
+$(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS) $(P2_LEVELS))):
 	$(MAKE) --no-print-directory LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 else
@@ -67,21 +101,25 @@ else
 include flow/asap7.mk
 include flow/$(LEVEL).mk
 
-DESIGN = $(LEVEL)
-RESULTS_DIR = $(BUILD)/$(DESIGN)
+# A derivative's setting (flow/mcg_lane_p2.mk) names the module that it builds as MODULE,
+# and its build folder is its own name.
+DESIGN = $(or $(MODULE),$(LEVEL))
+RESULTS_DIR = $(BUILD)/$(LEVEL)
 STAMP = python3 flow/stamp.py
 RTL_FILES := $(shell python3 flow/rtl_files.py $(DESIGN) rtl $(SYNTH_BLACKBOXES))
 ifeq ($(RTL_FILES),)
 $(error no RTL files found for $(DESIGN))
 endif
 SDC_FILE = constraints/$(DESIGN).func.sdc
-SETTINGS = flow/$(DESIGN).mk flow/asap7.mk
+SETTINGS = flow/$(DESIGN).mk flow/asap7.mk $(if $(MODULE),flow/$(LEVEL).mk)
 SCAN_OUTPUTS = scan_out
-PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(BUILD)/$(part)/$(part).lef \
-  $(foreach corner,$(CORNERS),$(BUILD)/$(part)/$(part)_$(corner).lib))
+# a partition's build folder: its own name, or the derivative's (PARTITION_LEVEL_mcg_lane)
+partition_dir = $(BUILD)/$(or $(PARTITION_LEVEL_$(1)),$(1))
+PARTITION_VIEWS = $(foreach part,$(SYNTH_BLACKBOXES),$(call partition_dir,$(part))/$(part).lef \
+  $(foreach corner,$(CORNERS),$(call partition_dir,$(part))/$(part)_$(corner).lib))
 
 export DESIGN_NAME = $(DESIGN)
-export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS
+export RESULTS_DIR SDC_FILE RTL_FILES PARTITION_VIEWS RTL_DEFINES
 
 # the hold ECO on the routed top, and the top's signed-off layout
 include eco/eco.mk
@@ -253,9 +291,10 @@ equivalence: $(RESULTS_DIR)/placed.def
 early: $(RESULTS_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/placed.def
 
+FABRIC_PIN_TABLE ?= doc/fabric_pins.rst
 check: $(RESULTS_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level $(DESIGN) --def $(RESULTS_DIR)/placed.def \
-	  --settings flow/$(DESIGN).mk --report $(RESULTS_DIR)/check_floorplan.txt
+	  --settings flow/$(LEVEL).mk --pins $(FABRIC_PIN_TABLE) --report $(RESULTS_DIR)/check_floorplan.txt
 
 # cells of the routed level against its netlist, by the stage and step that added them
 cells: $(RESULTS_DIR)/10_final.odb

@@ -32,9 +32,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$top_level} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   # M9 is thin, so each rail has a strap every 10 um and a bump lands on every
-  # strap of its rail under the pad, where one strap a bump dropped 2.4%.
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+  # strap of its rail under the pad, where one strap a bump dropped 2.4%. The
+  # two-pipe derivative draws more current and halves the pitch (TOP_MESH_*).
+  set mesh_width [expr {[info exists ::env(TOP_MESH_WIDTH)] ? $::env(TOP_MESH_WIDTH) : 1.6}]
+  set mesh_spacing [expr {[info exists ::env(TOP_MESH_SPACING)] ? $::env(TOP_MESH_SPACING) : 3.4}]
+  set mesh_pitch [expr {[info exists ::env(TOP_MESH_PITCH)] ? $::env(TOP_MESH_PITCH) : 10.0}]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -63,9 +63,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="folder with one sign-off output per level")
     parser.add_argument("--top", default="mcg_top")
-    parser.add_argument("--partitions", nargs="+", default=["mcg_lane", "mcg_normgen"])
+    parser.add_argument("--partitions", nargs="+", default=["mcg_lane", "mcg_normgen"],
+                        help="sign-off folder of each partition, as FOLDER or FOLDER=MODULE")
     parser.add_argument("--json", help="figures and verdict as JSON")
     args = parser.parse_args()
+    modules = dict((entry.split("=") + [entry])[:2] for entry in args.partitions)
+    args.partitions = list(modules)
 
     signoff = Path(args.signoff)
     levels = {}
@@ -90,9 +93,9 @@ def main():
     if not faults:
         total = Counter(cells=levels[args.top]["cells"], slvt=levels[args.top]["slvt"])
         for level in args.partitions:
-            copies = levels[args.top]["blocks"].get(level, 0)
+            copies = levels[args.top]["blocks"].get(modules[level], 0)
             if not copies:
-                faults.append(f"{args.top} places no {level}")
+                faults.append(f"{args.top} places no {modules[level]}")
             total["cells"] += copies * levels[level]["cells"]
             total["slvt"] += copies * levels[level]["slvt"]
         levels["all"] = {"cells": total["cells"], "slvt": total["slvt"],

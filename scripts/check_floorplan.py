@@ -39,9 +39,14 @@ SPEC = {
 
 
 def read_settings(paths):
+    """Settings of make files, following their includes, a later line overriding."""
     values = {}
     for path in paths:
         for line in pathlib.Path(path).read_text().splitlines():
+            included = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if included:
+                values.update(read_settings([ROOT / included.group(1)]))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match and not line.lstrip().startswith("#"):
                 values[match.group(1)] = match.group(2)
@@ -481,7 +486,10 @@ def main():
     platform = lefinfo.platform_dir() / "lef"
     lefs = lefinfo.standard_lefs() + sorted(platform.glob("fakeram*.lef"))
     build = pathlib.Path(args.def_file).resolve().parents[1]
-    lefs += [path for path in (build / "mcg_lane/mcg_lane.lef", build / "mcg_normgen/mcg_normgen.lef") if path.is_file()]
+    # a derivative's top places the partitions of its own build folders
+    folders = {part: settings.get(f"PARTITION_LEVEL_{part}", part) for part in ("mcg_lane", "mcg_normgen")}
+    lefs += [path for path in (build / folders["mcg_lane"] / "mcg_lane.lef", build / folders["mcg_normgen"] / "mcg_normgen.lef")
+             if path.is_file()]
     sizes = {}
     for lef in lefs:
         sizes.update(lefinfo.read_sizes([lef]))

@@ -19,10 +19,13 @@ def main():
     parser.add_argument("--clocks", default="build/checks/clock", help="folder of the sessions' LEVEL_CORNER.json")
     parser.add_argument("--signoff", default="build/signoff", help="folder with one sign-off output per level")
     parser.add_argument("--top", default="mcg_top")
-    parser.add_argument("--partitions", nargs="+", default=["mcg_lane", "mcg_normgen"])
+    parser.add_argument("--partitions", nargs="+", default=["mcg_lane", "mcg_normgen"],
+                        help="sign-off folder of each partition, as FOLDER or FOLDER=MODULE")
     parser.add_argument("--flat", default="build/checks/flat/mcg_top", help="the top's flat timing sessions, for comparison")
     parser.add_argument("--json", help="figures and verdict as JSON")
     args = parser.parse_args()
+    folders = {module: folder for folder, module in ((entry.split("=") + [entry])[:2] for entry in args.partitions)}
+    args.partitions = list(folders.values())
 
     faults = []
     sessions = {}
@@ -62,7 +65,7 @@ def main():
         if not top["partitions"]:
             faults.append(f"{args.top} at {corner}: no partition clock pin was measured")
         for instance, pin in top["partitions"].items():
-            level = pin["cell"]
+            level = folders.get(pin["cell"], pin["cell"])
             own = sessions.get((level, corner))
             try:
                 figures = load(Path(args.signoff) / level / "report.json")["figures"]

@@ -3,6 +3,8 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
+# a derivative's top is its own output folder, of the same module
+set module [expr {[info exists ::env(FLAT_MODULE)] ? $::env(FLAT_MODULE) : $top}]
 set signoff_dir $::env(SIGNOFF_OUT)
 set report_dir $::env(FLAT_REPORT)
 file mkdir $report_dir
@@ -40,9 +42,9 @@ foreach level [lsort -unique [dict values $partitions]] {
   read_verilog [need_file $signoff_dir/$level/layout/final.v]
 }
 if {$with_database} {
-  link_design -hier $top
+  link_design -hier $module
 } else {
-  link_design $top
+  link_design $module
 }
 
 # parasitics of every level

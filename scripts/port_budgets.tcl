@@ -3,6 +3,8 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
+# a derivative's top is its own output folder, of the same module
+set module [expr {[info exists ::env(FLAT_MODULE)] ? $::env(FLAT_MODULE) : $top}]
 set signoff_dir $::env(SIGNOFF_OUT)
 set report_dir $::env(BUDGET_REPORT)
 file mkdir $report_dir
@@ -71,9 +73,9 @@ foreach level [lsort -unique [dict values $partitions]] {
   read_verilog [need_file [lindex [dict get $layouts $level] 0]]
 }
 if {$with_database} {
-  link_design -hier $top
+  link_design -hier $module
 } else {
-  link_design $top
+  link_design $module
 }
 
 # parasitics of every level

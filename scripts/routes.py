@@ -28,12 +28,12 @@ LINE_FORMATS = {
 }
 
 
-def make_inputs(build):
+def make_inputs(build, level):
     """LEF, Liberty and SDC files of the top, as the flow's make settings give them for a build."""
     rule = ("routes-inputs: ; @echo LEFS $(LEF_FILES) $(filter %.lef,$(PARTITION_VIEWS)); "
             "echo LIBS $(LIB_FILES_SS) $(MACRO_LIB_FILES) $(filter %_SS.lib,$(PARTITION_VIEWS)); "
             "echo SDC $(SDC_FILE)")
-    result = subprocess.run(["make", "-s", "--no-print-directory", "LEVEL=mcg_top", f"BUILD={build}", "--eval", rule, "routes-inputs"],
+    result = subprocess.run(["make", "-s", "--no-print-directory", f"LEVEL={level}", f"BUILD={build}", "--eval", rule, "routes-inputs"],
                             cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"routes: make could not give the top's inputs:\n{result.stderr}")
@@ -435,6 +435,7 @@ def commit_matches(commit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="build whose routed top and partition views are read")
+    parser.add_argument("--level", default="mcg_top", help="the top's make level, whose settings name the partition views")
     parser.add_argument("--def", dest="def_file", help="routed DEF of the top (BUILD/mcg_top/final.def)")
     parser.add_argument("--spef", help="parasitics for the stage slacks (BUILD/mcg_top/final.spef); "
                         "an empty value skips timing")
@@ -465,7 +466,7 @@ def main():
         if "ROUTES DONE" not in text:
             sys.exit(f"routes: FAIL, the trace log {args.log} stops before its end")
     else:
-        text = run_trace(args, make_inputs(build), out / "routes.log")
+        text = run_trace(args, make_inputs(build, args.level), out / "routes.log")
     records = parse(text)
     if not records["DIE"]:
         sys.exit("routes: FAIL, the layout gave no die area")

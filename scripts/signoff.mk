@@ -17,12 +17,17 @@ endif
 
 BUILD ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks$(if $(VARIANT),_$(VARIANT))
 CHECK_CASES = tests/cases/checks
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = scan-shift reset-xcheck axi-gap count-cycles flat-timing ir-sum cell-mix clock-report
+# The derivative also holds its partitions' port budgets in all four placements, the
+# floorplan's route tables and the rate across job boundaries among its own checks.
+ifeq ($(VARIANT),p2)
+OWN_CHECKS += port-budgets floorplan-routes-p2 boundary-cycles
+endif
 
-FLAT_INSTANCES = u_lane0:mcg_lane u_lane1:mcg_lane u_lane2:mcg_lane u_lane3:mcg_lane u_normgen:mcg_normgen
+FLAT_INSTANCES = u_lane0:$(RUN_LANE) u_lane1:$(RUN_LANE) u_lane2:$(RUN_LANE) u_lane3:$(RUN_LANE) u_normgen:$(RUN_GENERATOR)
 INSTANCE_NAMES = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))
 ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVELS),flow/$(level).mk))
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
@@ -45,7 +50,11 @@ signoff:
 # Each configuration and the folder that its run fills. The top is signed off as
 # the hold ECO leaves it (signoff/mcg_top_eco1.toml), in the top's own folder, which
 # the own checks and the hand-off read.
+ifeq ($(VARIANT),p2)
+SIGNOFF_RUNS = mcg_lane_p2:mcg_lane_p2 mcg_normgen_p2:mcg_normgen_p2 mcg_top_p2:mcg_top_p2
+else
 SIGNOFF_RUNS = mcg_lane:mcg_lane mcg_normgen:mcg_normgen $(ECO_NAME):mcg_top
+endif
 signoff_config = $(if $(filter mcg_top,$(1)),$(ECO_NAME),$(1))
 SIGNOFF_RECORD ?=
 
@@ -58,7 +67,15 @@ signoff-levels:
 	exit $$status
 
 # partitions and their views before the top that places them, then the hold ECO
-# on the routed top
+# on the routed top; the derivative places its own lanes and the 1.x generator
+ifeq ($(VARIANT),p2)
+signoff-build:
+	$(MAKE) --no-print-directory final-mcg_lane_p2
+	$(MAKE) --no-print-directory final-mcg_normgen
+	$(MAKE) --no-print-directory views-mcg_lane_p2
+	$(MAKE) --no-print-directory views-mcg_normgen
+	$(MAKE) --no-print-directory final-mcg_top_p2
+else
 signoff-build:
 	$(MAKE) --no-print-directory final-mcg_lane
 	$(MAKE) --no-print-directory final-mcg_normgen
@@ -66,6 +83,11 @@ signoff-build:
 	$(MAKE) --no-print-directory views-mcg_normgen
 	$(MAKE) --no-print-directory final-mcg_top
 	$(MAKE) --no-print-directory eco
+endif
+
+# the two-pipe derivative, from its layouts to its summary
+signoff-p2:
+	$(MAKE) --no-print-directory VARIANT=p2 signoff
 
 signoff-checks:
 	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
@@ -77,7 +99,7 @@ signoff-checks:
 	exit $$status
 
 signoff-summary:
-	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) \
+	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) --levels $(RUN_LEVELS) \
 	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
 
 # The deck runs on a fifth of each level's windows. Two more draws cover
@@ -110,15 +132,16 @@ integration-figures:
 	  $(if $(CLOCK_REPORT),--clock-report $(CLOCK_REPORT) --clock-commit $(CLOCK_COMMIT)) --out doc/integration_figures.rst
 
 reset-xcheck:
-	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py $(RTL_DEFINE_ARGS) --build $(CHECKS_DIR)/xcheck
 
 count-cycles:
-	python3 scripts/count_cycles.py
+	python3 scripts/count_cycles.py $(RTL_DEFINE_ARGS) --build $(CHECKS_DIR)/cycles
 
 # core registers that the AXI side samples, held to the plan's list
-AXI_GAP_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef)
+AXI_GAP_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(call run_build_dir,$(RUN_LANE))/mcg_lane.lef \
+  $(call run_build_dir,$(RUN_GENERATOR))/mcg_normgen.lef
 axi-gap:
-	python3 scripts/axi_gap_check.py --netlist $(BUILD)/mcg_top/1_synth.v --lib $(LIB_FILES) \
+	python3 scripts/axi_gap_check.py --netlist $(call run_build_dir,$(RUN_TOP))/1_synth.v --lib $(LIB_FILES) \
 	  --lef $(AXI_GAP_VIEWS) --table doc/axi_gap_registers.rst
 
 # Timing libraries of one corner. A clock gate's arc carries a condition on its
@@ -138,7 +161,7 @@ $(CHECKS_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 
 # Flat timing, one session for each mode and corner. FLAT_LEVEL=mcg_lane times a
 # partition alone, which must agree with its own sign-off.
-FLAT_LEVEL ?= mcg_top
+FLAT_LEVEL ?= $(RUN_TOP)
 FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
 flat_mode = $(word 1,$(subst -, ,$*))
 flat_corner = $(word 2,$(subst -, ,$*))
@@ -149,40 +172,41 @@ flat-timing:
 
 flat-timing-%: $(SEQ_COPIES)
 	@rm -rf $(flat_dir) && mkdir -p $(flat_dir)
-	@FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_SDC=constraints/$(FLAT_LEVEL).$(flat_mode).sdc \
-	  FLAT_INSTANCES="$(if $(filter mcg_top,$(FLAT_LEVEL)),$(FLAT_INSTANCES))" FLAT_TYPICAL_MACROS="$(PARTITION_MACROS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	@FLAT_TOP=$(FLAT_LEVEL) FLAT_MODULE=$(call run_module,$(FLAT_LEVEL)) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
+	  FLAT_SDC=constraints/$(call run_module,$(FLAT_LEVEL)).$(flat_mode).sdc \
+	  FLAT_INSTANCES="$(if $(filter mcg_top,$(call run_module,$(FLAT_LEVEL))),$(FLAT_INSTANCES))" FLAT_TYPICAL_MACROS="$(PARTITION_MACROS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,$(flat_corner))" FLAT_REPORT=$(flat_dir) \
 	  $(FLAT_TIMING_CMD) scripts/flat_timing.tcl > $(flat_dir)/flat.log 2>&1; status=$$?; \
 	  grep -h "^FLAT\|^Error" $(flat_dir)/flat.log || tail -5 $(flat_dir)/flat.log; exit $$status
 
 # IR drop and cell mix
 ir-sum:
-	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) --top mcg_top --partitions $(PARTITIONS) \
+	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) --top $(RUN_TOP) --partitions $(RUN_LANE) $(RUN_GENERATOR) \
 	  --json $(CHECKS_DIR)/ir_sum.json
 
 cell-mix:
-	python3 scripts/cell_mix.py --signoff $(SIGNOFF_OUT) --top mcg_top --partitions $(PARTITIONS) \
+	python3 scripts/cell_mix.py --signoff $(SIGNOFF_OUT) --top $(RUN_TOP) --partitions $(RUN_PARTITIONS) \
 	  --json $(CHECKS_DIR)/cell_mix.json
 
 # Clock arrival, one session for each level and corner, then the whole tree. A
 # session that fails leaves no complete figures, which the report then rejects.
-CLOCK_SESSIONS = $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),clock-session-$(level)-$(corner)))
+CLOCK_SESSIONS = $(foreach level,$(RUN_LEVELS),$(foreach corner,$(CORNERS),clock-session-$(level)-$(corner)))
 clock_level = $(word 1,$(subst -, ,$*))
 clock_corner = $(word 2,$(subst -, ,$*))
 
 clock-report:
 	@rm -rf $(CHECKS_DIR)/clock && mkdir -p $(CHECKS_DIR)/clock
 	-@$(MAKE) --no-print-directory -k $(CLOCK_SESSIONS)
-	python3 scripts/clock_report.py --clocks $(CHECKS_DIR)/clock --signoff $(SIGNOFF_OUT) --flat $(CHECKS_DIR)/flat/mcg_top \
-	  --top mcg_top --partitions $(PARTITIONS) --json $(CHECKS_DIR)/clock_report.json
+	python3 scripts/clock_report.py --clocks $(CHECKS_DIR)/clock --signoff $(SIGNOFF_OUT) --flat $(CHECKS_DIR)/flat/$(RUN_TOP) \
+	  --top $(RUN_TOP) --partitions $(RUN_PARTITIONS) --json $(CHECKS_DIR)/clock_report.json
 
 # The top's session reads the partitions' timing views, since its database
 # holds them as blocks.
 clock-session-%: $(SEQ_COPIES)
-	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(clock_level).func.sdc \
-	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter mcg_top,$(clock_level)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_$(clock_corner).lib))" \
-	  CLOCK_DB=$(call layout_dir,$(clock_level))/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
-	  CLOCK_INSTANCES="$(if $(filter mcg_top,$(clock_level)),$(INSTANCE_NAMES))" CLOCK_MACROS="$(ALL_MACROS)" \
+	@CLOCK_LEVEL=$(clock_level) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=constraints/$(call run_module,$(clock_level)).func.sdc \
+	  CLOCK_LIBS="$(call timing_libs,$(clock_corner)) $(if $(filter $(RUN_TOP),$(clock_level)),$(call run_build_dir,$(RUN_LANE))/mcg_lane_$(clock_corner).lib $(call run_build_dir,$(RUN_GENERATOR))/mcg_normgen_$(clock_corner).lib)" \
+	  CLOCK_DB=$(call run_layout_dir,$(clock_level))/10_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/$(clock_level)/parasitics/$(clock_corner).spef \
+	  CLOCK_INSTANCES="$(if $(filter $(RUN_TOP),$(clock_level)),$(INSTANCE_NAMES))" CLOCK_MACROS="$(ALL_MACROS)" \
 	  CLOCK_REPORT=$(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).json \
 	  $(CLOCK_TIMING_CMD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log 2>&1; status=$$?; \
 	  grep -h "^CLOCK\|^MACROS\|^PARTITION\|^Error" $(CHECKS_DIR)/clock/$(clock_level)_$(clock_corner).log; exit $$status

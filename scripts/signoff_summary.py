@@ -44,10 +44,10 @@ def commit():
     return head.stdout.strip() + (" with local changes" if dirty.stdout.strip() else "")
 
 
-def level_rows(signoff):
+def level_rows(signoff, levels):
     rows = []
     verdicts = {}
-    for level in LEVELS:
+    for level in levels:
         report = load(Path(signoff) / level / "report.json")
         if report is None:
             verdicts[level] = "not run"
@@ -67,22 +67,22 @@ def level_rows(signoff):
     return rows, verdicts
 
 
-def own_rows(checks, names):
+def own_rows(checks, names, top):
     status_dir = Path(checks) / "status"
     rows = []
     verdicts = {}
     for name in names:
         status = status_dir / name
         verdicts[name] = status.read_text().strip() if status.exists() else "not run"
-        rows.append([name, verdicts[name], own_figures(name, Path(checks))])
+        rows.append([name, verdicts[name], own_figures(name, Path(checks), top)])
     return rows, verdicts
 
 
-def own_figures(name, checks):
+def own_figures(name, checks, top):
     if name == "flat-timing":
         parts = []
         for mode, corner in FLAT_SESSIONS:
-            flat = load(checks / "flat" / "mcg_top" / f"{mode}_{corner}" / "flat.json")
+            flat = load(checks / "flat" / top / f"{mode}_{corner}" / "flat.json")
             if flat is None:
                 parts.append(f"{mode} {corner} not run")
             else:
@@ -114,10 +114,11 @@ def main():
     parser.add_argument("--checks", default="build/checks", help="folder of the project's own checks")
     parser.add_argument("--own-checks", nargs="+", default=OWN_CHECKS, help="targets of the own checks, in order")
     parser.add_argument("--out", help="the tables as reStructuredText")
+    parser.add_argument("--levels", nargs="+", default=LEVELS, help="sign-off folders of the levels, the top last")
     args = parser.parse_args()
 
-    levels, level_verdicts = level_rows(args.signoff)
-    checks, check_verdicts = own_rows(args.checks, args.own_checks)
+    levels, level_verdicts = level_rows(args.signoff, args.levels)
+    checks, check_verdicts = own_rows(args.checks, args.own_checks, args.levels[-1])
     passed = all(verdict == "PASS" for verdict in list(level_verdicts.values()) + list(check_verdicts.values()))
 
     text = "\n\n".join([

@@ -10,14 +10,18 @@ SCAN_ORDER := $(shell sed -n 's/^export SCAN_PARTITION_ORDER = //p' flow/mcg_top
 SCAN_NETLISTS_mcg_lane = mcg_lane
 SCAN_NETLISTS_mcg_normgen = mcg_normgen
 SCAN_NETLISTS_mcg_top = mcg_top mcg_lane mcg_normgen
+SCAN_NETLISTS_mcg_lane_p2 = mcg_lane_p2
+SCAN_NETLISTS_mcg_normgen_p2 = mcg_normgen_p2
+SCAN_NETLISTS_mcg_top_p2 = mcg_top_p2 mcg_lane_p2 mcg_normgen_p2
+SCAN_LEVELS = $(LEVELS) mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
 
-.PHONY: scan-shift scan-shift-self-test check-scan $(addprefix scan-shift-,$(LEVELS))
+.PHONY: scan-shift scan-shift-self-test check-scan $(addprefix scan-shift-,$(SCAN_LEVELS))
 
-scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(RUN_LEVELS))
 
-$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
-	python3 scripts/scan_shift.py --top $* \
-	  --netlist $(foreach level,$(SCAN_NETLISTS_$*),$(if $(filter final,$(NETLIST_STAGE)),$(call layout_dir,$(level)),$(BUILD)/$(level))/$(NETLIST_STAGE).v) \
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
+	python3 scripts/scan_shift.py --top $(call run_module,$*) \
+	  --netlist $(foreach level,$(SCAN_NETLISTS_$*),$(if $(filter final,$(NETLIST_STAGE)),$(call run_layout_dir,$(level)),$(call run_build_dir,$(level)))/$(NETLIST_STAGE).v) \
 	  --simulator '$(SCAN_SIM)' --chains $(SCAN_CHAIN_COUNT) --order $(SCAN_ORDER) \
 	  --build $(SCAN_BUILD)/$*.$(NETLIST_STAGE)
 
