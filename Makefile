@@ -289,7 +289,7 @@ equivalence: $(RESULTS_DIR)/placed.def
 	$(run_equivalence)
 
 early: $(RESULTS_DIR)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS_DIR)/placed.def
 
 FABRIC_PIN_TABLE ?= doc/fabric_pins.rst
 check: $(RESULTS_DIR)/placed.def

@@ -27,10 +27,11 @@ def rtl_files():
     return ["rtl/mcg_pkg.sv"] + files + sorted(glob.glob("models/*.sv"))
 
 
-def build(top, sources, folder):
+def build(top, sources, folder, defines):
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "--top-module", top,
-               "--Mdir", str(folder), "-o", top] + [str(ROOT / name) for name in sources]
+               "--Mdir", str(folder), "-o", top] + [f"+define+{define}" for define in defines]
+    command += [str(ROOT / name) for name in sources]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (folder / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -89,6 +90,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", help="judge this probe log instead of simulating")
     parser.add_argument("--build", default="build/cycles")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="passed to Verilator as +define+NAME=VALUE")
     args = parser.parse_args()
 
     if args.log:
@@ -96,9 +99,9 @@ def main():
     else:
         folder = ROOT / args.build
         update_probe = build("mcg_update_probe", rtl_files() + ["tests/cycles/mcg_update_probe.sv"],
-                             folder / "update")
+                             folder / "update", args.define)
         loop_probe = build("mcg_loop_probe", rtl_files() + ["tb/mcg_tb.sv", "tests/cycles/mcg_loop_probe.sv"],
-                           folder / "loop")
+                           folder / "loop", args.define)
         text = simulate(update_probe, [])
         for plusargs in LOOP_RUNS:
             text += simulate(loop_probe, [plusargs, "+period_ns=1.25"])

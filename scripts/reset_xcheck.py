@@ -25,10 +25,11 @@ def design_files():
     return ["rtl/mcg_pkg.sv"] + rtl + sorted(glob.glob("models/*.sv"))
 
 
-def run(files, build, timeout):
+def run(files, build, timeout, defines=()):
     build.mkdir(parents=True, exist_ok=True)
     file_list = build / "files.f"
-    file_list.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
+    lines = [f"+define+{define}" for define in defines] + [str(ROOT / name) for name in files]
+    file_list.write_text("\n".join(lines) + "\n")
     command = simulator.command(file_list, "mcg_reset_xcheck", 1)
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
@@ -46,11 +47,13 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--build", default="build/xcheck")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="added to the file list as +define+NAME=VALUE")
     args = parser.parse_args()
     build = ROOT / args.build
 
     if args.self_test:
-        passed, text = run([BAD_TOP, BENCH], build / "self_test", args.timeout)
+        passed, text = run([BAD_TOP, BENCH], build / "self_test", args.timeout, args.define)
         print(text)
         if passed:
             print("reset check: the unreset top was not caught")
@@ -58,7 +61,7 @@ def main():
         print("reset check: the unreset top was caught")
         return 0
 
-    passed, text = run(design_files() + [BENCH], build, args.timeout)
+    passed, text = run(design_files() + [BENCH], build, args.timeout, args.define)
     print(text)
     print("reset check:", "pass" if passed else "FAIL")
     return 0 if passed else 1

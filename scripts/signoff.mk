@@ -33,7 +33,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck axi-gap count-cycles check-signoff-scripts drc-seeds integration-figures
+  reset-xcheck axi-gap count-cycles boundary-cycles check-signoff-scripts drc-seeds integration-figures
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -136,6 +136,11 @@ reset-xcheck:
 
 count-cycles:
 	python3 scripts/count_cycles.py $(RTL_DEFINE_ARGS) --build $(CHECKS_DIR)/cycles
+
+# idle cycles at job boundaries and the rate over back-to-back jobs, against the
+# 1% that the boundary may cost jobs of the workload's size
+boundary-cycles:
+	python3 scripts/boundary_cycles.py $(RTL_DEFINE_ARGS) --build $(CHECKS_DIR)/boundary --max-loss-pct 1
 
 # core registers that the AXI side samples, held to the plan's list
 AXI_GAP_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(call run_build_dir,$(RUN_LANE))/mcg_lane.lef \

@@ -8,10 +8,10 @@ SIGNOFF_LEVELS = mcg_lane mcg_normgen mcg_top
 SIGNOFF_JOBS ?= 4
 
 .PHONY: check check-model check-units check-bench check-scripts check-function check-mutants \
-  check-flow check-early
+  check-flow check-early check-p2
 
 check: check-model check-units check-bench check-scripts check-function check-mutants \
-  check-flow check-early
+  check-flow check-early check-p2
 
 # reference model and generated cases
 check-model:
@@ -38,6 +38,7 @@ check-scripts:
 	python3 scripts/count_cycles.py
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
+	! python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_missing.log
 	! python3 scripts/axi_gap_check.py --netlist tests/cases/axi_gap/free_register.v --lib $(LIB_FILES) \
 	  > $(BUILD)/axi_gap_free.log 2>&1
 	grep -q "FREE (core): u_axi.ack" $(BUILD)/axi_gap_free.log
@@ -113,6 +114,15 @@ check-flow:
 # early sign-off checks on each placed level
 check-early: check-flow
 	$(MAKE) early
+
+# The two-pipe derivative: its configurations against the lock, and its lane
+# through placement, held to its floorplan targets and the early checks.
+P2_CONFIGS = mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
+check-p2: check-early
+	$(foreach config,$(P2_CONFIGS),signoff run signoff/$(config).toml --only lock \
+	  --out $(BUILD)/signoff/$(config).lock &&) true
+	$(MAKE) -j1 place-mcg_lane_p2
+	$(MAKE) early-mcg_lane_p2
 
 # scan chains of the placed partitions
 include tests/scan.mk
