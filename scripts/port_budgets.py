@@ -24,6 +24,8 @@ GROUPS = {
         ("scan", ("scan_en", "scan_in", "scan_out")),
     ],
 }
+# the two-pipe derivative's partitions keep the ports of their modules
+GROUPS.update({f"{module}_p2": groups for module, groups in list(GROUPS.items())})
 MODES = ("func", "shift")
 
 # setup at the slow corner, hold at both
