@@ -68,10 +68,16 @@ signoff-levels:
 
 # partitions and their views before the top that places them, then the hold ECO
 # on the routed top; the derivative places its own lanes and the 1.x generator
+# The derivative freezes its generator against release 1.1's, whose DEF the 1.1
+# sign-off recorded with this SHA-256.
+GENERATOR_1_1_DEF_SHA256 = c9525e7340e20b20806489dc9d433e88bb2193ac703898ac047abb42aab37daa
+
 ifeq ($(VARIANT),p2)
 signoff-build:
 	$(MAKE) --no-print-directory final-mcg_lane_p2
 	$(MAKE) --no-print-directory final-mcg_normgen
+	echo "$(GENERATOR_1_1_DEF_SHA256)  $(BUILD)/mcg_normgen/final.def" | sha256sum --check --quiet
+	mkdir -p $(BUILD)/mcg_normgen_p2 && cp $(BUILD)/mcg_normgen/final.def $(BUILD)/mcg_normgen_p2/frozen_start.def
 	$(MAKE) --no-print-directory views-mcg_lane_p2
 	$(MAKE) --no-print-directory views-mcg_normgen
 	$(MAKE) --no-print-directory final-mcg_top_p2
