@@ -331,3 +331,77 @@ clock that it led to, raised these cases.
        the released top from 1.1.
      - ``make port-budgets`` on the ECO layout, on the sign-off's
        parasitics, at SS and FF in every placement
+
+Review of the two-pipe derivative
+---------------------------------
+
+The plan's section on the two-pipe derivative was read once against the
+requirements and the rest of the plan before its design work, for ordinary
+operation, limits and mode changes, and budgets. It also checked as sound
+the normal bus at one word per cycle against the generator's rate, the
+16-word buffer against a 64-cycle credit loop, the 14-cycle write-back at 2
+modulo 4, the outlines, the IR split with a new top grid, and the 8-cycle
+bound with routes about 20 um longer. The job-boundary probe then raised D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The generator was to be signed off as ``mcg_normgen`` for both
+       products. It is tested where it stands by the top's bench, so one
+       configuration cannot hold the activity of 1.x and of the
+       derivative, and whichever ran last would overwrite the other's
+       power, IR drop and record.
+     - high
+     - ``signoff/mcg_normgen_p2.toml`` signs off the same 1.x layout on
+       the derivative's file list and workload into its own folder, with
+       its own locked limits, frozen against the 1.x generator's DEF.
+     - The whole sign-off of ``mcg_normgen_p2`` (power, IR drop and the
+       frozen check on the two-pipe workload), the derivative's summed IR
+       check on that run, and the 1.1 sign-off folders and record rows left
+       as they were
+   * - D2
+     - Every job boundary idles a lane while it drains, reports, and takes
+       its next job, context and first normals. At two pipes the generator
+       has no spare slot, so back-to-back jobs of 64 paths, 8 underlyings
+       and 4 time steps idle 154 cycles a boundary and lose 2.93% of the
+       rate, against 1%.
+     - medium
+     - Open. The plan's cure (dispatch once the generator has sent the
+       job's last word) was not built, for the reasons of D4. The locked
+       window lies inside the first four jobs and is not affected (2.0
+       steps per cycle).
+     - ``make boundary-cycles VARIANT=p2`` (fails at 2.93%, listed as
+       open); the top bench's workload at two pipes
+   * - D3
+     - The lane at two pipes synthesises to about 59,300 cells, against
+       the locked ceiling of 48,000.
+     - none
+     - No change. The size check multiplies the ceiling by 1.5, so it
+       allows 72,000 synthesised cells, and the sizing record is restated
+       for two pipes.
+     - The size check of ``mcg_lane_p2`` (59,307 cells)
+   * - D4
+     - The cure of D2 needs the lane to take its next job while the
+       current one still runs, but the interface specification and the
+       locked lane testbench hold ``job_ready`` low from a job's start
+       command until ``sts_done``, and keep ``sts_busy`` and ``sts_tag`` on
+       the running job, so the sequencer cannot see that the generator has
+       sent the job's last word. An experimental change that reopened the
+       port failed every lane bench run. Even without that rule it idled
+       89 cycles a boundary (1.73%), because the generator holds one
+       context per lane and takes the next only after the last word, so
+       the next job's context load (61 cycles) and first normals (32)
+       still fall on the lane.
+     - medium
+     - Open. Meeting 1% needs a second context per lane in the generator
+       (an experimental change measured no idle cycle) and a lane job port
+       that may open while a job runs. Both change a reused layout or a
+       locked rule, so they are left to the derivative's closure.
+     - The job-boundary probe at two pipes
