@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.040]
 figure = "bench_fma_pipes"
 min = 2
 max = 2
+
+# outline at the specification's 54% starting utilisation (198.18 x 137.43 um
+# at the derivative's RTL freeze), within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 27500

@@ -71,3 +71,10 @@ min = 0.99
 figure = "bench_fma_pipes"
 min = 2
 max = 2
+
+# outline at the specification's 54% starting utilisation of the partitions,
+# with channels of at most 12 um (514.134 x 319.950 um at the derivative's RTL
+# freeze), within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 166000
