@@ -361,11 +361,18 @@ bound with routes about 20 um longer. The job-boundary probe then raised D4.
      - high
      - ``signoff/mcg_normgen_p2.toml`` signs off the same 1.x layout on
        the derivative's file list and workload into its own folder, with
-       its own locked limits, frozen against the 1.x generator's DEF.
-     - The whole sign-off of ``mcg_normgen_p2`` (power, IR drop and the
-       frozen check on the two-pipe workload), the derivative's summed IR
-       check on that run, and the 1.1 sign-off folders and record rows left
-       as they were
+       its own locked limits. The first pass also froze it against the
+       1.x generator's DEF, which was a mistake of the plan: the frozen
+       check compares a fix or an ECO with its start, and this layout is
+       neither, so the check rightly refused a start equal to the layout.
+       The table is gone, and an own check compares the generator's DEF
+       with the SHA-256 of the one that release 1.1 signed off.
+     - The whole sign-off of ``mcg_normgen_p2`` (power and IR drop on the
+       two-pipe workload), ``make generator-checksum`` in ``make
+       signoff-p2`` (rejects a changed DEF in ``make
+       check-signoff-scripts``), the derivative's summed IR check on that
+       run, and the 1.1 sign-off folders and record rows left as they
+       were
    * - D2
      - Every job boundary idles a lane while it drains, reports, and takes
        its next job, context and first normals. At two pipes the generator
@@ -400,8 +407,15 @@ bound with routes about 20 um longer. The job-boundary probe then raised D4.
        the next job's context load (61 cycles) and first normals (32)
        still fall on the lane.
      - medium
-     - Open. Meeting 1% needs a second context per lane in the generator
-       (an experimental change measured no idle cycle) and a lane job port
-       that may open while a job runs. Both change a reused layout or a
-       locked rule, so they are left to the derivative's closure.
-     - The job-boundary probe at two pipes
+     - Open in release 2.0. Meeting 1% needs a second context per lane in
+       the generator (an experimental change measured no idle cycle) and a
+       lane job port that may open while a job runs. That changes the
+       lane's port protocol, a locked testbench rule and the reused
+       generator layout, so it is left to a later derivative with a review
+       of its own. The Plan gives the idle cycles per boundary and the rate
+       for jobs of 4, 16 and 64 time steps, so that integration can work
+       out the sustained rate of its own jobs.
+     - The job-boundary probe at two pipes (``make boundary-cycles
+       VARIANT=p2``: 154.2 idle cycles a boundary at every job length, a
+       loss of 2.93%, 0.75% and 0.19% at 4, 16 and 64 time steps), listed
+       as open in ``signoff/pending``

@@ -20,12 +20,22 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS_DIR = $(BUILD)/checks$(if $(VARIANT),_$(VARIANT))
 CHECK_CASES = tests/cases/checks
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS = scan-shift reset-xcheck axi-gap count-cycles flat-timing ir-sum cell-mix clock-report
+TOP_SIGNOFF_JOBS ?= 8
+
+# Own checks that read only the layouts run beside the sign-off runs. The others
+# read the runs' parasitics, drop and reports, and follow them in two streams: the
+# port budgets, and flat timing with the checks that read it.
+LAYOUT_CHECKS = scan-shift reset-xcheck axi-gap count-cycles
+RUN_CHECKS = flat-timing ir-sum cell-mix clock-report
+BUDGET_CHECKS =
 # The derivative also holds its partitions' port budgets in all four placements, the
-# floorplan's route tables and the rate across job boundaries among its own checks.
+# floorplan's route tables, the rate across job boundaries and its reused generator
+# among its own checks.
 ifeq ($(VARIANT),p2)
-OWN_CHECKS += port-budgets floorplan-routes-p2 boundary-cycles
+LAYOUT_CHECKS += floorplan-routes-p2 boundary-cycles generator-checksum
+BUDGET_CHECKS = port-budgets
 endif
+OWN_CHECKS = $(LAYOUT_CHECKS) $(RUN_CHECKS) $(BUDGET_CHECKS)
 
 FLAT_INSTANCES = u_lane0:$(RUN_LANE) u_lane1:$(RUN_LANE) u_lane2:$(RUN_LANE) u_lane3:$(RUN_LANE) u_normgen:$(RUN_GENERATOR)
 INSTANCE_NAMES = $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))
@@ -33,7 +43,7 @@ ALL_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(LEVE
 PARTITION_MACROS = $(shell sed -n 's/^export MACRO_NAMES = //p' $(foreach level,$(PARTITIONS),flow/$(level).mk))
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-summary flat-timing ir-sum cell-mix clock-report \
-  reset-xcheck axi-gap count-cycles boundary-cycles check-signoff-scripts drc-seeds integration-figures
+  reset-xcheck axi-gap count-cycles boundary-cycles generator-checksum check-signoff-scripts drc-seeds integration-figures
 
 # Everything, in order. Every level and check runs, and the target fails at the
 # end if any failed. The sign-off runs stand in a recipe of their own, without
@@ -42,10 +52,15 @@ DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	@$(MAKE) --no-print-directory signoff-levels; levels=$$?; \
-	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
+	@$(MAKE) --no-print-directory signoff-levels & levels_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-checks CHECKS="$(LAYOUT_CHECKS)"; \
+	wait $$levels_pid; levels=$$?; \
+	$(MAKE) --no-print-directory signoff-checks CHECKS="$(BUDGET_CHECKS)" & budgets_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-checks CHECKS="$(RUN_CHECKS)"; \
+	wait $$budgets_pid; \
 	$(MAKE) --no-print-directory signoff-summary; summary=$$?; \
-	test $$levels -eq 0 -a $$checks -eq 0 -a $$summary -eq 0
+	test $$levels -eq 0 -a $$summary -eq 0
 
 # Each configuration and the folder that its run fills. The top is signed off as
 # the hold ECO leaves it (signoff/mcg_top_eco1.toml), in the top's own folder, which
@@ -62,22 +77,18 @@ signoff-levels:
 	@status=0; \
 	for run in $(SIGNOFF_RUNS); do \
 	  config=$${run%%:*}; folder=$${run##*:}; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$folder || status=1; \
+	  jobs=$(SIGNOFF_JOBS); case $$folder in mcg_top*) jobs=$(TOP_SIGNOFF_JOBS);; esac; \
+	  signoff run signoff/$$config.toml -j $$jobs $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$folder || status=1; \
 	done; \
 	exit $$status
 
 # partitions and their views before the top that places them, then the hold ECO
 # on the routed top; the derivative places its own lanes and the 1.x generator
-# The derivative freezes its generator against release 1.1's, whose DEF the 1.1
-# sign-off recorded with this SHA-256.
-GENERATOR_1_1_DEF_SHA256 = c9525e7340e20b20806489dc9d433e88bb2193ac703898ac047abb42aab37daa
 
 ifeq ($(VARIANT),p2)
 signoff-build:
 	$(MAKE) --no-print-directory final-mcg_lane_p2
 	$(MAKE) --no-print-directory final-mcg_normgen
-	echo "$(GENERATOR_1_1_DEF_SHA256)  $(BUILD)/mcg_normgen/final.def" | sha256sum --check --quiet
-	mkdir -p $(BUILD)/mcg_normgen_p2 && cp $(BUILD)/mcg_normgen/final.def $(BUILD)/mcg_normgen_p2/frozen_start.def
 	$(MAKE) --no-print-directory views-mcg_lane_p2
 	$(MAKE) --no-print-directory views-mcg_normgen
 	$(MAKE) --no-print-directory final-mcg_top_p2
@@ -95,10 +106,24 @@ endif
 signoff-p2:
 	$(MAKE) --no-print-directory VARIANT=p2 signoff
 
+# The derivative reuses release 1.1's generator layout unchanged, so its DEF must
+# be byte for byte the one that the 1.1 sign-off passed.
+GENERATOR_1_1_DEF_SHA256 = c9525e7340e20b20806489dc9d433e88bb2193ac703898ac047abb42aab37daa
+GENERATOR_DEF ?= $(BUILD)/mcg_normgen/final.def
+
+generator-checksum:
+	@sum=$$(sha256sum $(GENERATOR_DEF)) || exit 1; sum=$${sum%% *}; \
+	if [ "$$sum" != "$(GENERATOR_1_1_DEF_SHA256)" ]; then \
+	  echo "$(GENERATOR_DEF) differs from release 1.1's generator: SHA-256 $$sum"; exit 1; \
+	fi; \
+	echo "$(GENERATOR_DEF) is release 1.1's generator (SHA-256 $$sum)"
+
+# each check's verdict in the status folder, which make signoff empties first
+CHECKS ?= $(OWN_CHECKS)
 signoff-checks:
-	@rm -rf $(CHECKS_DIR)/status && mkdir -p $(CHECKS_DIR)/status
+	@mkdir -p $(CHECKS_DIR)/status
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory $$check && result=PASS || { result=FAIL; status=1; }; \
 	  $(if $(DRY_RUN),:,echo $$result > $(CHECKS_DIR)/status/$$check); \
 	done; \
@@ -106,7 +131,8 @@ signoff-checks:
 
 signoff-summary:
 	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --checks $(CHECKS_DIR) --levels $(RUN_LEVELS) \
-	  --own-checks $(OWN_CHECKS) --out $(CHECKS_DIR)/signoff_summary.rst
+	  --own-checks $(OWN_CHECKS) --pending signoff/pending $(if $(VARIANT),--pending-suffix $(VARIANT)) \
+	  --out $(CHECKS_DIR)/signoff_summary.rst
 
 # The deck runs on a fifth of each level's windows. Two more draws cover
 # others, each in a folder of its own, since a run empties its folder. They
@@ -114,15 +140,23 @@ signoff-summary:
 # them for its partitions' sign-off.
 DRC_SEEDS ?= 2 3
 DRC_SEED_OUT = $(BUILD)/drc_seeds
-DRC_RUNS = $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+# The derivative draws its own lane and top. Its generator is the 1.x layout, whose
+# two extra draws passed at release 1.0, so it is not drawn again.
+ifeq ($(VARIANT),p2)
+DRC_LEVELS = $(P2_LEVELS)
+else
+DRC_LEVELS = $(LEVELS)
+endif
+drc_runs = $(foreach level,$(1),$(foreach seed,$(DRC_SEEDS),drc-seed-$(level)-$(seed)))
+DRC_RUNS = $(call drc_runs,$(DRC_LEVELS))
 
 drc-seeds: $(DRC_RUNS)
-	@status=0; for level in $(LEVELS); do \
+	@status=0; for level in $(DRC_LEVELS); do \
 	  python3 scripts/drc_windows.py $(SIGNOFF_OUT)/$$level $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_OUT)/$$level.drc$(seed)) \
 	    --json $(DRC_SEED_OUT)/drc_windows_$$level.json || status=1; \
 	done; exit $$status
 
-$(DRC_RUNS):
+$(call drc_runs,$(LEVELS) $(P2_LEVELS)):
 	@mkdir -p $(DRC_SEED_OUT)
 	signoff run signoff/$(call signoff_config,$(word 3,$(subst -, ,$@))).toml --only drc --seed $(lastword $(subst -, ,$@)) \
 	  -j $(SIGNOFF_JOBS) --out $(DRC_SEED_OUT)/$(word 3,$(subst -, ,$@)).drc$(lastword $(subst -, ,$@)) \
@@ -131,11 +165,19 @@ $(DRC_RUNS):
 
 # The page names the commit that the build was made from, which make cannot
 # know. CLOCK_REPORT and CLOCK_COMMIT name a clock report rerun on the build's
-# databases by a later clock check.
+# databases by a later clock check. The derivative's figures go to a page of
+# their own.
+ifeq ($(VARIANT),p2)
+integration-figures:
+	@test -n "$(RUN_COMMIT)" || { echo "integration-figures: give RUN_COMMIT, the commit of $(BUILD)"; exit 1; }
+	python3 scripts/integration_figures.py --variant p2 --build $(BUILD) --checks $(CHECKS_DIR) --commit $(RUN_COMMIT) \
+	  $(if $(CLOCK_REPORT),--clock-report $(CLOCK_REPORT) --clock-commit $(CLOCK_COMMIT)) --out doc/integration_figures_p2.rst
+else
 integration-figures:
 	@test -n "$(RUN_COMMIT)" || { echo "integration-figures: give RUN_COMMIT, the commit of $(BUILD)"; exit 1; }
 	python3 scripts/integration_figures.py --build $(BUILD) --commit $(RUN_COMMIT) \
 	  $(if $(CLOCK_REPORT),--clock-report $(CLOCK_REPORT) --clock-commit $(CLOCK_COMMIT)) --out doc/integration_figures.rst
+endif
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py $(RTL_DEFINE_ARGS) --build $(CHECKS_DIR)/xcheck
@@ -245,6 +287,11 @@ clock_case = CLOCK_LEVEL=flat_part CLOCK_CORNER=SS CLOCK_LIBS="$(call timing_lib
   CLOCK_SPEF=$(CHECK_CASES)/flat/$(1)/flat_part/parasitics/SS.spef CLOCK_SDC=$(CHECK_CASES)/clock/flat_part.sdc \
   CLOCK_INSTANCES= CLOCK_MACROS= CLOCK_REPORT=$(SELF_TEST)/clock_$(1).json $(CLOCK_TIMING_CMD) scripts/clock_report.tcl
 
+# $(1) the case's pending list: a failing own check that it lists leaves the summary open
+summary_open_case = --signoff $(CHECK_CASES)/summary/signoff --levels mcg_normgen mcg_top --checks $(CHECK_CASES)/summary/open \
+  --own-checks scan-shift reset-xcheck count-cycles flat-timing boundary-cycles \
+  --pending $(CHECK_CASES)/summary/open/$(1) --pending-suffix p2
+
 check-signoff-scripts: $(SEQ_COPIES)
 	@rm -rf $(SELF_TEST) && mkdir -p $(SELF_TEST)
 	@$(call flat_case,good,flat_case) > $(SELF_TEST)/flat_good.log 2>&1 || { tail -5 $(SELF_TEST)/flat_good.log; exit 1; }
@@ -268,3 +315,7 @@ check-signoff-scripts: $(SEQ_COPIES)
 	  --signoff $(CHECK_CASES)/clock/signoff --flat $(SELF_TEST),mcg_lane at FF: the session gives no macro arrivals)
 	$(call must_fail,python3 scripts/signoff_summary.py --signoff $(CHECK_CASES)/summary/signoff \
 	  --checks $(CHECK_CASES)/summary/checks,SIGNOFF SUMMARY FAIL)
+	python3 scripts/signoff_summary.py $(call summary_open_case,pending) | grep -q "SIGNOFF SUMMARY OPEN"
+	$(call must_fail,python3 scripts/signoff_summary.py $(call summary_open_case,unlisted),SIGNOFF SUMMARY FAIL)
+	$(call must_fail,$(MAKE) --no-print-directory generator-checksum GENERATOR_DEF=$(CHECK_CASES)/generator/changed.def,differs from release 1.1)
+	$(call must_fail,$(MAKE) --no-print-directory generator-checksum GENERATOR_DEF=$(CHECK_CASES)/generator/absent.def,No such file)

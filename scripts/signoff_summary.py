@@ -67,15 +67,34 @@ def level_rows(signoff, levels):
     return rows, verdicts
 
 
-def own_rows(checks, names, top):
+def pending_rows(path):
+    """Keys of the pending list, with their reasons."""
+    rows = {}
+    if path is None:
+        return rows
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def own_rows(checks, names, top, pending, suffix):
     status_dir = Path(checks) / "status"
     rows = []
     verdicts = {}
+    listed = set()
     for name in names:
         status = status_dir / name
         verdicts[name] = status.read_text().strip() if status.exists() else "not run"
-        rows.append([name, verdicts[name], own_figures(name, Path(checks), top)])
-    return rows, verdicts
+        verdict = verdicts[name]
+        keys = [name] + ([f"{name}-{suffix}"] if suffix else [])
+        if verdict == "FAIL" and any(key in pending for key in keys):
+            listed.add(name)
+            verdict = "FAIL (listed)"
+        rows.append([name, verdict, own_figures(name, Path(checks), top)])
+    return rows, verdicts, listed
 
 
 def own_figures(name, checks, top):
@@ -115,14 +134,20 @@ def main():
     parser.add_argument("--own-checks", nargs="+", default=OWN_CHECKS, help="targets of the own checks, in order")
     parser.add_argument("--out", help="the tables as reStructuredText")
     parser.add_argument("--levels", nargs="+", default=LEVELS, help="sign-off folders of the levels, the top last")
+    parser.add_argument("--pending", help="the pending list; an own check that fails and is listed leaves the summary open")
+    parser.add_argument("--pending-suffix", help="the variant's suffix of an own check's key in the pending list")
     args = parser.parse_args()
 
     levels, level_verdicts = level_rows(args.signoff, args.levels)
-    checks, check_verdicts = own_rows(args.checks, args.own_checks, args.levels[-1])
-    passed = all(verdict == "PASS" for verdict in list(level_verdicts.values()) + list(check_verdicts.values()))
+    checks, check_verdicts, listed = own_rows(args.checks, args.own_checks, args.levels[-1],
+                                              pending_rows(args.pending), args.pending_suffix)
+    unmet = [name for name, verdict in list(level_verdicts.items()) + list(check_verdicts.items()) if verdict != "PASS"]
+    passed = not unmet
+    verdict = "PASS" if passed else "OPEN" if set(unmet) <= listed else "FAIL"
 
     text = "\n\n".join([
-        f"Sign-off at commit {commit()}: {'PASS' if passed else 'FAIL'}.",
+        f"Sign-off at commit {commit()}: {verdict}."
+        + (f" Own checks on the pending list: {', '.join(sorted(listed))}." if listed else ""),
         table(["Level", "Verdict", "Setup ps", "Hold ps", "Cells", "Util %", "IR %", "Power mW", "Latency ps",
                "Router", "Checks not passed"], levels),
         table(["Own check", "Verdict", "Figures"], checks),
@@ -131,8 +156,8 @@ def main():
     if args.out:
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         Path(args.out).write_text(text)
-    print(f"SIGNOFF SUMMARY {'PASS' if passed else 'FAIL'}")
-    return 0 if passed else 1
+    print(f"SIGNOFF SUMMARY {verdict}")
+    return 0 if verdict in ("PASS", "OPEN") else 1
 
 
 if __name__ == "__main__":

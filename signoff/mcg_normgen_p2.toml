@@ -66,8 +66,3 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 registers = ["meta_valid*", "u_rng.valid*"]
 reason = "meta_valid[0] is u_rng.valid[13] by another name, which puts the register matching one stage off; the netlist is proved equal to the RTL with registers free"
 
-# The layout is the 1.x generator's, unchanged: frozen against a copy of release 1.1's
-# generator DEF, which make signoff-p2 checks by its SHA-256 before it copies it.
-[frozen]
-start = "build/mcg_normgen_p2/frozen_start.def"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
