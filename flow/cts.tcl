@@ -43,6 +43,9 @@ source flow/scan_order.tcl
 # An input that meets a repair buffer gets one as well, since that buffer stands by
 # its loads. At the top it left up to 85 um of wire after the pin, which global
 # routing priced at 1.7 times its extracted load, and hold at FF missed by 6 ps.
+# Ports named in PORT_BUFFER_ALWAYS get one whatever they meet, so that the wire
+# to a far register is the block's own and not the top's.
+set always [expr {[info exists ::env(PORT_BUFFER_ALWAYS)] ? $::env(PORT_BUFFER_ALWAYS) : {}}]
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
@@ -51,6 +54,11 @@ foreach port [$block getBTerms] {
   }
   set kept [expr {[$port getIoType] eq "INPUT" ? {^(SDF|DFF)} : {^(SDF|DFF|BUF)}}]
   set bare 0
+  foreach pattern $always {
+    if {[string match $pattern $name]} {
+      set bare 1
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![regexp $kept [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
