@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Idle cycles at job boundaries and the lanes' rate over back-to-back jobs, in simulation.
 
-Sends jobs of two sizes to the top, several per lane, and reads the PROBE lines
+Sends jobs of four sizes to the top, several per lane, and reads the PROBE lines
 of tests/cycles/mcg_boundary_probe.sv. The workload size is 64 paths, 8
-underlyings and 4 time steps; the smallest is the testbench's smallest run.
+underlyings and 4 time steps; steps16 and steps64 are the same job with 16 and
+64 time steps, and the smallest is the testbench's smallest run. Only the
+workload size is held to --max-loss-pct, the others are reported.
 --log FILE judges an existing probe log instead of simulating.
 """
 import argparse
@@ -22,8 +24,11 @@ LANES = 4
 # underlyings, paths, batches, time steps
 SIZES = {
     "workload": (8, 64, 1, 4),
+    "steps16": (8, 64, 1, 16),
+    "steps64": (8, 64, 1, 64),
     "smallest": (1, 8, 1, 64),
 }
+JUDGED = "workload"
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 SUMMARY = re.compile(r"PROBE boundary pipes=(\d+) size=(\w+) jobs=(\d+) boundaries=(\d+) idle_max=(-?\d+) "
@@ -65,10 +70,10 @@ def write_jobs(path, size, jobs_per_lane):
     path.write_text("\n".join(lines) + "\n")
 
 
-def build(folder, defines):
+def build(folder, defines, threads):
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "--top-module", "mcg_boundary_probe",
-               "--Mdir", str(folder), "-o", "mcg_boundary_probe"]
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal",
+               "--top-module", "mcg_boundary_probe", "--Mdir", str(folder), "-o", "mcg_boundary_probe"]
     command += [f"+define+{define}" for define in defines]
     command += [str(name) for name in rtl_files() + [ROOT / "tests" / "cycles" / "mcg_boundary_probe.sv"]]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -143,8 +148,8 @@ def judge(text, max_loss_pct):
             failures.append(f"{size}: lane lines missing")
         if any(lane["jobs"] < 2 for lane in summary["lanes"]):
             failures.append(f"{size}: a lane ran fewer than two jobs")
-        # the bound is on jobs of the workload's size; the smallest job is only reported
-        if max_loss_pct is not None and size == "workload" and summary["loss"] > max_loss_pct:
+        # the bound is on jobs of the workload's size; the other sizes are only reported
+        if max_loss_pct is not None and size == JUDGED and summary["loss"] > max_loss_pct:
             failures.append(f"{size}: boundary loss {summary['loss']:.2f}% over {max_loss_pct}%")
 
     if summaries:
@@ -162,6 +167,12 @@ def judge(text, max_loss_pct):
             print(" ".join(f"{value:>11}" for value in row))
         print("idle parts and tail are means per boundary (cycles), stall is the in-job stall of all lanes "
               "(cycles), held is the mean count of normal words buffered at each issue")
+        reported = ", ".join(size for size in SIZES if size != JUDGED)
+        if max_loss_pct is None:
+            print("no loss bound given, so every size is reported, not judged")
+        else:
+            print(f"the {max_loss_pct}% bound on loss applies to the {JUDGED} size only; "
+                  f"{reported} are reported, not judged")
     for failure in failures:
         print("FAIL", failure)
     return not failures
@@ -176,13 +187,14 @@ def main():
     parser.add_argument("--jobs-per-lane", type=int, default=5)
     parser.add_argument("--max-loss-pct", type=float, help="bound on the loss of jobs of the workload's size")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs")
     args = parser.parse_args()
 
     if args.log:
         text = Path(args.log).read_text()
     else:
         folder = ROOT / args.build
-        binary = build(folder, args.define)
+        binary = build(folder, args.define, args.threads)
         text = ""
         for size in SIZES:
             jobs = folder / f"{size}.jobs.hex"
