@@ -15,6 +15,7 @@
 #   make bumps-p2                the same for the two-pipe derivative's top
 #   make floorplan-routes        the floorplan note's route tables, from the routed top of BUILD at COMMIT
 #   make handoff-mcg_top         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a signed-off level
+#   make handoff-p2              the same for the two-pipe derivative's lane and top, with its manifest
 #   make eco                     the hold ECO on the routed top (eco/), from the start layout's port budgets
 #
 # The tools behind each stage are set in tools/tools.mk. A stage is redone when the
@@ -250,26 +251,44 @@ endif
 # parasitics of each corner. The flow's own views above stay as the top was placed
 # with them. LAYOUT_DIR is the signed-off layout (the ECO's at the top, set in
 # eco/eco.mk), and LAYOUT_NAME its folder as the sign-off configuration names it.
+# A derivative level hands off its own layout, which has no ECO and is signed off
+# under the level's name.
+ifneq ($(MODULE),)
+LAYOUT_DIR = $(RESULTS_DIR)
+LAYOUT_NAME = build/$(LEVEL)
+else
 LAYOUT_DIR ?= $(RESULTS_DIR)
 LAYOUT_NAME ?= build/$(DESIGN)
+endif
 HANDOFF_VIEW_DIR = $(RESULTS_DIR)/handoff_views
 HANDOFF_LIBS = $(foreach corner,$(CORNERS),$(HANDOFF_VIEW_DIR)/$(DESIGN)_$(corner).lib)
-SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_REPORT = $(BUILD)/signoff/$(LEVEL)/report.json
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(LEVEL)/parasitics
 
 $(HANDOFF_VIEW_DIR)/$(DESIGN)_%.lib: $(SIGNOFF_PARASITICS)/%.spef $(LAYOUT_DIR)/views.sdc flow/handoff_timing_view.tcl
-	python3 scripts/signed_off.py --report $(BUILD)/signoff/$(DESIGN)/report.json \
+	python3 scripts/signed_off.py --report $(SIGNOFF_REPORT) \
 	  --file $(LAYOUT_DIR)/final.def --name $(LAYOUT_NAME)/final.def
 	@mkdir -p $(@D)
 	RESULTS_DIR=$(LAYOUT_DIR) CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@ $(call run_handoff_view,flow/handoff_timing_view.tcl,12_handoff_view_$*)
 
 $(SIGNOFF_PARASITICS)/%.spef:
-	@echo "$@ is missing: the hand-off timing views need the level's sign-off (make signoff)"; exit 1
+	@echo "$@ is missing: the hand-off timing views need the level's sign-off (make signoff$(if $(MODULE),-p2))"; exit 1
 
 # hand-off views of a routed level, gathered in one folder
 HANDOFF_DIR = $(RESULTS_DIR)/handoff
 HANDOFF_FILES = $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(LAYOUT_DIR)/final.v \
   $(LAYOUT_DIR)/final.spef constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+# The derivative's views are gathered only while its DEF and GDS are still those
+# that its sign-off read, since its Liberty views may predate a later rebuild.
+ifneq ($(MODULE),)
+define check_signed_off_layout
+python3 scripts/signed_off.py --report $(SIGNOFF_REPORT) --file $(LAYOUT_DIR)/final.def --name $(LAYOUT_NAME)/final.def
+python3 scripts/signed_off.py --report $(SIGNOFF_REPORT) --file $(LAYOUT_DIR)/final.gds --name $(LAYOUT_NAME)/final.gds
+endef
+endif
+
 handoff: $(HANDOFF_FILES)
+	$(check_signed_off_layout)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(LAYOUT_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/

@@ -8,12 +8,36 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TOP = "mcg_top"
-PARTITIONS = ["mcg_lane", "mcg_normgen"]
-LEVELS = [TOP] + PARTITIONS
 CORNERS = ["SS", "FF"]
 RAILS = ["VDD", "VSS"]
-NAMES = {"mcg_top": "top", "mcg_lane": "lane", "mcg_normgen": "generator"}
+KEEPOUT_LAYERS = [f"M{number}" for number in range(1, 8)]
+
+# sign-off levels of each product: top, lane, generator
+VARIANTS = {
+    "1.x": ["mcg_top", "mcg_lane", "mcg_normgen"],
+    "p2": ["mcg_top_p2", "mcg_lane_p2", "mcg_normgen_p2"],
+}
+
+
+def select(variant):
+    """Level names of one product. The derivative's levels build the 1.x modules,
+    and its generator is the 1.x layout, in the 1.x build folder."""
+    global VARIANT, TOP, PARTITIONS, LEVELS, NAMES, LEVEL_OF, BUILD_DIR
+    VARIANT = variant
+    TOP, lane, generator = VARIANTS[variant]
+    PARTITIONS = [lane, generator]
+    LEVELS = [TOP] + PARTITIONS
+    NAMES = {TOP: "top", lane: "lane", generator: "generator"}
+    LEVEL_OF = {module(level): level for level in LEVELS}
+    BUILD_DIR = {level: level for level in LEVELS}
+    BUILD_DIR[generator] = module(generator)
+
+
+def module(level):
+    return level.removesuffix("_p2")
+
+
+select("1.x")
 
 
 class Missing(Exception):
@@ -140,7 +164,10 @@ def clock_rows(clock_report, path):
     if not instances:
         raise Missing(f"{path} names no partition of {TOP}")
     for instance in instances:
-        level = sessions[TOP, "SS"]["partitions"][instance]["cell"]
+        cell = sessions[TOP, "SS"]["partitions"][instance]["cell"]
+        if cell not in LEVEL_OF:
+            raise Missing(f"{path}: {instance} is a {cell}, which is no level of this product")
+        level = LEVEL_OF[cell]
         own = {corner: [tree for tree in trees if tree["instance"] == instance and tree["corner"] == corner]
                for corner in CORNERS}
         for corner in CORNERS:
@@ -168,7 +195,7 @@ def clock_rows(clock_report, path):
 # scan
 
 def stitch_lengths(build, level):
-    path = build / level / "6_scan_stitch.log"
+    path = build / BUILD_DIR[level] / "6_scan_stitch.log"
     lengths = {}
     for line in read(path).splitlines():
         found = re.match(r"scan chain (\d+): (\d+) flops$", line)
@@ -207,32 +234,62 @@ def scan_route(build):
     return chains
 
 
-def top_pins(build):
-    # the DEF that the top was signed off on: from release 1.1 the hold ECO's
+def top_layout(build):
+    """Pins and blockages of the DEF that the top was signed off on: from release
+    1.1 the hold ECO's."""
     path = build / "signoff" / TOP / "layout" / "final.def"
     if not path.is_file():
         raise Missing(f"{path} is missing")
     pins = set()
-    inside = False
+    blockages = []
+    units = None
+    section = None
     with open(path) as text:
         for line in text:
-            if line.startswith("PINS "):
-                inside = True
-            elif line.startswith("END PINS"):
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith(("PINS ", "BLOCKAGES ")):
+                section = line.split()[0]
+            elif line.startswith("END BLOCKAGES"):
                 break
-            elif inside:
+            elif line.startswith("END "):
+                section = None
+            elif section == "PINS":
                 found = re.match(r"\s*- (\S+) \+ NET", line)
                 if found:
                     pins.add(found.group(1))
+            elif section == "BLOCKAGES":
+                found = re.match(r"\s*- (LAYER (\S+)|PLACEMENT) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+                if not found:
+                    raise Missing(f"{path}: unparsed blockage line '{line.strip()}'")
+                corners = tuple(int(found.group(index)) / units for index in range(3, 7))
+                blockages.append((found.group(2) or "placement", corners))
     if not pins:
         raise Missing(f"{path} has no PINS section")
-    return pins
+    if units is None:
+        raise Missing(f"{path} has no UNITS line")
+    return pins, blockages, path
 
 
-def scan_rows(build, instances):
+def keepout_row(blockages, die, path):
+    """The corner keep-out as the floorplan settings size it, found in the DEF on
+    every layer that it must clear and for placement."""
+    settings = ROOT / "flow" / "mcg_top.mk"
+    size = float(match(r"^export KEEPOUT_SIZE = ([\d.]+)$", read(settings), settings).group(1))
+    wanted = (round(die[0] - size, 3), round(die[1] - size, 3), die[0], die[1])
+    found = {kind: corners for kind, corners in blockages
+             if all(abs(value - goal) < 1e-3 for value, goal in zip(corners, wanted))}
+    missing = [kind for kind in KEEPOUT_LAYERS + ["placement"] if kind not in found]
+    if missing:
+        raise Missing(f"{path} has no {size:g} um keep-out at the northeast corner on {', '.join(missing)}")
+    x1, y1, x2, y2 = wanted
+    return ["corner keep-out", f"{size:g} x {size:g} um, northeast",
+            f"({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}) um, no cells and no wires on M1 to M7"]
+
+
+def scan_rows(build, instances, pins):
     own = {level: stitch_lengths(build, level) for level in LEVELS}
     chains = scan_route(build)
-    pins = top_pins(build)
     rows = []
     for chain in chains:
         number = chain["chain"]
@@ -241,7 +298,7 @@ def scan_rows(build, instances):
                 raise Missing(f"the top's DEF has no pin {port}")
         total = 0
         for name, count in chain["route"]:
-            level = TOP if name == TOP else instances.get(name)
+            level = TOP if name == module(TOP) else instances.get(name)
             if level is None:
                 raise Missing(f"scan route of chain {number} names {name}, which is no level or partition")
             if own[level].get(number) != count:
@@ -250,7 +307,7 @@ def scan_rows(build, instances):
             total += count
         if total != chain["flops"]:
             raise Missing(f"chain {number}: its route adds to {total} flops, not {chain['flops']}")
-        route = ", ".join("top" if name == TOP else f"``{name}``" for name, _ in chain["route"])
+        route = ", ".join("top" if name == module(TOP) else f"``{name}``" for name, _ in chain["route"])
         rows.append([f"``scan_in[{number}]``", f"``scan_out[{number}]``", f"{chain['flops']:,}",
                      chain["polarity"], route])
     lengths = []
@@ -319,10 +376,16 @@ def main():
     parser.add_argument("--commit", required=True, help="commit that the run was built from")
     parser.add_argument("--clock-report", help="clock report of that run's databases (default BUILD/checks/clock_report.json)")
     parser.add_argument("--clock-commit", help="commit of the clock check, where the clock report was rerun")
-    parser.add_argument("--bumps", default=str(ROOT / "signoff" / "mcg_top.bumps.toml"))
-    parser.add_argument("--out", default=str(ROOT / "doc" / "integration_figures.rst"))
+    parser.add_argument("--variant", choices=list(VARIANTS), default="1.x", help="product whose levels to read")
+    parser.add_argument("--checks", help="folder of the own checks (default BUILD/checks, BUILD/checks_p2 for the derivative)")
+    parser.add_argument("--bumps", help="power sources of the top (default signoff/TOP.bumps.toml)")
+    parser.add_argument("--out", help="page to write (default doc/integration_figures.rst, _p2 for the derivative)")
     args = parser.parse_args()
+    select(args.variant)
     build = Path(args.build)
+    bumps_path = Path(args.bumps) if args.bumps else ROOT / "signoff" / f"{TOP}.bumps.toml"
+    suffix = "" if VARIANT == "1.x" else f"_{VARIANT}"
+    out_path = Path(args.out) if args.out else ROOT / "doc" / f"integration_figures{suffix}.rst"
     if args.clock_report and not args.clock_commit:
         parser.error("--clock-report needs --clock-commit, so the page can name the run")
 
@@ -330,28 +393,34 @@ def main():
         signoff = reports(build)
         top = signoff[TOP]["figures"]
         where = {level: signoff[level]["path"] for level in LEVELS}
-        checks = build / "checks"
+        checks = Path(args.checks) if args.checks else build / ("checks" if VARIANT == "1.x" else f"checks_{VARIANT}")
         ir_sum = load_json(checks / "ir_sum.json")
         limits = {level: tomllib.loads(read(ROOT / "signoff" / f"{level}.limits.toml")) for level in LEVELS}
         clock_path = Path(args.clock_report) if args.clock_report else checks / "clock_report.json"
         clock_report = load_json(clock_path)
-        instances = {name: entry["cell"] for name, entry in
-                     figure(figure(clock_report, "levels", clock_path), f"{TOP}_SS", clock_path)["partitions"].items()}
+        instances = {}
+        for name, entry in figure(figure(clock_report, "levels", clock_path), f"{TOP}_SS", clock_path)["partitions"].items():
+            if entry["cell"] not in LEVEL_OF:
+                raise Missing(f"{clock_path}: {name} is a {entry['cell']}, which is no level of this product")
+            instances[name] = LEVEL_OF[entry["cell"]]
 
         # clock
         clock = clock_rows(clock_report, clock_path)
 
         # scan
-        chains, lengths, chain_count = scan_rows(build, instances)
+        pins, blockages, top_def = top_layout(build)
+        chains, lengths, chain_count = scan_rows(build, instances, pins)
 
         # bumps and rails
         rails_ir = ir_logs(build, TOP)
         die = (figure(top, "die_width_um", where[TOP]), figure(top, "die_height_um", where[TOP]))
-        bumps, supply = bump_rows(Path(args.bumps), die, rails_ir)
+        bumps, supply = bump_rows(bumps_path, die, rails_ir)
         spec_pct = figure(ir_sum, "limit_pct", checks / "ir_sum.json")
         ir_rows = []
         for rail in RAILS:
             entry = figure(figure(ir_sum, "rails", checks / "ir_sum.json"), rail, checks / "ir_sum.json")
+            if entry.get("partition") not in PARTITIONS:
+                raise Missing(f"{checks / 'ir_sum.json'} sums {rail} with {entry.get('partition')}, no partition of {TOP}")
             top_pct = figure(entry, "top_pct", checks / "ir_sum.json")
             partition_pct = figure(entry, "partition_pct", checks / "ir_sum.json")
             total_pct = figure(entry, "total_pct", checks / "ir_sum.json")
@@ -374,7 +443,7 @@ def main():
                                f"{counts[level] * power[level]:.2f}"])
         own = power[TOP] - sum(counts[level] * power[level] for level in PARTITIONS)
         power_rows.append(["top's own cells and SRAMs", 1, f"{own:.2f}", f"{own:.2f}"])
-        power_rows.append(["``mcg_top`` in all", "", "", f"{power[TOP]:.2f}"])
+        power_rows.append([f"``{TOP}`` in all", "", "", f"{power[TOP]:.2f}"])
 
         # measured figures
         def outline(level):
@@ -391,10 +460,22 @@ def main():
                                   f"{level}.limits.toml") for level in LEVELS}
         ir_drop = {level: figure(signoff[level]["figures"], "ir_drop_pct", where[level]) for level in LEVELS}
         by_level = lambda values, form: ", ".join(form(values[level]) + f" ({NAMES[level]})" for level in LEVELS)
+        if VARIANT == "1.x":
+            outlines = [["top outline", "400 x 250 um", outline(TOP)],
+                        ["lane outline", "152 x 105 um", outline(PARTITIONS[0])]]
+        else:
+            # The derivative's outlines are held to the area goals of its RTL freeze.
+            def area_row(label, level):
+                goals = [goal for goal in limits[level].get("goal", []) if goal.get("figure") == "die_area_um2"]
+                if len(goals) != 1 or "max" not in goals[0]:
+                    raise Missing(f"{level}.limits.toml has no single die_area_um2 goal")
+                area = figure(signoff[level]["figures"], "die_area_um2", where[level])
+                return [label, f"{goals[0]['max']:,} um2 at most", f"{outline(level)}, {area:,.0f} um2"]
+            outlines = [area_row("top outline", TOP), area_row("lane outline", PARTITIONS[0]),
+                        keepout_row(blockages, die, top_def)]
         measured = [
             ["sign-off verdict", "PASS at every level", by_level({l: signoff[l]["verdict"] for l in LEVELS}, str)],
-            ["top outline", "400 x 250 um", outline(TOP)],
-            ["lane outline", "152 x 105 um", outline("mcg_lane")],
+            *outlines,
             ["placed cells, every instance", "126,000", f"{placed:,}"],
             ["setup WNS at SS", "0 ps or better", by_level(setup, lambda value: f"{1000 * value:+.1f} ps")],
             ["hold WNS at SS and FF", "0 ps or better", by_level(hold, lambda value: f"{1000 * value:+.1f} ps")],
@@ -409,10 +490,11 @@ def main():
     source = f"the sign-off run of commit {args.commit}"
     if args.clock_commit:
         source += f", with the clock check of commit {args.clock_commit} rerun on that run's databases"
+    product = "" if VARIANT == "1.x" else " of the two-pipe derivative"
     out = [
         f".. Generated by scripts/integration_figures.py from {source}: do not edit.",
         "",
-        f"These figures come from {source}.",
+        f"These figures{product} come from {source}.",
         "",
         ".. rubric:: Clock insertion delay from the ``clk`` pin (ps)",
         "",
@@ -436,8 +518,8 @@ def main():
         "",
         table(["Figure", "Plan", "Routed"], measured),
     ]
-    Path(args.out).write_text("\n".join(out).rstrip() + "\n")
-    print(f"integration_figures: wrote {args.out} from {source}")
+    out_path.write_text("\n".join(out).rstrip() + "\n")
+    print(f"integration_figures: wrote {out_path} from {source}")
     return 0
 
 

@@ -1,0 +1,4 @@
+module mcg_normgen (clk);
+  input clk;
+  wire spare;
+endmodule

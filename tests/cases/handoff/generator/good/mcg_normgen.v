@@ -1,0 +1,3 @@
+module mcg_normgen (clk);
+  input clk;
+endmodule

@@ -1,0 +1,4 @@
+library (mcg_normgen_FF) {
+  cell (mcg_normgen) {
+  }
+}

@@ -1,0 +1,4 @@
+library (mcg_normgen_SS) {
+  cell (mcg_normgen) {
+  }
+}

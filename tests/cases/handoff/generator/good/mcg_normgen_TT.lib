@@ -1,0 +1,4 @@
+library (mcg_normgen_TT) {
+  cell (mcg_normgen) {
+  }
+}
