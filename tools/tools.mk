@@ -39,13 +39,16 @@ define run_handoff_view
 endef
 
 # equivalence: placed netlist against the RTL, run in the real folder with the
-# inputs one folder below, since eqcheck refuses links and inputs beside itself
-EQ_DIR = $(realpath $(BUILD))/$(DESIGN)/eqcheck
+# inputs one folder below, since eqcheck refuses links and inputs beside itself.
+# The folder is the level's own, as a derivative shares its module's name, and the
+# reference is read with the level's RTL defines, as synthesis read them.
+EQ_DIR = $(realpath $(BUILD))/$(LEVEL)/eqcheck
 
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
-	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --findings $(EQ_DIR)/in/ref.findings \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  --findings $(EQ_DIR)/in/ref.findings \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 flow/remove_ports.py $(RESULTS_DIR)/placed.v $(DESIGN) $(SCAN_OUTPUTS) > $(EQ_DIR)/in/net.v
 	cp -r $(RESULTS_DIR)/1_synth.stages $(EQ_DIR)/in/stages
