@@ -15,7 +15,8 @@ SCAN_NETLISTS_mcg_normgen_p2 = mcg_normgen_p2
 SCAN_NETLISTS_mcg_top_p2 = mcg_top_p2 mcg_lane_p2 mcg_normgen_p2
 SCAN_LEVELS = $(LEVELS) mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
 
-.PHONY: scan-shift scan-shift-self-test check-scan $(addprefix scan-shift-,$(SCAN_LEVELS))
+.PHONY: scan-shift scan-shift-self-test check-scan check-scan-self-test check-scan-mcg_lane check-scan-mcg_normgen \
+  $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 scan-shift: $(addprefix scan-shift-,$(RUN_LEVELS))
 
@@ -31,6 +32,11 @@ scan-shift-self-test:
 	python3 scripts/scan_shift.py --self-test --top mcg_lane --netlist $(BUILD)/mcg_lane/$(NETLIST_STAGE).v \
 	  --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD)/self_test.$(NETLIST_STAGE)
 
-# in CI, on the partitions as placed there
-check-scan: check-flow
-	$(MAKE) --no-print-directory scan-shift-self-test scan-shift-mcg_lane scan-shift-mcg_normgen NETLIST_STAGE=placed
+# in CI, on the partitions as placed there, each as soon as its netlist is
+check-scan: check-scan-self-test check-scan-mcg_lane check-scan-mcg_normgen
+
+check-scan-self-test: check-place-mcg_lane
+	$(call cores,$(CI_THREADS)) $(MAKE) -j1 --no-print-directory scan-shift-self-test NETLIST_STAGE=placed THREADS=$(CI_THREADS)
+
+check-scan-mcg_lane check-scan-mcg_normgen: check-scan-%: check-place-%
+	$(call cores,$(CI_THREADS)) $(MAKE) -j1 --no-print-directory scan-shift-$* NETLIST_STAGE=placed THREADS=$(CI_THREADS)

@@ -2,40 +2,99 @@
 #
 # Every level is placed (partitions first, the top on their views), held to
 # its floorplan targets and judged by the early sign-off checks on its placed
-# DEF; the lane's placed netlist is proved equal to its RTL.
+# DEF. The placed netlists of the 1.x lane and of the two-pipe derivative's
+# lane are proved equal to their RTL.
 
 SIGNOFF_LEVELS = mcg_lane mcg_normgen mcg_top
-SIGNOFF_JOBS ?= 4
+P2_CONFIGS = mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
 
-.PHONY: check check-model check-units check-bench check-scripts check-function check-mutants \
-  check-flow check-early check-p2
+# CI's jobs run side by side on CI_CORES cores at most, by default all of the machine's. Each job waits in
+# tests/ci_cores until the cores that it names are free, so the thread counts
+# that the jobs give their tools must match what they ask for. Waiting jobs are
+# served in the order of CI_JOBS: the cycle probes first, as their build takes
+# four cores, then the placements, for which the early checks, views and
+# equivalence wait, then the longest jobs.
+CI_CORES ?= $(shell nproc)
+export CI_CORES
+export CI_CORE_DIR = $(abspath $(BUILD))/ci_cores
 
-check: check-model check-units check-bench check-scripts check-function check-mutants \
-  check-flow check-early check-p2
+CI_JOBS = check-cycles check-place-mcg_lane check-place-mcg_lane_p2 check-place-mcg_normgen \
+  check-mutants-mcg_top check-mutants-mcg_lane check-mutants-mcg_normgen check-early-mcg_lane_p2 \
+  check-early-mcg_lane check-views-mcg_lane check-views-mcg_normgen check-place-mcg_top \
+  check-early-mcg_normgen check-function-mcg_normgen check-function-mcg_top check-function-mcg_lane \
+  check-early-mcg_top check-units-normgen check-bench-verilator check-equivalence-mcg_lane_p2 \
+  check-equivalence-mcg_lane check-units-arith check-scripts check-scan-self-test check-units-lane \
+  check-axi-gap check-signoff-self-test check-model check-units-top check-bench-event check-scan-mcg_lane \
+  check-scan-mcg_normgen check-lock-p2
+
+CI_RANKS := $(shell seq $(words $(CI_JOBS)))
+ci_rank = $(or $(strip $(foreach rank,$(CI_RANKS),$(if $(filter $(1),$(word $(rank),$(CI_JOBS))),$(rank)))),99)
+
+# $(call cores,N) before a job's command runs it on N cores
+cores = CI_RANK=$(call ci_rank,$@) tests/ci_cores $(1)
+
+# Place and route, equivalence and scan shift run on one thread each. The layouts
+# do not depend on the count (every level placed, and both partitions routed, at
+# one thread gave the same DEFs as at four), but it is given on every call so
+# that a run repeats exactly.
+CI_THREADS = 1
+
+# Every job waits for its cores at once, so make is bounded only by the number of jobs.
+check:
+	rm -rf $(CI_CORE_DIR)
+	$(MAKE) --no-print-directory -j$(words $(CI_JOBS)) $(CI_JOBS)
+
+.PHONY: check check-model check-units check-units-arith check-units-lane check-units-normgen check-units-top \
+  check-bench check-bench-verilator check-bench-event check-cycles check-scripts check-scripts-cases \
+  check-function check-mutants check-flow check-axi-gap check-early check-p2 check-lock-p2 check-signoff-self-test
 
 # reference model and generated cases
 check-model:
-	python3 -m pytest -q tests/model
-	python3 tb/gen_cases.py --check
-	python3 tb/gen_lane_cases.py --check
-	python3 scripts/design_files.py
+	$(call cores,1) python3 -m pytest -q tests/model
+	$(call cores,1) python3 tb/gen_cases.py --check
+	$(call cores,1) python3 tb/gen_lane_cases.py --check
+	$(call cores,1) python3 scripts/design_files.py
 
-# unit benches
-check-units:
-	python3 tests/units/arith/run.py
-	$(MAKE) -C tests/units/lane
-	$(MAKE) -C tests/units/normgen
-	tests/units/top/run
+# unit benches; the lane, generator and top benches build on two threads
+check-units: check-units-arith check-units-lane check-units-normgen check-units-top
 
-# system testbench in both simulators
-check-bench:
-	python3 tests/bench/run.py
+check-units-arith:
+	$(call cores,1) python3 tests/units/arith/run.py --jobs 1
+
+check-units-lane:
+	$(call cores,2) $(MAKE) -j1 --no-print-directory -C tests/units/lane
+
+check-units-normgen:
+	$(call cores,2) $(MAKE) -j1 --no-print-directory -C tests/units/normgen
+
+check-units-top:
+	$(call cores,2) tests/units/top/run
+
+# System testbench in both simulators; check-model compares the case files.
+# Verilator's builds of the whole design, the bench's and the cycle probes', are
+# compiled without optimisation. At -Os the compiler spends five minutes on the
+# design's largest file (315 s, against 47 s at -O0) for runs of seconds.
+UNOPTIMISED = MAKEFLAGS=OPT_FAST=-O0
+check-bench: check-bench-verilator check-bench-event
+
+check-bench-verilator:
+	$(call cores,1) env $(UNOPTIMISED) python3 tests/bench/run.py --simulator verilator --threads 1 --skip-case-check
+
+# The event simulator takes two threads of its own for each run.
+check-bench-event:
+	$(call cores,2) python3 tests/bench/run.py --simulator event --threads 1 --skip-case-check
+
+# cycle counts of the latency targets; the script builds with four jobs
+check-cycles:
+	$(call cores,4) env $(UNOPTIMISED) python3 scripts/count_cycles.py
 
 # own checks, each also on an input it must reject
 check-scripts:
+	$(call cores,1) $(MAKE) -j1 --no-print-directory check-scripts-cases
+
+check-scripts-cases:
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --self-test
-	python3 scripts/count_cycles.py
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
 	! python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_missing.log
@@ -93,40 +152,55 @@ check-scripts:
 	grep -q "mcg_top/report.json has no figure power_mw" $(BUILD)/integration_no_power.log
 
 # sign-off's function checks, coverage and mutants at every level
-check-function:
-	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level).function &&) true
+check-function: $(addprefix check-function-,$(SIGNOFF_LEVELS))
+check-mutants: $(addprefix check-mutants-,$(SIGNOFF_LEVELS))
 
-check-mutants:
-	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only mutants \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level).mutants &&) true
+check-function-%:
+	$(call cores,1) signoff run signoff/$*.toml --only lock,design,bench,coverage -j 1 --out $(BUILD)/signoff/$*.function
 
-# every level through global placement, its floorplan targets, and the
-# lane's equivalence
-# The partitions' stages would race between their own targets and the top's
-# views, so the flow runs one target at a time under make -j.
-check-flow:
-	$(MAKE) -j1 place
-	$(MAKE) axi-gap
-	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-$(level) &&) true
-	$(MAKE) equivalence-mcg_lane
+check-mutants-%:
+	$(call cores,2) signoff run signoff/$*.toml --only mutants -j 2 --out $(BUILD)/signoff/$*.mutants
+
+# Every level through global placement, with its floorplan targets, and the
+# partitions on to their views for the top. Each level's stages run in one make
+# at a time, as a partition's own targets and the top's views would race.
+check-flow: check-place-mcg_lane check-place-mcg_normgen check-place-mcg_top check-equivalence-mcg_lane check-axi-gap
+
+check-place-%:
+	$(call cores,$(CI_THREADS)) $(MAKE) -j1 --no-print-directory place-$* THREADS=$(CI_THREADS)
+
+check-views-%: check-place-%
+	$(call cores,$(CI_THREADS)) $(MAKE) -j1 --no-print-directory views-$* THREADS=$(CI_THREADS)
+
+check-place-mcg_top: check-views-mcg_lane check-views-mcg_normgen
+
+# placed netlists against their RTL, the derivative's read with its define
+check-equivalence-%: check-place-%
+	$(call cores,$(CI_THREADS)) $(MAKE) -j1 --no-print-directory equivalence-$* THREADS=$(CI_THREADS)
+
+# core registers that the AXI side samples, from the top's netlist
+check-axi-gap: check-place-mcg_top
+	$(call cores,1) $(MAKE) -j1 --no-print-directory axi-gap
 
 # early sign-off checks on each placed level
-check-early: check-flow
-	$(MAKE) early
+check-early: $(addprefix check-early-,$(SIGNOFF_LEVELS))
+
+check-early-%: check-place-%
+	$(call cores,1) signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j 1
 
 # The two-pipe derivative: its configurations against the lock, and its lane
-# through placement, held to its floorplan targets and the early checks.
-P2_CONFIGS = mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
-check-p2: check-early
-	$(foreach config,$(P2_CONFIGS),signoff run signoff/$(config).toml --only lock \
+# through placement, held to its floorplan targets, the early checks and
+# equivalence with its RTL.
+check-p2: check-lock-p2 check-place-mcg_lane_p2 check-early-mcg_lane_p2 check-equivalence-mcg_lane_p2
+
+check-lock-p2:
+	$(call cores,1) $(foreach config,$(P2_CONFIGS),signoff run signoff/$(config).toml --only lock -j 1 \
 	  --out $(BUILD)/signoff/$(config).lock &&) true
-	$(MAKE) -j1 place-mcg_lane_p2
-	$(MAKE) early-mcg_lane_p2
 
 # scan chains of the placed partitions
 include tests/scan.mk
-check: check-scan
 
-# own sign-off scripts on the inputs that they must reject
-check: check-signoff-scripts
+# own sign-off scripts on the inputs that they must reject, their timing
+# sessions on one thread
+check-signoff-self-test:
+	$(call cores,1) $(MAKE) -j1 --no-print-directory check-signoff-scripts THREADS=1
