@@ -98,6 +98,9 @@ check-scripts-cases:
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/update_too_long.log
 	! python3 scripts/count_cycles.py --log tests/cases/cycles/loop_too_long.log
 	! python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_missing.log
+	python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_p2.log > $(BUILD)/boundary_good.log
+	! python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_cut_short.log > $(BUILD)/boundary_cut.log
+	grep -q "unparsed probe line: PROBE boundary pipes=2 size=steps64" $(BUILD)/boundary_cut.log
 	! python3 scripts/axi_gap_check.py --netlist tests/cases/axi_gap/free_register.v --lib $(LIB_FILES) \
 	  > $(BUILD)/axi_gap_free.log 2>&1
 	grep -q "FREE (core): u_axi.ack" $(BUILD)/axi_gap_free.log
