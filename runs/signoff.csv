@@ -17,18 +17,18 @@ mcg_lane,wire_length_um,301508
 mcg_lane_p2,bench_cycles,49408
 mcg_lane_p2,bench_fma_pipes,2
 mcg_lane_p2,bench_steps_per_cycle,0.5
-mcg_lane_p2,cell_area_um2,10346.9
+mcg_lane_p2,cell_area_um2,10320.2
 mcg_lane_p2,core_area_um2,26515.6
 mcg_lane_p2,die_area_um2,27235.9
 mcg_lane_p2,excepted_endpoints,0
 mcg_lane_p2,exceptions,2
-mcg_lane_p2,hold_slack_ns,0.009939
+mcg_lane_p2,hold_slack_ns,0.009208
 mcg_lane_p2,period_ns,1.25
-mcg_lane_p2,power_mw,32.5416
-mcg_lane_p2,setup_slack_ns,0.044838
+mcg_lane_p2,power_mw,32.5721
+mcg_lane_p2,setup_slack_ns,0.049237
 mcg_lane_p2,synth_cells,59307
 mcg_lane_p2,timed_endpoints,52476
-mcg_lane_p2,wire_length_um,329882
+mcg_lane_p2,wire_length_um,335051
 mcg_normgen,bench_cycles,99008
 mcg_normgen,bench_fma_pipes,1
 mcg_normgen,bench_steps_per_cycle,0.9999
@@ -78,16 +78,16 @@ mcg_top_eco1,wire_length_um,362303
 mcg_top_p2,bench_cycles,49854
 mcg_top_p2,bench_fma_pipes,2
 mcg_top_p2,bench_steps_per_cycle,2
-mcg_top_p2,cell_area_um2,3799.9
+mcg_top_p2,cell_area_um2,3845.58
 mcg_top_p2,core_area_um2,160913
 mcg_top_p2,die_area_um2,164497
 mcg_top_p2,excepted_endpoints,0
 mcg_top_p2,exceptions,2
-mcg_top_p2,hold_slack_ns,0.008438
+mcg_top_p2,hold_slack_ns,0.011519
 mcg_top_p2,period_ns,1.25
-mcg_top_p2,power_mw,190.482
-mcg_top_p2,setup_slack_ns,0.060412
+mcg_top_p2,power_mw,190.85
+mcg_top_p2,setup_slack_ns,0.095681
 mcg_top_p2,steps_per_cycle_per_pipe,1
 mcg_top_p2,synth_cells,21299
 mcg_top_p2,timed_endpoints,22780
-mcg_top_p2,wire_length_um,373651
+mcg_top_p2,wire_length_um,371237
