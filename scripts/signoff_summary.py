@@ -143,11 +143,13 @@ def main():
                                               pending_rows(args.pending), args.pending_suffix)
     unmet = [name for name, verdict in list(level_verdicts.items()) + list(check_verdicts.items()) if verdict != "PASS"]
     passed = not unmet
+    # a level that the sign-off command leaves OPEN has all its misses on the pending list
+    listed |= {name for name, verdict in level_verdicts.items() if verdict == "OPEN"}
     verdict = "PASS" if passed else "OPEN" if set(unmet) <= listed else "FAIL"
 
     text = "\n\n".join([
         f"Sign-off at commit {commit()}: {verdict}."
-        + (f" Own checks on the pending list: {', '.join(sorted(listed))}." if listed else ""),
+        + (f" On the pending list: {', '.join(sorted(listed))}." if listed else ""),
         table(["Level", "Verdict", "Setup ps", "Hold ps", "Cells", "Util %", "IR %", "Power mW", "Latency ps",
                "Router", "Checks not passed"], levels),
         table(["Own check", "Verdict", "Figures"], checks),
