@@ -47,6 +47,12 @@ The order follows the partitions round the die from the south-west, where
 the scan pins are, and is set by ``SCAN_PARTITION_ORDER`` in the top's
 settings.
 
+In the two-pipe derivative each scan input of the lane gets a port buffer
+at its pin, because ``u_lane1`` takes its chains straight from the top's
+ports and its first flops sit far from the pins. Without the buffer the
+lane's wire to the first flop counted against the top's share of the port
+budget, and ``scan_in[2]`` of ``u_lane1`` was 54 ps over it.
+
 Inversions
 ----------
 

@@ -257,3 +257,54 @@ specification asks us to assume, so every power and IR figure here is an
 estimate.
 
 .. include:: integration_figures.rst
+
+Two-pipe derivative
+-------------------
+
+The derivative (release 2.0) is the same block at two FMA pipes a lane,
+with its own lane and top layouts and release 1.1's generator layout
+unchanged. Its pins, modes, software sequence and budgets are those above,
+and ``CONFIG`` reports two pipes. Its fabric pins keep the 1.x order on the same
+edges, at offsets measured on its own die (the table at the end of this
+section), and a lane's update still reaches the farthest bank in 5
+cycles.
+
+Views. ``make handoff-p2`` gathers the views of ``mcg_lane_p2`` and
+``mcg_top_p2`` from their signed-off layouts into
+``build/mcg_lane_p2/handoff/`` and ``build/mcg_top_p2/handoff/``, with the
+file names of the modules (``mcg_lane.gds``, ``mcg_top_SS.lib`` and so on),
+and writes ``build/handoff_p2/SHA256SUMS``. That manifest lists both
+folders and names the generator's nine views by the SHA-256 sums of
+release 1.1, since the chip already holds those files. ``make
+handoff-checks VARIANT=p2`` holds the derivative's views to their levels
+as above, and the generator's folder to the 1.1 sums.
+
+Outline and keep-out. The top is 514.134 x 319.950 um (164,497 um2) and a
+lane 198.18 x 137.43 um. The 30 x 30 um keep-out sits at the northeast
+corner, from (484.134, 289.950) to (514.134, 319.950) um, with the same
+rules as in 1.x: no cells and no wiring on M1 to M7, the M8 and M9 mesh
+crossing it.
+
+Power. The derivative draws about 191 mW on its workload, against 170 mW
+in 1.x, and its top mesh has M8 and M9 straps every 5.2 um, so the top's
+own static drop is lower than in 1.x. The tables below give the clock
+insertion, rail currents, power by level and the IR share left to the
+chip.
+
+Partition budgets. The split between inside and outside is that of 1.x
+(500 ps inside, 750 ps outside in ``func``). The table measures it in
+flat timing in each of the four lane placements and at the generator, on
+the sign-off's parasitics.
+
+.. include:: port_budgets_p2.rst
+
+.. include:: integration_figures_p2.rst
+
+Fabric pins of the derivative's top:
+
+.. include:: fabric_pins_p2.rst
+
+Routes from each lane to each bank, with their routed length and cycle
+count:
+
+.. include:: floorplan_routes_p2.rst
