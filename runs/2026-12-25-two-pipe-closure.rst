@@ -226,8 +226,10 @@ beside this record's other runs. The same scheme took 36 min 30 s at six
 cores on an earlier trial, and CI took 36 min 43 s before the change. The work
 is about 12,000 core-seconds, most of it the sign-off command's mutant
 (4,900) and early checks (3,000), so six cores cannot reach the 20 minutes
-aimed at. The default is now every core of the machine; a run at 15 cores
-was not measured.
+aimed at. The default is now every core of the machine. ``.ci/run`` in a
+fresh clone of ``32ac023`` with an empty HOME and ``CI_CORES=11`` (beside
+one DRC draw at four threads) passed in 19 min 26 s at 2.0 GB peak for one
+process. A run at all 15 cores was not measured.
 
 What failed or went unchecked
 -----------------------------
