@@ -195,7 +195,7 @@ the generator is 1.x's layout, whose draws passed at 1.0.
 Level             Seed 1        Seed 2        Seed 3        Windows in all    Markers outside stock
 ================  ============  ============  ============  ================  ========================
 ``mcg_lane_p2``   56 of 280     56 (43)       56 (30)       129 of 280        0
-``mcg_top_p2``    333 of 1,664  333 (185)     not ended     518 of 1,664       0
+``mcg_top_p2``    333 of 1,664  333 (185)     333 (153)     671 of 1,664       0
 ================  ============  ============  ============  ================  ========================
 
 Numbers in brackets are the windows that no earlier draw had covered
@@ -247,5 +247,5 @@ What failed or went unchecked
   pessimistic.
 * The job-boundary loss stays at 2.93% at the workload's job size (open
   in 2.0).
-* The top's draw of seed 3 had not ended when this record was written;
-  the top's windows in all count seeds 1 and 2.
+* The DRC draws left 151 of the lane's 280 windows and 993 of the top's
+  1,664 unchecked.
