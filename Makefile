@@ -51,7 +51,7 @@ RUN_LEVELS = $(RUN_LANE) $(RUN_GENERATOR) $(RUN_TOP)
 RUN_PARTITIONS = $(RUN_LANE)=mcg_lane $(RUN_GENERATOR)=mcg_normgen
 run_module = $(patsubst %_p2,%,$(1))
 run_build_dir = $(BUILD)/$(if $(filter mcg_normgen_p2,$(1)),mcg_normgen,$(1))
-run_layout_dir = $(if $(filter %_p2,$(1)),$(call run_build_dir,$(1)),$(call layout_dir,$(1)))
+run_layout_dir = $(if $(filter mcg_lane_p2 mcg_normgen_p2,$(1)),$(call run_build_dir,$(1)),$(call layout_dir,$(1)))
 
 include tests/tests.mk
 include scripts/signoff.mk
@@ -82,11 +82,11 @@ floorplan-routes:
 	  --cycles $(ROUTES_OUT)/cycles/probe.log --out $(ROUTES_OUT) \
 	  --commit $(COMMIT) --include doc/floorplan_routes.rst
 
-# the same tables for the derivative's routed top, from its sign-off layout
+# the same tables for the derivative's routed top, from its sign-off layout (the ECO's)
 floorplan-routes-p2:
 	python3 scripts/count_cycles.py --define MCG_FMA_PIPES=2 --build $(BUILD)/routes_p2/cycles
-	python3 scripts/routes.py --build $(BUILD) --level mcg_top_p2 --def $(BUILD)/mcg_top_p2/final.def \
-	  --spef $(BUILD)/mcg_top_p2/final.spef --cycles $(BUILD)/routes_p2/cycles/probe.log --out $(BUILD)/routes_p2 \
+	python3 scripts/routes.py --build $(BUILD) --level mcg_top_p2 --def $(call layout_dir,mcg_top_p2)/final.def \
+	  --spef $(call layout_dir,mcg_top_p2)/final.spef --cycles $(BUILD)/routes_p2/cycles/probe.log --out $(BUILD)/routes_p2 \
 	  --commit $(or $(COMMIT),$(shell git rev-parse --short HEAD)) --include doc/floorplan_routes_p2.rst
 
 early: $(addprefix early-,$(LEVELS))
@@ -249,14 +249,16 @@ endif
 
 # Hand-off timing views, written once the level is signed off, on the sign-off's
 # parasitics of each corner. The flow's own views above stay as the top was placed
-# with them. LAYOUT_DIR is the signed-off layout (the ECO's at the top, set in
+# with them. LAYOUT_DIR is the signed-off layout (the ECO's at a top, set in
 # eco/eco.mk), and LAYOUT_NAME its folder as the sign-off configuration names it.
-# A derivative level hands off its own layout, which has no ECO and is signed off
-# under the level's name.
+# The derivative's lane hands off its own layout, signed off under the level's name.
 ifneq ($(MODULE),)
+ifneq ($(DESIGN),mcg_top)
 LAYOUT_DIR = $(RESULTS_DIR)
 LAYOUT_NAME = build/$(LEVEL)
-else
+endif
+endif
+ifeq ($(MODULE),)
 LAYOUT_DIR ?= $(RESULTS_DIR)
 LAYOUT_NAME ?= build/$(DESIGN)
 endif

@@ -1,16 +1,18 @@
-# Hold ECO on the routed top (release 1.1)
+# Hold ECO on the routed top (release 1.1, and the two-pipe derivative with VARIANT=p2)
 #
 #   make eco-budgets   port budgets of the start layout, hold only, on the flow's own extraction
 #   make eco           the ECO on the routed top: database, DEF, netlist, SPEF, GDS and picture
 #   make check-eco-script  the ECO on start tables that it must refuse
 #
-# The start is the routed top that make builds as before (build/mcg_top); the ECO
-# writes to build/mcg_top_eco1, and its sign-off is signoff/mcg_top_eco1.toml. The
+# The start is the routed top that make builds as before (build/mcg_top, or
+# build/mcg_top_p2); the ECO writes to build/mcg_top_eco1 (build/mcg_top_p2_eco1),
+# and its sign-off is signoff/mcg_top_eco1.toml (signoff/mcg_top_p2_eco1.toml). The
 # partitions are not touched. This file is read twice: at the Makefile's top, for
 # the budget sessions, and in the top level's own setting, for the ECO stage.
 
 STAMP ?= python3 flow/stamp.py
-ECO_NAME = mcg_top_eco1
+ECO_TOP = $(or $(LEVEL),$(RUN_TOP))
+ECO_NAME = $(ECO_TOP)_eco1
 ECO_DIR = $(BUILD)/$(ECO_NAME)
 ECO_BUDGET_DIR = $(ECO_DIR)/start_budgets
 ECO_PINS = $(ECO_BUDGET_DIR)/pins.tsv
@@ -18,20 +20,20 @@ ECO_PINS = $(ECO_BUDGET_DIR)/pins.tsv
 ifeq ($(LEVEL),)
 
 # The routed layout that a level is signed off and handed off from: the ECO's for
-# the top, the flow's own for a partition.
-layout_dir = $(if $(filter mcg_top,$(1)),$(ECO_DIR),$(BUILD)/$(1))
+# a top, the flow's own for a partition.
+layout_dir = $(BUILD)/$(if $(filter mcg_top mcg_top_p2,$(1)),$(1)_eco1,$(1))
 
 .PHONY: eco-budgets eco FORCE
 
 eco: eco-budgets
-	$(MAKE) --no-print-directory LEVEL=mcg_top eco
+	$(MAKE) --no-print-directory LEVEL=$(ECO_TOP) eco
 
 eco-budgets: $(ECO_PINS)
 
 # The start layout as the flow wrote it, every level: netlist and the flow's own
 # extraction, which the ECO's margin allows for.
-ECO_START_LAYOUTS = $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/final.v:$(BUILD)/$(level)/final.spef)
-ECO_START_FILES = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+ECO_START_LAYOUTS = $(foreach level,$(RUN_LEVELS),$(level):$(call run_build_dir,$(level))/final.v:$(call run_build_dir,$(level))/final.spef)
+ECO_START_FILES = $(foreach level,$(RUN_LEVELS),$(call run_build_dir,$(level))/final.v $(call run_build_dir,$(level))/final.spef)
 ECO_BUDGET_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF,eco-budget-session-$(mode)-$(corner)))
 eco_mode = $(word 1,$(subst -, ,$*))
 eco_corner = $(word 2,$(subst -, ,$*))
@@ -39,7 +41,7 @@ eco_budget_dir = $(ECO_BUDGET_DIR)/$(eco_mode)_$(eco_corner)
 
 $(ECO_BUDGET_DIR)/start.stamp: FORCE
 	@$(STAMP) $@ $(ECO_START_FILES) scripts/port_budgets.tcl scripts/port_budgets.py constraints/mcg_top.func.sdc \
-	  constraints/mcg_top.shift.sdc $(foreach level,$(PARTITIONS),signoff/$(level).toml)
+	  constraints/mcg_top.shift.sdc $(foreach level,$(RUN_LANE) $(RUN_GENERATOR),signoff/$(level).toml)
 
 # The report fails while any pin is short, which is what the ECO is for: the pin
 # list is written all the same, and the ECO rejects any other fault in it.
@@ -47,7 +49,7 @@ $(ECO_PINS): $(ECO_BUDGET_DIR)/start.stamp
 	@rm -rf $(ECO_BUDGET_DIR)/*_* $@
 	-@$(MAKE) --no-print-directory -k -j4 THREADS=1 $(ECO_BUDGET_SESSIONS)
 	python3 scripts/port_budgets.py --hold-only --sessions $(ECO_BUDGET_DIR) --config signoff \
-	  --def $(BUILD)/mcg_top/final.def --instances $(FLAT_INSTANCES) --out $(ECO_BUDGET_DIR)/port_budgets.rst \
+	  --def $(BUILD)/$(ECO_TOP)/final.def --instances $(FLAT_INSTANCES) --out $(ECO_BUDGET_DIR)/port_budgets.rst \
 	  --pins $@.new > $(ECO_BUDGET_DIR)/port_budgets.log; \
 	  status=$$?; tail -12 $(ECO_BUDGET_DIR)/port_budgets.log; \
 	  test -s $@.new || { echo "eco-budgets: no pin list was written (exit $$status)"; exit 1; }
@@ -81,7 +83,7 @@ check-eco-script:
 
 eco-budget-session-%: $(SEQ_COPIES)
 	@mkdir -p $(eco_budget_dir)
-	@FLAT_TOP=mcg_top FLAT_MODE=$(eco_mode) FLAT_CORNER=$(eco_corner) FLAT_SDC=constraints/mcg_top.$(eco_mode).sdc \
+	@FLAT_TOP=$(ECO_TOP) FLAT_MODULE=mcg_top FLAT_MODE=$(eco_mode) FLAT_CORNER=$(eco_corner) FLAT_SDC=constraints/mcg_top.$(eco_mode).sdc \
 	  FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_TYPICAL_MACROS="$(PARTITION_MACROS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  FLAT_LEFS="$(TIMING_LEFS)" FLAT_LIBS="$(call timing_libs,$(eco_corner))" BUDGET_REPORT=$(eco_budget_dir) \
 	  BUDGET_LAYOUTS="$(ECO_START_LAYOUTS)" BUDGET_SIDES=min \

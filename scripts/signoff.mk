@@ -62,15 +62,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary; summary=$$?; \
 	test $$levels -eq 0 -a $$summary -eq 0
 
-# Each configuration and the folder that its run fills. The top is signed off as
-# the hold ECO leaves it (signoff/mcg_top_eco1.toml), in the top's own folder, which
-# the own checks and the hand-off read.
+# Each configuration and the folder that its run fills. A top is signed off as
+# the hold ECO leaves it (signoff/mcg_top_eco1.toml, signoff/mcg_top_p2_eco1.toml),
+# in the top's own folder, which the own checks and the hand-off read.
 ifeq ($(VARIANT),p2)
-SIGNOFF_RUNS = mcg_lane_p2:mcg_lane_p2 mcg_normgen_p2:mcg_normgen_p2 mcg_top_p2:mcg_top_p2
+SIGNOFF_RUNS = mcg_lane_p2:mcg_lane_p2 mcg_normgen_p2:mcg_normgen_p2 $(ECO_NAME):mcg_top_p2
 else
 SIGNOFF_RUNS = mcg_lane:mcg_lane mcg_normgen:mcg_normgen $(ECO_NAME):mcg_top
 endif
-signoff_config = $(if $(filter mcg_top,$(1)),$(ECO_NAME),$(1))
+signoff_config = $(if $(filter mcg_top mcg_top_p2,$(1)),$(1)_eco1,$(1))
 SIGNOFF_RECORD ?=
 
 signoff-levels:
@@ -92,6 +92,7 @@ signoff-build:
 	$(MAKE) --no-print-directory views-mcg_lane_p2
 	$(MAKE) --no-print-directory views-mcg_normgen
 	$(MAKE) --no-print-directory final-mcg_top_p2
+	$(MAKE) --no-print-directory eco
 else
 signoff-build:
 	$(MAKE) --no-print-directory final-mcg_lane
