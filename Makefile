@@ -54,6 +54,7 @@ run_build_dir = $(BUILD)/$(if $(filter mcg_normgen_p2,$(1)),mcg_normgen,$(1))
 run_layout_dir = $(if $(filter mcg_lane_p2 mcg_normgen_p2,$(1)),$(call run_build_dir,$(1)),$(call layout_dir,$(1)))
 
 include tests/tests.mk
+include tests/proofs/proofs.mk
 include scripts/signoff.mk
 include scripts/budgets.mk
 include scripts/handoff.mk

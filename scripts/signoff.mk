@@ -29,10 +29,10 @@ LAYOUT_CHECKS = scan-shift reset-xcheck axi-gap count-cycles
 RUN_CHECKS = flat-timing ir-sum cell-mix clock-report
 BUDGET_CHECKS =
 # The derivative also holds its partitions' port budgets in all four placements, the
-# floorplan's route tables, the rate across job boundaries and its reused generator
-# among its own checks.
+# floorplan's route tables, the rate across job boundaries, its reused generator and
+# the proofs of two of its lane's surviving mutants among its own checks.
 ifeq ($(VARIANT),p2)
-LAYOUT_CHECKS += floorplan-routes-p2 boundary-cycles generator-checksum
+LAYOUT_CHECKS += floorplan-routes-p2 boundary-cycles generator-checksum mutant-proofs
 BUDGET_CHECKS = port-budgets
 endif
 OWN_CHECKS = $(LAYOUT_CHECKS) $(RUN_CHECKS) $(BUDGET_CHECKS)

@@ -6,7 +6,7 @@
 # lane are proved equal to their RTL.
 
 SIGNOFF_LEVELS = mcg_lane mcg_normgen mcg_top
-P2_CONFIGS = mcg_lane_p2 mcg_normgen_p2 mcg_top_p2
+P2_CONFIGS = mcg_lane_p2 mcg_normgen_p2 mcg_top_p2 mcg_top_p2_eco1
 
 # CI's jobs run side by side on CI_CORES cores at most, by default all of the machine's. Each job waits in
 # tests/ci_cores until the cores that it names are free, so the thread counts
@@ -25,7 +25,7 @@ CI_JOBS = check-cycles check-place-mcg_lane check-place-mcg_lane_p2 check-place-
   check-early-mcg_top check-units-normgen check-bench-verilator check-equivalence-mcg_lane_p2 \
   check-equivalence-mcg_lane check-units-arith check-scripts check-scan-self-test check-units-lane \
   check-axi-gap check-signoff-self-test check-model check-units-top check-bench-event check-scan-mcg_lane \
-  check-scan-mcg_normgen check-lock-p2
+  check-scan-mcg_normgen check-lock-p2 check-proofs
 
 CI_RANKS := $(shell seq $(words $(CI_JOBS)))
 ci_rank = $(or $(strip $(foreach rank,$(CI_RANKS),$(if $(filter $(1),$(word $(rank),$(CI_JOBS))),$(rank)))),99)
@@ -46,7 +46,7 @@ check:
 
 .PHONY: check check-model check-units check-units-arith check-units-lane check-units-normgen check-units-top \
   check-bench check-bench-verilator check-bench-event check-cycles check-scripts check-scripts-cases \
-  check-function check-mutants check-flow check-axi-gap check-early check-p2 check-lock-p2 check-signoff-self-test
+  check-function check-mutants check-flow check-axi-gap check-early check-p2 check-lock-p2 check-proofs check-signoff-self-test
 
 # reference model and generated cases
 check-model:
@@ -199,6 +199,11 @@ check-p2: check-lock-p2 check-place-mcg_lane_p2 check-early-mcg_lane_p2 check-eq
 check-lock-p2:
 	$(call cores,1) $(foreach config,$(P2_CONFIGS),signoff run signoff/$(config).toml --only lock -j 1 \
 	  --out $(BUILD)/signoff/$(config).lock &&) true
+
+# the formal proofs of two of the derivative lane's surviving mutants, and the
+# same harnesses on changes that must end in a counterexample; sby takes two threads
+check-proofs:
+	$(call cores,2) $(MAKE) -j1 --no-print-directory check-mutant-proofs mutant-proofs
 
 # scan chains of the placed partitions
 include tests/scan.mk
