@@ -270,7 +270,8 @@ section), and a lane's update still reaches the farthest bank in 5
 cycles.
 
 Views. ``make handoff-p2`` gathers the views of ``mcg_lane_p2`` and
-``mcg_top_p2`` from their signed-off layouts into
+``mcg_top_p2`` from their signed-off layouts (the top's is its hold ECO,
+``build/mcg_top_p2_eco1``, as in 1.1) into
 ``build/mcg_lane_p2/handoff/`` and ``build/mcg_top_p2/handoff/``, with the
 file names of the modules (``mcg_lane.gds``, ``mcg_top_SS.lib`` and so on),
 and writes ``build/handoff_p2/SHA256SUMS``. That manifest lists both
@@ -292,7 +293,9 @@ insertion, rail currents, power by level and the IR share left to the
 chip.
 
 Partition budgets. The split between inside and outside is that of 1.x
-(500 ps inside, 750 ps outside in ``func``). The table measures it in
+(500 ps inside, 750 ps outside in ``func``). As in 1.1, the top's hold
+ECO adds one cell on the top's side of each partition pin whose outside
+hold share is under its margin (39 pins). The table measures the split in
 flat timing in each of the four lane placements and at the generator, on
 the sign-off's parasitics.
 

@@ -53,6 +53,14 @@ check does not stop the others, and the target fails at the end if
 anything failed. ``make signoff SIGNOFF_RECORD=1`` records every level's
 figures in ``runs/signoff.csv``.
 
+The two-pipe derivative runs the same way with ``make signoff-p2``, on its
+lane, on the 1.x generator signed off again as ``mcg_normgen_p2``, and on
+its top's hold ECO (``signoff/mcg_top_p2_eco1.toml``, into
+``build/signoff/mcg_top_p2``). Its own checks add the port budgets, the
+route tables, the job-boundary probe, the SHA-256 of the reused generator
+DEF, and the formal proofs of two of the lane's surviving mutants
+(``tests/proofs``).
+
 ===============================  ==========================================================
 Command                          What it does
 ===============================  ==========================================================

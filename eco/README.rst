@@ -56,3 +56,15 @@ on the cells added, the cells moved and the nets rerouted.
 ``make check-eco-script`` runs the ECO on three start tables of
 ``tests/cases/eco`` that it must refuse. The release record of 1.1 in
 ``runs/`` holds the figures of the run.
+
+The two-pipe derivative
+-----------------------
+
+The derivative's top has the same cause: with a port buffer at each of the
+lane's scan inputs, the lane's own hold buffers sit inside, and the top's
+repair left ``u_lane1/scan_in[3]`` short of its outside hold share.
+``make eco VARIANT=p2`` runs the same two steps on ``build/mcg_top_p2`` and
+writes ``build/mcg_top_p2_eco1``, with the same margin and the same script.
+``signoff/mcg_top_p2_eco1.toml`` signs it off under the derivative top's
+limits, frozen against its routed top, and ``make signoff-p2`` runs it after
+the top. The partitions are not touched, and release 1.x builds as before.

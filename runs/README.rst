@@ -41,4 +41,5 @@ Date        Commit   Level           Stage          WNS ps  TNS ps  Hold ps  Ove
 2026-12-24  f28e9de  mcg_lane_p2     sign-off       49.2    0       9.2      0         0         26,516    two-pipe closure
 2026-12-24  f28e9de  mcg_normgen_p2  sign-off       62.4    0       10.8     0         0         10,940    two-pipe closure
 2026-12-25  f28e9de  mcg_top_p2      sign-off       95.7    0       11.5     0         0         160,913   two-pipe closure
+2026-12-25  a3c078d  mcg_top_p2      ECO sign-off   95.7    0       13.7     0         0         160,913   two-pipe top ECO
 ==========  =======  ==============  =============  ======  ======  =======  ========  ========  ========  ===========

@@ -91,3 +91,19 @@ mcg_top_p2,steps_per_cycle_per_pipe,1
 mcg_top_p2,synth_cells,21299
 mcg_top_p2,timed_endpoints,22780
 mcg_top_p2,wire_length_um,371237
+mcg_top_p2_eco1,bench_cycles,49854
+mcg_top_p2_eco1,bench_fma_pipes,2
+mcg_top_p2_eco1,bench_steps_per_cycle,2
+mcg_top_p2_eco1,cell_area_um2,3848.42
+mcg_top_p2_eco1,core_area_um2,160913
+mcg_top_p2_eco1,die_area_um2,164497
+mcg_top_p2_eco1,excepted_endpoints,0
+mcg_top_p2_eco1,exceptions,2
+mcg_top_p2_eco1,hold_slack_ns,0.013727
+mcg_top_p2_eco1,period_ns,1.25
+mcg_top_p2_eco1,power_mw,190.851
+mcg_top_p2_eco1,setup_slack_ns,0.095681
+mcg_top_p2_eco1,steps_per_cycle_per_pipe,1
+mcg_top_p2_eco1,synth_cells,21299
+mcg_top_p2_eco1,timed_endpoints,22780
+mcg_top_p2_eco1,wire_length_um,371288
