@@ -278,7 +278,12 @@ and writes ``build/handoff_p2/SHA256SUMS``. That manifest lists both
 folders and names the generator's nine views by the SHA-256 sums of
 release 1.1, since the chip already holds those files. ``make
 handoff-checks VARIANT=p2`` holds the derivative's views to their levels
-as above, and the generator's folder to the 1.1 sums.
+as above, and the generator's folder to the 1.1 sums. ``make handoff-p2``
+gathers that folder too, from the 1.x layout and the derivative's run of
+it. Every file but the GDS comes out with its 1.1 sum. The GDS merge
+writes its dates into the file, so the generator's GDS is held to the
+SHA-256 of its other bytes (``scripts/gds_sum.py``), which a merge in a
+fresh clone gives as well.
 
 Outline and keep-out. The top is 514.134 x 319.950 um (164,497 um2) and a
 lane 198.18 x 137.43 um. The 30 x 30 um keep-out sits at the northeast

@@ -28,7 +28,7 @@ VIEW_TOLERANCE_PS = 5
 VIEW_SLEWS = 0 40
 
 .PHONY: handoff-checks handoff-manifest abstract-check view-timing netlist-check views-against-flat check-handoff-scripts \
-  handoff-p2 handoff-checks-p2 handoff-manifest-mcg_normgen_p2 release-manifest-p2
+  handoff-p2 handoff-checks-p2 handoff-manifest-mcg_normgen_p2 handoff-mcg_normgen_p2 release-manifest-p2
 
 # The derivative hands off its own lane and top. Its generator's views are release
 # 1.1's files. The manifest check holds them to their 1.1 sums and make
@@ -137,6 +137,7 @@ p2_manifest = { sed 's|  |  mcg_lane_p2/handoff/|' $(1)/mcg_lane_p2/handoff/SHA2
 
 handoff-p2:
 	$(MAKE) --no-print-directory handoff-mcg_lane_p2
+	$(MAKE) --no-print-directory handoff-mcg_normgen_p2
 	$(MAKE) --no-print-directory handoff-mcg_top_p2
 	@mkdir -p $(dir $(P2_MANIFEST))
 	$(call p2_manifest,$(BUILD)) > $(P2_MANIFEST)
@@ -144,13 +145,34 @@ handoff-p2:
 handoff-checks-p2:
 	$(MAKE) --no-print-directory VARIANT=p2 handoff-checks
 
-# the generator's folder holds release 1.1's nine files, each with its 1.1 sum
+# The generator's folder holds release 1.1's nine files, each with its 1.1 sum.
+# The GDS merge writes its dates into the file, so a GDS merged again from the
+# same layout passes on the SHA-256 of its other bytes instead
+# (scripts/gds_sum.py).
+GENERATOR_1_1_GDS_DATE_FREE = 5bab7a1924db829b05bb081b618ec5f14c70354a802123bd784400ee88938871
+generator_1_1_gds = $(patsubst %:mcg_normgen.gds,%,$(filter %:mcg_normgen.gds,$(GENERATOR_1_1_VIEWS)))
+
 handoff-manifest-mcg_normgen_p2:
 	@cd $(GENERATOR_HANDOFF) || exit 1; wanted="$$(printf '%s\n' $(call handoff_names,mcg_normgen) | sort)"; \
 	  present="$$(ls | grep -vx SHA256SUMS | sort)"; \
 	  if [ "$$present" != "$$wanted" ]; then echo "mcg_normgen_p2: $(GENERATOR_HANDOFF) holds" $$present "against" $$wanted; exit 1; fi
-	cd $(GENERATOR_HANDOFF) && $(generator_1_1_sums) | sha256sum --check --strict --quiet
+	cd $(GENERATOR_HANDOFF) && $(generator_1_1_sums) | grep -v '  mcg_normgen.gds$$' | sha256sum --check --strict --quiet
+	@cd $(GENERATOR_HANDOFF) && if [ "$$(sha256sum < mcg_normgen.gds)" = "$(generator_1_1_gds)  -" ]; then \
+	  echo "mcg_normgen.gds: release 1.1's file"; \
+	else \
+	  sum=$$(python3 $(CURDIR)/scripts/gds_sum.py mcg_normgen.gds) || exit 1; sum=$${sum%% *}; \
+	  if [ "$$sum" != "$(GENERATOR_1_1_GDS_DATE_FREE)" ]; then \
+	    echo "mcg_normgen.gds: FAILED, its date-free SHA-256 $$sum is not release 1.1's"; exit 1; \
+	  fi; \
+	  echo "mcg_normgen.gds: release 1.1's layout merged at other dates (date-free SHA-256 $$sum)"; \
+	fi
 	@echo "MANIFEST mcg_normgen_p2 PASS (release 1.1's generator)"
+
+# The generator's hand-off folder, gathered from its 1.x layout with the
+# derivative's run of it, whose parasitics give the 1.1 Liberty views byte for byte.
+handoff-mcg_normgen_p2:
+	$(MAKE) --no-print-directory LEVEL=mcg_normgen handoff SIGNOFF_REPORT=$(SIGNOFF_OUT)/mcg_normgen_p2/report.json \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/mcg_normgen_p2/parasitics
 
 release-manifest-p2:
 	$(call p2_manifest,$(BUILD)) | cmp - $(P2_MANIFEST)
@@ -179,6 +201,16 @@ signed_off_case = python3 scripts/signed_off.py --report $(HANDOFF_CASES)/signed
 # the good one for its manifest.
 generator_case = $(MAKE) --no-print-directory handoff-manifest-mcg_normgen_p2 GENERATOR_HANDOFF=$(HANDOFF_CASES)/generator/$(1) \
   GENERATOR_1_1_VIEWS="$$(cd $(HANDOFF_CASES)/generator/good && sha256sum * | sed 's/  /:/' | tr '\n' ' ')"
+# A folder of the good case with a sample GDS in place of its stand-in: the
+# 1.1 sums name the sample as first written, and the folder holds it written
+# at a later date, or with an edge moved.
+redated_case = rm -rf $(HANDOFF_SELF_TEST)/$(1) && cp -r $(HANDOFF_CASES)/generator/good $(HANDOFF_SELF_TEST)/$(1) \
+  && python3 scripts/gds_sum.py --sample first --out $(HANDOFF_SELF_TEST)/first.gds \
+  && python3 scripts/gds_sum.py --sample $(2) --out $(HANDOFF_SELF_TEST)/$(1)/mcg_normgen.gds \
+  && $(MAKE) --no-print-directory handoff-manifest-mcg_normgen_p2 GENERATOR_HANDOFF=$(HANDOFF_SELF_TEST)/$(1) \
+  GENERATOR_1_1_VIEWS="$$(cd $(HANDOFF_CASES)/generator/good && sha256sum * | grep -v ' mcg_normgen.gds$$' | sed 's/  /:/' | tr '\n' ' ') \
+  $$(sha256sum < $(HANDOFF_SELF_TEST)/first.gds | cut -d' ' -f1):mcg_normgen.gds" \
+  GENERATOR_1_1_GDS_DATE_FREE=$$(python3 scripts/gds_sum.py $(HANDOFF_SELF_TEST)/first.gds | cut -d' ' -f1)
 release_case = $(MAKE) --no-print-directory release-manifest-p2 BUILD=$(HANDOFF_CASES)/release P2_MANIFEST=$(1)
 views_flat_case = python3 scripts/compare_flat.py --signoff $(HANDOFF_CASES)/flat/signoff --flat $(HANDOFF_CASES)/flat/$(1) \
   --partitions u_lane0 u_normgen --sessions func_SS
@@ -199,6 +231,12 @@ check-handoff-scripts:
 	$(call must_reject,$(call views_flat_case,views_optimistic),is 14.0 ps below the views)
 	@$(call generator_case,good) > $(HANDOFF_SELF_TEST)/generator_good.log || { cat $(HANDOFF_SELF_TEST)/generator_good.log; exit 1; }
 	$(call must_reject,$(call generator_case,changed),mcg_normgen.v: FAILED)
+	@python3 scripts/gds_sum.py --self-test
+	@$(call redated_case,redated,later) > $(HANDOFF_SELF_TEST)/generator_redated.log \
+	  || { cat $(HANDOFF_SELF_TEST)/generator_redated.log; exit 1; }
+	@grep -q "release 1.1's layout merged at other dates" $(HANDOFF_SELF_TEST)/generator_redated.log \
+	  || { cat $(HANDOFF_SELF_TEST)/generator_redated.log; echo "check-handoff-scripts: the later GDS was not judged by its date-free sum"; exit 1; }
+	$(call must_reject,$(call redated_case,moved,moved),its date-free SHA-256)
 	@$(call p2_manifest,$(HANDOFF_CASES)/release) > $(HANDOFF_SELF_TEST)/release.sha256
 	@$(call release_case,$(HANDOFF_SELF_TEST)/release.sha256) > $(HANDOFF_SELF_TEST)/release_good.log \
 	  || { cat $(HANDOFF_SELF_TEST)/release_good.log; exit 1; }
