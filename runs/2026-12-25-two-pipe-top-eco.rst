@@ -133,6 +133,28 @@ change that does show. The sign-off command still counts both as
 survivors, since its own proofs stop at their limit, so the lane stays
 OPEN and the top's levels check with it.
 
+Generator hand-off
+------------------
+
+The GDS merge writes the time of writing into the file, so a fresh clone
+could not give release 1.1's generator GDS its manifest sum. ``make
+handoff-p2`` now gathers the generator's folder from its 1.x layout with
+the derivative's run of it: the three Liberty views came out byte for byte
+as 1.1's, as did the LEF, netlist, SPEF and SDC, and the GDS, merged again
+at another date, gives 1.1's SHA-256 over every byte but the dates
+(``scripts/gds_sum.py``, ``5bab7a19...``), which the manifest check now
+accepts in its place.
+
+In this build the generator's stages from the clock tree on ran again on
+the way, because ``flow/cts.tcl`` had changed (port buffers of the lane's
+scan inputs) since they last ran here. Its DEF came out as 1.1's
+(``c9525e73...``), and the derivative's routed top and its ECO, which ran
+again after it, gave their signed-off DEFs. The GDS merges of the
+generator and the ECO top wrote new dates, so the ECO top's GDS no longer
+had the sum that its sign-off read. We put back the signed-off GDS from
+its hand-off folder, and the hand-off checks passed on it. A fresh clone
+builds each stage once and does not meet this.
+
 Release 1.1
 -----------
 
