@@ -341,7 +341,8 @@ operation, limits and mode changes, and budgets. It also checked as sound
 the normal bus at one word per cycle against the generator's rate, the
 16-word buffer against a 64-cycle credit loop, the 14-cycle write-back at 2
 modulo 4, the outlines, the IR split with a new top grid, and the 8-cycle
-bound with routes about 20 um longer. The job-boundary probe then raised D4.
+bound with routes about 20 um longer. The job-boundary probe then raised
+D4, and the port budgets of the closure layouts D5.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +420,21 @@ bound with routes about 20 um longer. The job-boundary probe then raised D4.
        VARIANT=p2``: 154.2 idle cycles a boundary at every job length, a
        loss of 2.93%, 0.75% and 0.19% at 4, 16 and 64 time steps), listed
        as open in ``signoff/pending``
+   * - D5
+     - The plan met the derivative's port budgets in the top's flow, with
+       its hold repair aimed at the outside share. The top's session times
+       a lane through its Liberty view, whose hold arcs hold the lane's own
+       delay, and the repair stops once a whole path is met. With port
+       buffers at the lane's scan inputs that delay sits inside, and the
+       closure layouts left the top's side of ``u_lane1/scan_in[3]`` 2.8 ps
+       (SS) and 4.4 ps (FF) short of its outside hold share, although flat
+       timing passed.
+     - low
+     - The derivative keeps release 1.1's hold ECO as a stage of ``make
+       signoff-p2``: flat sessions of both levels on the flow's extraction
+       find every partition pin under the ECO margin, and one cell on the
+       top's side of each restores the share. The ECO top is signed off
+       with a frozen table against the routed top.
+     - ``make port-budgets VARIANT=p2`` on the ECO top (every share met,
+       least outside hold +13.1 ps at FF) and its sign-off
+       (``signoff/mcg_top_p2_eco1.toml``: 39 cells added, none moved)
