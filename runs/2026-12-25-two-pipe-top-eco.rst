@@ -163,6 +163,13 @@ DEF, SPEF and netlist came out byte for byte as before (DEF SHA-256
 ``69678cc6...``). Its GDS differs, because the GDS merge writes the date
 into every cell of the file, the generator's included.
 
+CI
+--
+
+``.ci/run`` passed on a fresh clone of ``edf09d5`` with an empty HOME in
+17 min 45 s at ``CI_CORES=11``, beside a DRC draw at four threads, with
+the mutant proofs and their negative cases among its jobs.
+
 Not run
 -------
 
