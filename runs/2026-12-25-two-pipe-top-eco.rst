@@ -104,11 +104,11 @@ scan-shift            PASS     4 chains of 15,969 to 15,975 flops through the
 floorplan-routes-p2   PASS     5 cycles from every lane to every bank; one route
                                0.9 um longer (``u_lane2`` to bank 7)
 views against flat    PASS
-view timing           lane PASS; top FAIL at SS on the same 4 AXI setup
-                      arcs as before, worst ``s_axi_arvalid`` +6.10 ps
-                      (listed, ``view-timing-p2``)
-manifests, abstracts  PASS
-and netlists
+view timing           FAIL     lane PASS; top at SS on the same 4 AXI setup arcs
+                               as before, worst ``s_axi_arvalid`` +6.10 ps
+                               (listed, ``view-timing-p2``)
+manifests             PASS     lane, top, the generator's folder and the release
+abstracts, netlists   PASS     lane and top
 ====================  =======  ==================================================
 
 The row ``port-budgets-p2`` is gone from ``signoff/pending``.
