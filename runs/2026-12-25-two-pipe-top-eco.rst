@@ -173,6 +173,9 @@ the mutant proofs and their negative cases among its jobs.
 Not run
 -------
 
-``make signoff-p2`` in a fresh clone was not run, and no further DRC seeds
-were drawn on the ECO top: the two extra draws of the closure runs were on
-its start, which differs by the 39 cells and 80 nets above.
+``make signoff-p2`` in a fresh clone was not run. Of the two extra DRC
+draws on the ECO top, seed 2 passed (333 windows, 0 markers outside the
+stock classes, 1 h 14 min at four threads) and seed 3 was stopped at about
+window 275 of 333 to land this work, so it gave no verdict. The closure
+runs' draws of seeds 2 and 3 were on the ECO's start, which differs by the
+39 cells and 80 nets above.
