@@ -5,10 +5,16 @@
 // and a later fault (reserved bits, coupon mask, length) ends the packet with
 // a discard item that carries the error record. Items leave through a skid
 // buffer, so the checks end at a register.
+//
+// The first word of a packet is taken only while the sequencer reports a
+// lane free for it (start_ok), counting the packets already between this
+// port and the sequencer, so job_ready stays low while every lane is busy.
 module mcg_front (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
+  input  logic         start_ok,
+  output logic         head_taken,
 
   input  logic         job_valid,
   output logic         job_ready,
@@ -65,13 +71,28 @@ module mcg_front (
   logic [1:0]   part;
   logic [2:0]   underlying;
 
+  // The next word taken at the port starts a packet.
+  logic         at_head;
+  logic         port_open;
+
+  assign port_open = enable && (!at_head || start_ok);
+  assign head_taken = job_valid && job_ready && at_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_head <= 1'b1;
+    end else if (job_valid && job_ready) begin
+      at_head <= job_last;
+    end
+  end
+
   // port register
   mcg_skid #(
     .WIDTH (129)
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (job_valid && enable),
+    .in_valid  (job_valid && port_open),
     .in_ready  (port_ready),
     .in_data   ({job_last, job_data}),
     .out_valid (word_valid),
@@ -79,7 +100,7 @@ module mcg_front (
     .out_data  ({word_last, word})
   );
 
-  assign job_ready = port_ready && enable;
+  assign job_ready = port_ready && port_open;
 
   // D0 fields
   logic [3:0] opcode;

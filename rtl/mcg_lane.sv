@@ -34,7 +34,11 @@ module mcg_lane
   output logic [7:0]  sts_tag
 );
 
-  localparam int RECORD_SLOTS = 5;
+  // Path-end records wait for the payoff unit in pairs, and issue in the last
+  // time step needs two free slots. At one pipe five slots left issue a frame
+  // short on about every other pair, and six let the payoff set the pace. At
+  // two pipes a sixth slot gains under 0.2% on the smallest jobs only.
+  localparam int RECORD_SLOTS = FMA_PIPES == 1 ? 6 : 5;
 
   logic        word_valid;
   logic        word_last;

@@ -10,6 +10,10 @@ module mcg_seq (
   input  logic             clk,
   input  logic             rst_n,
 
+  // packet starts at the front end's port
+  input  logic             head_taken,
+  output logic             start_ok,
+
   // items from the front end
   input  logic             item_valid,
   output logic             item_ready,
@@ -139,6 +143,37 @@ module mcg_seq (
       end
     end
   end
+
+  // Packet starts. A packet whose first word the front end has taken is
+  // pending until this sequencer claims a lane for it or takes it as an error
+  // or a drain. A new packet may start while more lanes are free or finishing
+  // than packets are pending. A lane counts from the cycle after its done
+  // pulse, as it is free again by the time such a packet can reach the claim.
+  logic [3:0] opening;
+  logic [2:0] open_count;
+  logic [2:0] pending;
+  logic       head_resolved;
+
+  assign opening = ~claimed & (~busy_q | done_q | done_pending);
+  assign head_resolved = claim || (state == IDLE && item_valid
+                                   && (item_kind == ITEM_ERROR || item_kind == ITEM_DRAIN));
+
+  always_comb begin
+    open_count = '0;
+    for (int l = 0; l < 4; l++) begin
+      open_count = open_count + 3'(opening[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + 3'(head_taken) - 3'(head_resolved);
+    end
+  end
+
+  assign start_ok = open_count > pending;
 
   // lane job registers
   logic [3:0] job_push;

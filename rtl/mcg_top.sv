@@ -264,11 +264,15 @@ module mcg_top #(
   logic         item_cfg;
   logic [5:0]   item_cfg_base;
   logic [127:0] item_data;
+  logic         start_ok;
+  logic         head_taken;
 
   mcg_front u_front (
     .clk           (clk),
     .rst_n         (front_rst_n),
     .enable        (core_up && core_rst_seen_n),
+    .start_ok      (start_ok),
+    .head_taken    (head_taken),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job_last      (job_last),
@@ -351,6 +355,8 @@ module mcg_top #(
   mcg_seq u_seq (
     .clk             (clk),
     .rst_n           (seq_rst_n),
+    .head_taken      (head_taken),
+    .start_ok        (start_ok),
     .item_valid      (item_valid),
     .item_ready      (item_ready),
     .item_kind       (item_kind),
