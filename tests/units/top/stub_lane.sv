@@ -91,7 +91,7 @@ module mcg_lane (
           end
         end
         HOLD: begin
-          if (stub_pkg::release_updates) begin
+          if (stub_pkg::release_updates || int'(sts_tag) == stub_pkg::release_tag) begin
             state <= SEND;
             upd_valid <= 1'b1;
             upd_greek <= 3'd0;

@@ -7,6 +7,9 @@ package stub_pkg;
   // lanes hold their updates until this is set
   logic release_updates = 1'b1;
 
+  // a lane whose job has this tag sends its updates even while they are held
+  int release_tag = -1;
+
   // generator stand-in holds cfg_ready low while this is set
   logic cfg_stall = 1'b0;
 

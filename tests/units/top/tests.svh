@@ -598,6 +598,233 @@ task automatic test_reset_sweep();
   end
 endtask
 
+// Both resets, the bank clear and a table load, leaving every lane idle
+task automatic restart_with_table();
+  logic [31:0] data;
+  int waited;
+  @(posedge dut.axi_clk);
+  #1;
+  rst_n = 1'b0;
+  axi_rst_n = 1'b0;
+  cycles(8);
+  @(posedge dut.axi_clk);
+  #1;
+  rst_n = 1'b1;
+  axi_rst_n = 1'b1;
+  wait_core_up();
+  for (int g = 0; g < 8; g++) begin
+    for (int p = 0; p < 256; p++) begin
+      model_sums[g][p] = '0;
+    end
+  end
+
+  reg_write(12'h008, 32'd1, OKAY);
+  waited = 0;
+  do begin
+    reg_read(12'h00C, data, OKAY);
+    waited++;
+  end while (data[0] != 1'b1 && waited < 100);
+  if (data[0] != 1'b1) begin
+    fail("no TBL_GRANT with every lane idle");
+  end
+  reg_write(12'h810, 32'h0000_5555, OKAY);
+  reg_write(12'h814, 32'h0000_AAAA, OKAY);
+  reg_write(12'h008, 32'd0, OKAY);
+endtask
+
+// Cycles from a lane's done pulse to its first job word of a descriptor that
+// was waiting for it. This is what the front end gives with the waiting
+// descriptor already in its buffers, and holding job_ready low must not add
+// to it.
+localparam int START_DELAY = 5;
+
+// Four run descriptors take the four lanes and a fifth follows at once, with
+// job_valid high throughout. The fifth waits at the port until lane 2 ends.
+task automatic test_busy_lanes();
+  packet_t      packets [5];
+  logic [127:0] words [$];
+  logic         lasts [$];
+  logic [63:0]  expected [$];
+  int head;
+  int word_index;
+  int offered;
+  int ended;
+  int ended_lane;
+  int ready_cycles;
+  int first_ready;
+  int early_words;
+  int lane_word;
+  int waited;
+  $display("test: a run descriptor waits while every lane is busy");
+  restart_with_table();
+  release_updates = 1'b0;
+  release_tag = -1;
+  res_stall = 1'b0;
+
+  // U=2, N=16, B=1, T=6 on every lane, then U=1, N=8, B=1, T=1
+  for (int j = 0; j < 5; j++) begin
+    if (j < 4) begin
+      packets[j] = make_run(100 + j, 20 + j, 2, 1, 6);
+    end else begin
+      packet_t last_packet;
+      last_packet = make_run(104, 24, 1, 1, 1);
+      last_packet[0][38:32] = 7'd8;
+      packets[j] = last_packet;
+      head = words.size();
+    end
+    model_run(packets[j]);
+    expected.push_back(done_record(100 + j, 20 + j, (j < 4) ? j : 2));
+    for (int w = 0; w < packets[j].size(); w++) begin
+      words.push_back(packets[j][w]);
+      lasts.push_back(w == packets[j].size() - 1);
+    end
+  end
+
+  // one word per cycle as job_ready allows
+  word_index = 0;
+  offered = -1;
+  ended = -1;
+  ended_lane = -1;
+  ready_cycles = 0;
+  first_ready = -1;
+  early_words = 0;
+  lane_word = -1;
+  waited = 0;
+  job_valid = 1'b1;
+  job_data = words[0];
+  job_last = lasts[0];
+  while ((word_index < words.size() || lane_word < 0) && waited < 1000) begin
+    @(posedge clk);
+    waited++;
+
+    // the cycle that ends at this edge, done pulse cycle included
+    if (word_index >= head && ended < 0) begin
+      if (job_ready) begin
+        ready_cycles++;
+        if (first_ready < 0) begin
+          first_ready = cycle - offered;
+        end
+      end
+      if (job_valid && job_ready) begin
+        early_words++;
+      end
+    end
+    if (ended < 0 && dut.lane_done != '0) begin
+      ended = cycle;
+      for (int l = 3; l >= 0; l--) begin
+        if (dut.lane_done[l]) begin
+          ended_lane = l;
+        end
+      end
+    end else if (ended >= 0 && lane_word < 0
+                 && dut.lane_job_valid[ended_lane] && dut.lane_job_ready[ended_lane]) begin
+      lane_word = cycle;
+    end
+    if (word_index < words.size() && job_ready) begin
+      word_index++;
+    end
+
+    #1;
+    if (word_index < words.size()) begin
+      job_data = words[word_index];
+      job_last = lasts[word_index];
+      if (word_index == head && offered < 0) begin
+        offered = cycle;
+      end
+    end else begin
+      job_valid = 1'b0;
+      job_last = 1'b0;
+    end
+    if (offered >= 0 && ended < 0 && cycle - offered == 16) begin
+      release_tag = 102;
+    end
+  end
+  job_valid = 1'b0;
+  job_last = 1'b0;
+  release_updates = 1'b1;
+  release_tag = -1;
+
+  if (ready_cycles != 0) begin
+    fail($sformatf("job_ready high in %0d cycles while every lane was busy, the first one %0d cycle after the fifth descriptor was offered",
+                   ready_cycles, first_ready));
+  end
+  if (early_words != 0) begin
+    fail($sformatf("%0d words of the fifth descriptor taken before a lane ended", early_words));
+  end
+  if (ended < 0) begin
+    fail("no lane ended");
+  end else if (ended_lane != 2) begin
+    fail($sformatf("lane %0d ended first, expected lane 2", ended_lane));
+  end
+  if (word_index < words.size() || lane_word < 0) begin
+    fail($sformatf("fifth descriptor not started, %0d of its %0d words taken", word_index - head, words.size() - head));
+  end else begin
+    $display("lane %0d done pulse to its first job word: %0d cycles", ended_lane, lane_word - ended);
+    if (lane_word - ended > START_DELAY) begin
+      fail($sformatf("fifth descriptor reached lane %0d %0d cycles after its done pulse, expected at most %0d",
+                     ended_lane, lane_word - ended, START_DELAY));
+    end
+  end
+
+  job_queue.push_back(make_drain(105, 20, 5, 1'b1));
+  expect_records(expected, 20, 5, 1'b1, 105);
+  res_stall = 1'b1;
+endtask
+
+// Faulty descriptors and a drain offered while every lane is busy may wait at
+// the port, but each must be answered once the lanes end. There are more of
+// them than lanes, so a start that is never given back would stop the port.
+task automatic test_busy_lanes_fault();
+  packet_t packet;
+  logic [63:0] expected [$];
+  int waited;
+  $display("test: faulty descriptors and a drain behind busy lanes");
+  release_updates = 1'b0;
+  release_tag = -1;
+  res_stall = 1'b0;
+  for (int l = 0; l < 4; l++) begin
+    packet = make_run(110 + l, 30 + l, 1, 1, 4);
+    job_queue.push_back(packet);
+    model_run(packet);
+    expected.push_back(done_record(110 + l, 30 + l, l));
+  end
+
+  // bad D0 of a run and of a drain, two each
+  packet = make_run(114, 30, 1, 1, 4);
+  packet[0][3:0] = 4'd0;
+  job_queue.push_back(packet);
+  expected.push_back(error_record(114, 1, 0));
+  packet = make_run(115, 30, 2, 1, 4);
+  packet[0][27:24] = 4'd0;
+  job_queue.push_back(packet);
+  expected.push_back(error_record(115, 3, 0));
+  packet = make_drain(116, 30, 1, 1'b0);
+  packet[0][40] = 1'b1;
+  job_queue.push_back(packet);
+  expected.push_back(error_record(116, 2, 0));
+  job_queue.push_back(make_drain(117, 250, 7, 1'b0));
+  expected.push_back(error_record(117, 3, 0));
+  job_queue.push_back(make_drain(118, 30, 4, 1'b1));
+  wait_hold(4);
+  cycles(20);
+
+  // lane 0 first, then the rest
+  release_tag = 110;
+  cycles(40);
+  release_updates = 1'b1;
+  waited = 0;
+  while (records.size() < expected.size() + 1 && waited < 500) begin
+    cycles(1);
+    waited++;
+  end
+  if (records.size() < expected.size() + 1) begin
+    fail($sformatf("%0d of %0d records within 500 cycles of every lane being released", records.size(), expected.size() + 1));
+  end
+  release_tag = -1;
+  expect_records(expected, 30, 4, 1'b1, 118);
+  res_stall = 1'b1;
+endtask
+
 initial begin
   #(PERIOD * 3000000);
   $fatal(1, "time-out");
@@ -629,6 +856,8 @@ initial begin
   test_table_hold();
   test_reset_sweep();
   test_one_bank();
+  test_busy_lanes();
+  test_busy_lanes_fault();
 
   if (errors != 0) begin
     $fatal(1, "FAIL: %0d errors", errors);
