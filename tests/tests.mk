@@ -22,7 +22,7 @@ CI_JOBS = check-cycles check-place-mcg_lane check-place-mcg_lane_p2 check-place-
   check-mutants-mcg_top check-mutants-mcg_lane check-mutants-mcg_normgen check-early-mcg_lane_p2 \
   check-early-mcg_lane check-views-mcg_lane check-views-mcg_normgen check-place-mcg_top \
   check-early-mcg_normgen check-function-mcg_normgen check-function-mcg_top check-function-mcg_lane \
-  check-early-mcg_top check-units-normgen check-bench-verilator check-equivalence-mcg_lane_p2 \
+  check-early-mcg_top check-units-normgen check-payoff check-bench-verilator check-equivalence-mcg_lane_p2 \
   check-equivalence-mcg_lane check-units-arith check-scripts check-scan-self-test check-units-lane \
   check-axi-gap check-signoff-self-test check-model check-units-top check-bench-event check-scan-mcg_lane \
   check-scan-mcg_normgen check-lock-p2 check-proofs
@@ -45,7 +45,7 @@ check:
 	$(MAKE) --no-print-directory -j$(words $(CI_JOBS)) $(CI_JOBS)
 
 .PHONY: check check-model check-units check-units-arith check-units-lane check-units-normgen check-units-top \
-  check-bench check-bench-verilator check-bench-event check-cycles check-scripts check-scripts-cases \
+  check-bench check-bench-verilator check-bench-event check-cycles check-payoff check-scripts check-scripts-cases \
   check-function check-mutants check-flow check-axi-gap check-early check-p2 check-lock-p2 check-proofs check-signoff-self-test
 
 # reference model and generated cases
@@ -88,6 +88,10 @@ check-bench-event:
 check-cycles:
 	$(call cores,4) env $(UNOPTIMISED) python3 scripts/count_cycles.py
 
+# payoff-limited batch time of one lane at one pipe, built with two jobs
+check-payoff:
+	$(call cores,2) env $(UNOPTIMISED) python3 scripts/payoff_cycles.py
+
 # own checks, each also on an input it must reject
 check-scripts:
 	$(call cores,1) $(MAKE) -j1 --no-print-directory check-scripts-cases
@@ -101,6 +105,14 @@ check-scripts-cases:
 	python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_p2.log > $(BUILD)/boundary_good.log
 	! python3 scripts/boundary_cycles.py --log tests/cases/cycles/boundary_cut_short.log > $(BUILD)/boundary_cut.log
 	grep -q "unparsed probe line: PROBE boundary pipes=2 size=steps64" $(BUILD)/boundary_cut.log
+	python3 scripts/payoff_cycles.py --log tests/cases/cycles/payoff_six_slots.log > $(BUILD)/payoff_good.log
+	! python3 scripts/payoff_cycles.py --log tests/cases/cycles/payoff_five_slots.log > $(BUILD)/payoff_five.log
+	grep -q "1-pipe lane, U = 1: 3440.7 cycles a batch, over 3328" $(BUILD)/payoff_five.log
+	grep -q "1-pipe lane, U = 2: 6262.0 cycles a batch, over 6144" $(BUILD)/payoff_five.log
+	! python3 scripts/payoff_cycles.py --log tests/cases/cycles/payoff_cut_short.log > $(BUILD)/payoff_cut.log
+	grep -q "unparsed probe line: PROBE job pipes=1 tag=34" $(BUILD)/payoff_cut.log
+	! python3 scripts/payoff_cycles.py --log tests/cases/cycles/payoff_absent.log > $(BUILD)/payoff_absent.log
+	grep -q "no probe log tests/cases/cycles/payoff_absent.log" $(BUILD)/payoff_absent.log
 	! python3 scripts/axi_gap_check.py --netlist tests/cases/axi_gap/free_register.v --lib $(LIB_FILES) \
 	  > $(BUILD)/axi_gap_free.log 2>&1
 	grep -q "FREE (core): u_axi.ack" $(BUILD)/axi_gap_free.log
