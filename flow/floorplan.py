@@ -158,9 +158,8 @@ def lane(plan, stats, netlist, sizes):
     width, height = core_for_area(area, number("CORE_ASPECT_RATIO"))
     array_w, array_h = sizes["fakeram_256x128"][:2]
     halo = number("MACRO_ROWS_HALO_Y")
-    height = max(height, array_h + 4 * halo)
+    height = snap_up(max(height, array_h + 4 * halo), ROW_HEIGHT)
     width = snap_up(area / height, SITE_WIDTH)
-    height = snap_up(height, ROW_HEIGHT)
     margin = number("CORE_MARGIN")
     plan.note(f"cells {stats['scan_cell_area_um2']:.0f} um2 with scan flops, macros {stats['macro_area_um2']:.0f} um2, "
               f"at {utilisation:.0%} a core of {area:.0f} um2: {width} x {height} um")
