@@ -31,9 +31,10 @@ Script                    What it checks                                        
 
 The limits come from the Negombo-MCG requirements (Targets; Verification
 and sign-off) and, for the split of the IR drop, from the Plan (Power). The
-scan shift simulation (``tests/scan.mk``), the four-state reset check and
-the cycle counts of the 8-cycle and 16-cycle bounds are the other own
-checks, and ``make signoff`` runs them with these.
+scan shift simulation (``tests/scan.mk``), the four-state reset check, the
+AXI gap-clock check and the cycle counts of the 8-cycle and 16-cycle bounds
+are the other own checks, and ``make signoff`` runs all of them, the port
+budgets included, so that its summary judges them.
 
 Running them
 ------------
@@ -56,10 +57,9 @@ figures in ``runs/signoff.csv``.
 The two-pipe derivative runs the same way with ``make signoff-p2``, on its
 lane, on the 1.x generator signed off again as ``mcg_normgen_p2``, and on
 its top's hold ECO (``signoff/mcg_top_p2_eco1.toml``, into
-``build/signoff/mcg_top_p2``). Its own checks add the port budgets, the
-route tables, the job-boundary probe, the SHA-256 of the reused generator
-DEF, and the formal proofs of two of the lane's surviving mutants
-(``tests/proofs``).
+``build/signoff/mcg_top_p2``). Its own checks add the route tables, the
+job-boundary probe, the SHA-256 of the reused generator DEF, and the formal
+proofs of two of the lane's surviving mutants (``tests/proofs``).
 
 ===============================  ==========================================================
 Command                          What it does

@@ -19,21 +19,21 @@ BUILD ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS_DIR = $(BUILD)/checks$(if $(VARIANT),_$(VARIANT))
 CHECK_CASES = tests/cases/checks
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_JOBS ?= 8
 
 # Own checks that read only the layouts run beside the sign-off runs. The others
 # read the runs' parasitics, drop and reports, and follow them in two streams: the
-# port budgets, and flat timing with the checks that read it.
+# partitions' port budgets in all four placements, and flat timing with the checks
+# that read it.
 LAYOUT_CHECKS = scan-shift reset-xcheck axi-gap count-cycles
 RUN_CHECKS = flat-timing ir-sum cell-mix clock-report
-BUDGET_CHECKS =
-# The derivative also holds its partitions' port budgets in all four placements, the
-# floorplan's route tables, the rate across job boundaries, its reused generator and
-# the proofs of two of its lane's surviving mutants among its own checks.
+BUDGET_CHECKS = port-budgets
+# The derivative also holds the floorplan's route tables, the rate across job
+# boundaries, its reused generator and the proofs of two of its lane's surviving
+# mutants among its own checks.
 ifeq ($(VARIANT),p2)
 LAYOUT_CHECKS += floorplan-routes-p2 boundary-cycles generator-checksum mutant-proofs
-BUDGET_CHECKS = port-budgets
 endif
 OWN_CHECKS = $(LAYOUT_CHECKS) $(RUN_CHECKS) $(BUDGET_CHECKS)
 
