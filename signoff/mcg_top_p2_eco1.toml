@@ -15,22 +15,22 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # The fix: one delay or buffer cell for each partition pin under the ECO margin
 # of 11.5 ps in the start layout's port budgets (make eco-budgets VARIANT=p2):
-# 39 pins, u_lane1/scan_in[3], 36 lane outputs (update and status bits) and two
-# of the generator's nrm_valid outputs, so 39 cells. Fill gives way to them and goes back into the rest of each gap; the
-# check counts no fill.
+# 53 pins, u_lane1/scan_in[3], 50 lane outputs (update, position and status
+# bits) and two of the generator's nrm_valid outputs, so 53 cells. Fill gives way
+# to them and goes back into the rest of each gap; the check counts no fill.
 [[goal]]
 figure = "cells_added"
-max = 39
+max = 53
 
 # no start cell moves
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The two nets of each added cell, the pin's own and the new one (78), and two
-# neighbours: the router moved a 0.18 um M2 and M3 jog of net2348 and one via of
-# net3384 on u_lane2/upd_ready by 36 nm to give the delay cells beside them pin
-# access. No other untouched net changed.
+# The two nets of each added cell, the pin's own and the new one (106), and one
+# neighbour: the router moved a short M2 to M4 jog of _20264_ at (283.6, 58.8) um
+# to give the delay cell of u_lane3/upd_data[13] beside it pin access. No other
+# untouched net changed.
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 107
