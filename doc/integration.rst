@@ -74,18 +74,17 @@ The top's LEF blocks the layers that the top routes on and has its power
 pins on M9. The partitions' LEF views block M1 to M6 and have their power
 pins on M6.
 
-The 30 x 30 um keep-out at the northeast corner, from (466.21, 278.07) to
-(496.21, 308.07) um, is free of cells and of wiring on M1 to M7. It is left
+The 30 x 30 um keep-out at the northeast corner, from (467.50, 279.15) to
+(497.50, 309.15) um, is free of cells and of wiring on M1 to M7. It is left
 for the die's thermal diode and process monitor at the seam between
 engines. The chip reaches it on M1 to M7 from the block's north or east
 edge, neither of which carries a signal pin.
 The top's power grid is not cut there. Three VDD and three VSS straps on M8
-and five straps on M9 cross it, and one VSS bump of the pattern below sits
+and three of each on M9 cross it, and one VSS bump of the pattern below sits
 over it, so the diode and monitor must tolerate the grid above them. Beside
 it, the top's rows up to 66 um to the west and the 7 um strip down to
-``u_lane2`` hold only filler and tap cells (routed top of commit 8148f55;
-the hold ECO of release 1.1 places its 59 cells at x under 300 um, well
-west of it, as its final DEF of the release run of 9d2309c shows).
+``u_lane2`` hold only filler and tap cells (the hold ECO's DEF of release
+1.2, whose 7 ECO cells stand at x under 300 um).
 
 Fabric pins
 -----------

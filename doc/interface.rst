@@ -154,8 +154,11 @@ exceeds 255.
 A run descriptor starts on the lowest-numbered idle lane. When no lane is
 idle it waits, and ``job_ready`` stays low. A lane counts as idle once its
 busy status has fallen, a few cycles after its done record or a discard, so
-a descriptor that follows at once can start on the next lane. Results do not depend on the
-lane or on the time at which a job runs.
+a descriptor that follows at once can start on the next lane. The first
+word of any packet, a drain or one that will be rejected included, is
+taken only while more lanes are idle than there are earlier packets that
+the core has not yet started, rejected or begun to drain.
+Results do not depend on the lane or on the time at which a job runs.
 
 A drain descriptor is a fence. It waits until every earlier job has
 finished and all its updates are written to the banks, then sends the
