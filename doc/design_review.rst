@@ -436,5 +436,6 @@ D4, and the port budgets of the closure layouts D5.
        top's side of each restores the share. The ECO top is signed off
        with a frozen table against the routed top.
      - ``make port-budgets VARIANT=p2`` on the ECO top (every share met,
-       least outside hold +13.1 ps at FF) and its sign-off
-       (``signoff/mcg_top_p2_eco1.toml``: 39 cells added, none moved)
+       least outside hold +10.4 ps at FF on the layouts of release 1.2's
+       RTL) and its sign-off (``signoff/mcg_top_p2_eco1.toml``: 53 cells
+       added, none moved)

@@ -270,7 +270,7 @@ cycles.
 
 Views. ``make handoff-p2`` gathers the views of ``mcg_lane_p2`` and
 ``mcg_top_p2`` from their signed-off layouts (the top's is its hold ECO,
-``build/mcg_top_p2_eco1``, as in 1.1) into
+``build/mcg_top_p2_eco1``, as in 1.x) into
 ``build/mcg_lane_p2/handoff/`` and ``build/mcg_top_p2/handoff/``, with the
 file names of the modules (``mcg_lane.gds``, ``mcg_top_SS.lib`` and so on),
 and writes ``build/handoff_p2/SHA256SUMS``. That manifest lists both
@@ -284,22 +284,22 @@ writes its dates into the file, so the generator's GDS is held to the
 SHA-256 of its other bytes (``scripts/gds_sum.py``), which a merge in a
 fresh clone gives as well.
 
-Outline and keep-out. The top is 514.134 x 319.950 um (164,497 um2) and a
-lane 198.18 x 137.43 um. The 30 x 30 um keep-out sits at the northeast
-corner, from (484.134, 289.950) to (514.134, 319.950) um, with the same
+Outline and keep-out. The top is 513.918 x 319.950 um (164,428 um2) and a
+lane 198.072 x 137.430 um. The 30 x 30 um keep-out sits at the northeast
+corner, from (483.918, 289.950) to (513.918, 319.950) um, with the same
 rules as in 1.x: no cells and no wiring on M1 to M7, the M8 and M9 mesh
 crossing it.
 
-Power. The derivative draws about 191 mW on its workload, against 170 mW
+Power. The derivative draws about 189 mW on its workload, against 175 mW
 in 1.x, and its top mesh has M8 and M9 straps every 5.2 um, so the top's
 own static drop is lower than in 1.x. The tables below give the clock
 insertion, rail currents, power by level and the IR share left to the
 chip.
 
 Partition budgets. The split between inside and outside is that of 1.x
-(500 ps inside, 750 ps outside in ``func``). As in 1.1, the top's hold
+(500 ps inside, 750 ps outside in ``func``). As in 1.x, the top's hold
 ECO adds one cell on the top's side of each partition pin whose outside
-hold share is under its margin (39 pins). The table measures the split in
+hold share is under its margin (53 pins). The table measures the split in
 flat timing in each of the four lane placements and at the generator, on
 the sign-off's parasitics.
 

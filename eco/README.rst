@@ -4,21 +4,23 @@ Hold ECO on the routed top
 What it changes
 ---------------
 
-Release 1.1 is the routed top of release 1.0 with one delay or buffer cell
-added on the top's side of each partition pin whose outside hold share is
-under the ECO margin. Nothing else changes: the RTL, constraints and flow of
-1.0 build the same databases of all three levels, the partitions' GDS, LEF
-and Liberty views are the same files, and no start cell moves. Fill gives
-way to each cell and goes back into the rest of its gap, and only the two
-nets of each added cell (the pin's own net and the new one) are rerouted.
+The released top is the routed top with one delay or buffer cell added on
+the top's side of each partition pin whose outside hold share is under the
+ECO margin: 7 pins at release 1.2 and 53 at the two-pipe derivative.
+Nothing else changes: the partitions' GDS, LEF and Liberty views are those
+of their own layouts, and no start cell moves. Fill gives way to each cell
+and goes back into the rest of its gap, and only the two nets of each added
+cell (the pin's own net and the new one) are rerouted, apart from a jog of a
+neighbouring net that the router may move for pin access.
 
 Why
 ---
 
 The top's hold repair stops once a path meets hold, not at the partitions'
-port budgets (the Partitions document, section Port budgets). At 1.0 four
-update bits of the lanes left the top's outside hold share short at SS by up
-to 2.6 ps in ``make port-budgets``, although every flat slack was positive.
+port budgets (the Partitions document, section Port budgets). Without the
+ECO, lane update bits of release 1.0 left the top's outside hold share short
+at SS by up to 2.6 ps in ``make port-budgets``, although every flat slack
+was positive.
 
 How
 ---
@@ -51,11 +53,11 @@ from ``job_data[118]``). It stands in ``hold_eco.tcl``.
 The ECO's log (``build/mcg_top_eco1/eco.log``) gives each pin's share before
 and after, each trial, each added cell with its place and distance, and the
 rerouted nets. ``signoff/mcg_top_eco1.toml`` signs the ECO top off under the
-top's locked limits, with a ``[frozen]`` table against the 1.0 top and goals
+top's locked limits, with a ``[frozen]`` table against the routed top and goals
 on the cells added, the cells moved and the nets rerouted.
 ``make check-eco-script`` runs the ECO on three start tables of
-``tests/cases/eco`` that it must refuse. The release record of 1.1 in
-``runs/`` holds the figures of the run.
+``tests/cases/eco`` that it must refuse. The release records in ``runs/``
+hold the figures of each run.
 
 The two-pipe derivative
 -----------------------

@@ -1,16 +1,16 @@
-Sign-off at commit 1c01e33: OPEN. On the pending list: boundary-cycles, mcg_lane_p2, mcg_top_p2.
+Sign-off at commit 82aaac6 with local changes: OPEN. On the pending list: boundary-cycles, mcg_lane_p2, mcg_top_p2.
 
 ============================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 Level                         Verdict  Setup ps  Hold ps  Cells   Util %  IR %  Power mW  Latency ps  Router  Checks not passed
 ============================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
-mcg_lane_p2                   OPEN     +49.2     +9.2     64,846  55.8    0.41  32.6      231.8       0       mutants (open)
+mcg_lane_p2                   OPEN     +44.7     +8.9     64,982  55.7    0.38  32.3      231.6       0       mutants (open)
 mcg_normgen_p2                PASS     +62.4     +10.8    31,694  56.6    0.41  22.0      182.9       0
-mcg_top_p2 (mcg_top_p2_eco1)  OPEN     +95.7     +13.7    27,801  80.8    1.16  190.9     406.7       0       levels (open)
+mcg_top_p2 (mcg_top_p2_eco1)  OPEN     +121.4    +6.9     27,977  80.8    1.17  189.2     424.2       0       levels (open)
 ============================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 
-===================  =============  =====================================================================================================================================================
+===================  =============  ====================================================================================================================================================
 Own check            Verdict        Figures
-===================  =============  =====================================================================================================================================================
+===================  =============  ====================================================================================================================================================
 scan-shift           PASS
 reset-xcheck         PASS
 axi-gap              PASS
@@ -19,9 +19,9 @@ floorplan-routes-p2  PASS
 boundary-cycles      FAIL (listed)
 generator-checksum   PASS
 mutant-proofs        PASS
-flat-timing          PASS           func SS setup +49.2, hold +29.4 ps; func FF setup +347.7, hold +10.0 ps; shift SS setup +5448.0, hold +29.4 ps; shift FF setup +5649.3, hold +10.0 ps
-ir-sum               PASS           VDD 1.57 % (1.16 top, 0.41 mcg_normgen_p2); VSS 1.43 % (1.02 top, 0.41 mcg_lane_p2)
-cell-mix             PASS           mcg_top_p2 SLVT 4.4 %; mcg_lane_p2 SLVT 7.4 %; mcg_normgen_p2 SLVT 12.1 %; all SLVT 7.6 %
-clock-report         PASS           SS 387 to 447 ps; TT 286 to 334 ps; FF 228 to 270 ps
+flat-timing          PASS           func SS setup +44.7, hold +28.5 ps; func FF setup +366.7, hold +10.7 ps; shift SS setup +5443.2, hold +22.7 ps; shift FF setup +5656.9, hold +4.5 ps
+ir-sum               PASS           VDD 1.58 % (1.17 top, 0.41 mcg_normgen_p2); VSS 1.43 % (1.03 top, 0.40 mcg_normgen_p2)
+cell-mix             PASS           mcg_top_p2 SLVT 5.1 %; mcg_lane_p2 SLVT 7.2 %; mcg_normgen_p2 SLVT 12.1 %; all SLVT 7.5 %
+clock-report         PASS           SS 405 to 446 ps; TT 300 to 333 ps; FF 241 to 269 ps
 port-budgets         PASS
-===================  =============  =====================================================================================================================================================
+===================  =============  ====================================================================================================================================================
