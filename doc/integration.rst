@@ -119,17 +119,19 @@ Clocks and resets at the fabric
 -------------------------------
 
 The fabric drives ``clk`` at 800 MHz and ``axi_clk_en`` on ``clk``, high in
-every other core cycle. The block's AXI clock rises at the end of each core
-cycle in which ``axi_clk_en`` is high. The fabric's AXI master must run on
+at most every other core cycle. The block's AXI clock rises at the end of
+each core cycle in which ``axi_clk_en`` is high. The fabric's AXI master must run on
 that same phase, that is, its 400 MHz clock must rise on the core edges
 that end the cycles in which ``axi_clk_en`` is high. A master on the other
 phase would leave 0.21 ns for the block's AXI inputs in place of 1.46 ns,
 and no timing check at either level would catch it, because each side is
 constrained on its own assumption.
 
-``axi_clk_en`` must keep toggling at all times, including while either
-reset is asserted. The AXI reset is counted in AXI edges, and the AXI side
-also sees the core reset only at AXI edges.
+The fabric may hold ``axi_clk_en`` low for any number of cycles, except
+while either reset is low, when it must drive it high in every other cycle
+(the Interface document, section Clocks and ports). The AXI reset is
+counted in AXI edges, and the AXI side also sees the core reset only at AXI
+edges.
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for
 at least 4 core cycles and ``axi_rst_n`` for at least 2 AXI cycles (4 core
@@ -165,7 +167,11 @@ partition's Liberty views are written from its routed layout under those
 constraints, so they carry the real delay inside the partition. The
 :doc:`partitions` document, section Port budgets, gives the split that flat
 timing measures in each lane placement. The top's own timing is closed against these views and checked
-flat with the partitions' parasitics at both corners.
+flat with the partitions' parasitics at both corners. Its worst setup path
+at SS is a bank's one-cycle read-add-write, from the SRAM's read data
+through the adder back to its write data, which is timed through the
+SRAM's typical-only view, so it is the path that real memory views may
+move first.
 
 Software sequence
 -----------------
@@ -175,8 +181,9 @@ transaction, which it does once the bank clear has ended. It can then read
 ``ID`` and ``CONFIG`` to check the block and its number of FMA pipes.
 
 Table load. The inverse-CDF table must be loaded once after power-up,
-before the first job. It keeps its contents through resets, but a load cut
-short by a reset must be repeated. The table is fitted by the model as the
+before the first job. It keeps its contents through resets but not through
+scan shift, after which software loads it again. A load cut short by a
+reset must be repeated. The table is fitted by the model as the
 Numerics document, section Inverse CDF, describes.
 
 1. Write 1 to ``CTRL``.

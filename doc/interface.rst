@@ -11,10 +11,12 @@ Clocks and ports
 ----------------
 
 The core runs on ``clk`` at 800 MHz. The AXI4-Lite port runs on
-``axi_clk``, which is ``clk`` gated by ``axi_clk_en``: the fabric drives
-``axi_clk_en`` high in every other core cycle, and ``axi_clk`` rises at
-the end of each core cycle in which ``axi_clk_en`` is high. The two clocks
-are synchronous. Scan shift runs from ``clk`` at 100 MHz with ``scan_en``
+``axi_clk``, which is ``clk`` gated by ``axi_clk_en``, and ``axi_clk``
+rises at the end of each core cycle in which ``axi_clk_en`` is high. The
+fabric drives ``axi_clk_en`` high in at most every other core cycle. It may
+hold it low for any number of cycles, except while either reset is low,
+when it must drive it high in every other cycle. The two clocks are
+synchronous. Scan shift runs from ``clk`` at 100 MHz with ``scan_en``
 high.
 
 =====================  =====  ======  ==========  ========================================
@@ -38,7 +40,7 @@ Port                   Dir    Width   Clock       Use
 ``s_axi_wvalid``       in     1       axi_clk     write data valid
 ``s_axi_wready``       out    1       axi_clk
 ``s_axi_wdata``        in     32      axi_clk
-``s_axi_wstrb``        in     4       axi_clk     must be ``4'hF``
+``s_axi_wstrb``        in     4       axi_clk     ``4'hF``; other strobes get ``SLVERR``
 ``s_axi_bvalid``       out    1       axi_clk     write response
 ``s_axi_bready``       in     1       axi_clk
 ``s_axi_bresp``        out    2       axi_clk     ``OKAY`` (0) or ``SLVERR`` (2)
@@ -142,23 +144,24 @@ D0     3:0         opcode 2
 
 The front end checks every field. A descriptor with an unknown opcode, a
 reserved bit set, a field out of range (``U``, ``N``, ``B``, ``T``, a mask
-bit at or above ``T``, or a drain past position 255) or the wrong length
-is not run. It is consumed up to its ``job_last`` and answered with one
-error record. The first fault in word order is reported; within a word the
-order is opcode, reserved bit, field, length. A packet that is too long is
-reported at the word after its expected last one, and a packet that is too
-short at its last word (the one with ``job_last``), after that word's own
-checks. A drain is out of range when first position plus count minus one
-exceeds 255.
+bit at or above ``T``, or a drain past position 255) or the wrong length is
+not run. It is consumed up to its ``job_last`` and answered with one error
+record, which can leave before the packet's last word is taken. The first
+fault in word order is reported; within a word the order is opcode,
+reserved bit, field, length. A packet that is too long is reported at the
+word after its expected last one, and a packet that is too short at its
+last word (the one with ``job_last``), after that word's own checks. A
+drain is out of range when first position plus count minus one exceeds 255.
 
 A run descriptor starts on the lowest-numbered idle lane. When no lane is
-idle it waits, and ``job_ready`` stays low. A lane counts as idle once its
-busy status has fallen, a few cycles after its done record or a discard, so
-a descriptor that follows at once can start on the next lane. The first
-word of any packet, a drain or one that will be rejected included, is
-taken only while more lanes are idle than there are earlier packets that
-the core has not yet started, rejected or begun to drain.
-Results do not depend on the lane or on the time at which a job runs.
+idle it waits, and ``job_ready`` stays low. A lane counts as idle again no
+later than the cycle in which its done record is first offered on the
+result port, or 4 cycles after the error record of a run descriptor
+rejected after D0 is first offered. The first word of any packet, a drain
+or one that will be rejected included, is taken only while more lanes are
+idle than there are earlier packets that the core has not yet started,
+rejected or begun to drain. Results do not depend on the lane or on the
+time at which a job runs.
 
 A drain descriptor is a fence. It waits until every earlier job has
 finished and all its updates are written to the banks, then sends the
@@ -198,11 +201,12 @@ A drain header is followed by eight words for each position, Greek 0 to
 every record are 0.
 
 Ordering of records: error records follow descriptor order, done records
-follow job completion, and a drain packet is never split by another
-record. Every done and error record of a descriptor accepted before a
-drain comes before that drain's header. The order of done records of jobs
-that finish within a few cycles of each other is free, and so is their
-order against error records of later descriptors.
+follow job completion, and a drain packet is never split by another record.
+Every done and error record of a descriptor accepted before a drain comes
+before that drain's header. An error record comes after the packet of every
+earlier drain and before every record of a later descriptor. The order of
+done records of jobs that finish within a few cycles of each other is free,
+and so is their order against error records of later descriptors.
 
 Registers
 ---------
@@ -218,7 +222,7 @@ Address    Name         Type  Fields
 0x000      ID           RO    ``0x4D434701``
 0x004      CONFIG       RO    [3:0] FMA pipes per lane, [7:4] lanes (4),
                               [11:8] underlyings (8), [23:16] paths (64)
-0x008      CTRL         RW    [0] ``TBL_LOAD``; other bits read as 0
+0x008      CTRL         RW    [0] ``TBL_LOAD``
 0x00C      STATUS       RO    [0] ``TBL_GRANT``, [7:4] lane busy,
                               [8] generator busy
 0x010      JOBS_DONE    RO    done records sent since reset
@@ -230,19 +234,24 @@ Address    Name         Type  Fields
 0x800      TABLE        WO    inverse-CDF table window, see below
 =========  ===========  ====  ===============================================
 
-Counters wrap at ``2^32`` and reset to 0. ``JOBS_DONE``, ``ERRORS`` and
-``LAST_ERROR`` change when the record leaves the result port. ``CTRL`` and
-``LAST_ERROR`` reset to 0.
+Bits not listed read as 0. Counters wrap at ``2^32`` and reset to 0. ``JOBS_DONE``, ``ERRORS`` and
+``LAST_ERROR`` change when the record leaves the result port. A job's last
+updates can be counted after its done record has left, but before the
+header of any later drain. ``CTRL`` and ``LAST_ERROR`` reset to 0.
 
 Table load. Software writes the inverse-CDF table (128 entries of 64 bits)
 through the window at ``0x800``: entry ``i`` has its low word at
-``0x800 + 8i`` and its high word at ``0x804 + 8i``. A low-word write is
-held, and the high-word write stores both words into entry ``i`` of both
-generator tables. The sequence is:
+``0x800 + 8i`` and its high word at ``0x804 + 8i``. The held word is the
+last accepted low-word write, to whichever entry. A high-word write to
+entry ``i`` stores it with its own word into entry ``i`` of both generator
+tables. The sequence is:
 
 1. Set ``CTRL.TBL_LOAD``. From then on no descriptor starts. A descriptor
    that had already started, including one still being handed to its
-   lane, runs to its end.
+   lane, runs to its end. A descriptor whose first word is taken before
+   the response to this write may run with either table, and every later
+   one waits for the load. A drain that is still waiting for earlier jobs
+   waits until ``TBL_LOAD`` is cleared.
 2. Wait for ``STATUS.TBL_GRANT``. It rises once no descriptor is being
    started, every lane is idle and the generator is empty, and it stays
    high until ``TBL_LOAD`` is cleared.
@@ -250,8 +259,9 @@ generator tables. The sequence is:
    ``SLVERR`` and writes nothing. Reads of the window return ``SLVERR``.
 4. Clear ``CTRL.TBL_LOAD``.
 
-The table keeps its contents through both resets, but a load cut short by
-a reset must be repeated. A job that runs with a table not loaded since
+The table keeps its contents through both resets but not through scan
+shift, after which software loads it again. A load cut short by a reset
+must be repeated. A job that runs with a table not loaded since
 power-up gives undefined sums.
 
 Requests that meet
@@ -296,8 +306,14 @@ register file it still takes effect there; otherwise it has no effect.
 The core, its registers and running jobs are not touched. While
 ``axi_rst_n`` is low, every AXI ready and valid output is low.
 
-Both resets together do both. In every case the first cycle after a reset
-ends may carry a transfer on the ports it released.
+Both resets together do both. In every case the fabric may offer a
+transfer in the first cycle after a reset ends. After ``rst_n``,
+``job_ready`` rises 260 cycles after the first edge that samples ``rst_n``
+high, and the AXI readies rise 4 or 5 cycles after that for a request
+already waiting. The AXI port raises ``s_axi_awready`` and
+``s_axi_wready`` together, in the AXI cycle after it sees both write
+valids, and ``s_axi_arready`` in the AXI cycle after it sees
+``s_axi_arvalid``.
 
 Scan
 ----
