@@ -297,7 +297,7 @@ corner, from (483.918, 289.950) to (513.918, 319.950) um, with the same
 rules as in 1.x: no cells and no wiring on M1 to M7, the M8 and M9 mesh
 crossing it.
 
-Power. The derivative draws about 189 mW on its workload, against 175 mW
+Power. The derivative draws about 189 mW on its workload, against 171 mW
 in 1.x, and its top mesh has M8 and M9 straps every 5.2 um, so the top's
 own static drop is lower than in 1.x. The tables below give the clock
 insertion, rail currents, power by level and the IR share left to the

@@ -101,8 +101,17 @@ Level             Start  Wall time    Peak RSS  Verdict                  Setup p
 ================  =====  ===========  ========  =======================  ========  =======  ========
 ``mcg_normgen``   19:31  13 min 3 s   6.1 GB    PASS (28, 6 N/A)         +62.4     +10.8    17.6
 ``mcg_lane``      20:02  14 min 45 s  8.6 GB    PASS (28, 6 N/A)         +46.8     +9.2     28.9
-``mcg_top_eco1``  20:17  30 min 30 s  13.7 GB   PASS (30, 4 N/A)         +42.0     +9.6     175.1
+``mcg_top_eco1``  20:17  30 min 30 s  13.7 GB   PASS (30, 4 N/A)         +42.0     +9.6     175.1 (*)
 ================  =====  ===========  ========  =======================  ========  =======  ========
+
+(*) The top's power counts each partition with the power of a run of that
+partition, and the sign-off command took the generator's from the newest
+run of ``mcg_normgen`` in the same folder, which was the derivative's
+(21.99 mW on the two-pipe workload, against 17.64 mW), since the runs of
+the two variants were interleaved. The top was run again with ``--record``
+next to the 1.x generator's release run (see below), and gave 170.8 mW;
+``runs/signoff.csv`` holds that run's figures. The summary table of
+``runs/signoff-summary.rst`` was written from the first run.
 
 The lane's bench catches 28 of 30 drawn mutants (one more is set aside by
 the check's rule and redrawn) and 20 of 20 control mutants. The top's worst
@@ -162,5 +171,30 @@ What failed or went unchecked
   mean clock arrival of every register, and hold within 1.1 ps. Both stay
   open in ``signoff/pending``.
 * **Not run:** one ``make signoff`` from a fresh clone (the runs above are
-  its commands, run by hand between the derivative's stages), the two extra
-  DRC draws of ``make drc-seeds`` and ``signoff run --release``.
+  its commands, run by hand between the derivative's stages), and the two
+  extra DRC draws of the generator, whose layout is 1.1's and was drawn
+  at 1.0.
+
+Further draws and release runs
+------------------------------
+
+Two more DRC draws of the lane and the ECO top (``--seed 2`` and ``3``, at
+four threads) found no marker outside the stock classes, and
+``scripts/drc_windows.py`` counts the windows of all three draws:
+
+.. code-block:: text
+
+   build/signoff/mcg_lane        54 of 266     0    21733  pass
+   build/drc_seeds/mcg_lane.drc2 54 of 266     0    20361  pass
+   build/drc_seeds/mcg_lane.drc3 54 of 266     0    20598  pass
+   windows checked in all: 119 of 266 (45%)
+   build/signoff/mcg_top         310 of 1550   0   210573  pass
+   build/drc_seeds/mcg_top.drc2  310 of 1550   0   212443  pass
+   build/drc_seeds/mcg_top.drc3  310 of 1550   0   212322  pass
+   windows checked in all: 606 of 1550 (39%)
+
+``signoff run --release``, each level in a folder of its own after the
+record runs, gave SIGNOFF PASS at ``mcg_lane`` (29 passed, the record
+check among them) and ``mcg_normgen`` (29). At the ECO top it failed on the
+record check alone (30 passed): its power read 170.76 mW against the
+175.11 mW that the first run had recorded, which led to the finding above.
