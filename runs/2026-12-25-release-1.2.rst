@@ -110,8 +110,9 @@ run of ``mcg_normgen`` in the same folder, which was the derivative's
 (21.99 mW on the two-pipe workload, against 17.64 mW), since the runs of
 the two variants were interleaved. The top was run again with ``--record``
 next to the 1.x generator's release run (see below), and gave 170.8 mW;
-``runs/signoff.csv`` holds that run's figures. The summary table of
-``runs/signoff-summary.rst`` was written from the first run.
+``runs/signoff.csv``, ``runs/signoff-mcg_top.txt``, the summary and the
+integration figures hold that run's figures (SIGNOFF PASS, 30 passed,
+every other figure equal to the first run's).
 
 The lane's bench catches 28 of 30 drawn mutants (one more is set aside by
 the check's rule and redrawn) and 20 of 20 control mutants. The top's worst

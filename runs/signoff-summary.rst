@@ -1,11 +1,11 @@
-Sign-off at commit f88d616 with local changes: PASS.
+Sign-off at commit f9c69d1 with local changes: PASS.
 
 ======================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 Level                   Verdict  Setup ps  Hold ps  Cells   Util %  IR %  Power mW  Latency ps  Router  Checks not passed
 ======================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 mcg_lane                PASS     +46.8     +9.2     56,458  56.0    0.41  28.9      256.0       0
 mcg_normgen             PASS     +62.4     +10.8    31,694  56.6    0.41  17.6      182.9       0
-mcg_top (mcg_top_eco1)  PASS     +42.0     +9.6     27,329  80.7    1.76  175.1     398.3       0
+mcg_top (mcg_top_eco1)  PASS     +42.0     +9.6     27,329  80.7    1.76  170.8     398.3       0
 ======================  =======  ========  =======  ======  ======  ====  ========  ==========  ======  =================
 
 ============  =======  ===================================================================================================================================================

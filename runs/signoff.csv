@@ -69,7 +69,7 @@ mcg_top_eco1,excepted_endpoints,0
 mcg_top_eco1,exceptions,2
 mcg_top_eco1,hold_slack_ns,0.009607
 mcg_top_eco1,period_ns,1.25
-mcg_top_eco1,power_mw,175.114
+mcg_top_eco1,power_mw,170.76
 mcg_top_eco1,setup_slack_ns,0.041968
 mcg_top_eco1,steps_per_cycle_per_pipe,0.9999
 mcg_top_eco1,synth_cells,21293
