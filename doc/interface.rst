@@ -310,10 +310,11 @@ Both resets together do both. In every case the fabric may offer a
 transfer in the first cycle after a reset ends. After ``rst_n``,
 ``job_ready`` rises 260 cycles after the first edge that samples ``rst_n``
 high, and the AXI readies rise 4 or 5 cycles after that for a request
-already waiting. The AXI port raises ``s_axi_awready`` and
+already waiting. Each channel holds one transaction from its acceptance
+until its response is taken. The AXI port raises ``s_axi_awready`` and
 ``s_axi_wready`` together, in the AXI cycle after it sees both write
-valids, and ``s_axi_arready`` in the AXI cycle after it sees
-``s_axi_arvalid``.
+valids with the write channel empty, and ``s_axi_arready`` in the AXI
+cycle after it sees ``s_axi_arvalid`` with the read channel empty.
 
 Scan
 ----

@@ -48,8 +48,8 @@ time, each into ``build/signoff/LEVEL``; the ECO top's run goes to
 ``build/signoff/mcg_top``, since it is the released top, and every own check
 and hand-off target reads it there and its layout in
 ``build/mcg_top_eco1``. The 1.0 top that the ECO starts from keeps its own
-configuration, ``signoff/mcg_top.toml``, which ``make signoff`` no longer
-runs. It then runs every own check and the summary. A failing level or
+configuration, ``signoff/mcg_top.toml``, which ``make signoff`` does not
+run. It then runs every own check and the summary. A failing level or
 check does not stop the others, and the target fails at the end if
 anything failed. ``make signoff SIGNOFF_RECORD=1`` records every level's
 figures in ``runs/signoff.csv``.
