@@ -116,4 +116,6 @@ What failed or went unchecked
   ``s_axi_awvalid``, whose minimum input delay is 0 in both modes.
 * **Not run:** ``make signoff-p2`` as one command from a fresh clone, the
   two extra DRC draws of ``make drc-seeds VARIANT=p2`` and
-  ``signoff run --release``.
+  ``signoff run --release``. The DRC draws ran on these layouts
+  afterwards; the record Fresh-clone sign-off, release run and further
+  DRC draws gives them.

@@ -48,4 +48,7 @@ Date        Commit   Level           Stage          WNS ps  TNS ps  Hold ps  Ove
 2026-12-25  42a8040  mcg_lane_p2     sign-off       44.7    0       8.9      0         0         26,501    two-pipe, 1.2 RTL
 2026-12-25  42a8040  mcg_normgen_p2  sign-off       62.4    0       10.8     0         0         10,940    two-pipe, 1.2 RTL
 2026-12-25  f88d616  mcg_top_p2      ECO sign-off   121.4   0       6.9      0         0         160,844   two-pipe, 1.2 RTL
+2026-12-26  e207e47  mcg_lane        sign-off       46.8    0       9.2      0         0         24,377    fresh clone
+2026-12-26  e207e47  mcg_normgen     sign-off       62.4    0       10.8     0         0         10,940    fresh clone
+2026-12-26  e207e47  mcg_top         ECO sign-off   42.0    0       9.6      0         0         150,340   fresh clone
 ==========  =======  ==============  =============  ======  ======  =======  ========  ========  ========  ===========
