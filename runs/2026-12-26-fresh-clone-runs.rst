@@ -84,6 +84,34 @@ record Release 1.2: payoff record slots and job_ready, section Further
 draws and release runs), every level of 1.2 has now passed
 ``signoff run --release``.
 
+The derivative's release runs
+-----------------------------
+
+``signoff run signoff/mcg_normgen_p2.toml --release -j 8``, into
+``build/signoff_release/mcg_normgen_p2`` on the build of the derivative's
+record runs (the generator is release 1.1's layout), ran from 03:55 to
+04:10 and gave SIGNOFF PASS with 29 passed. The derivative's lane and ECO
+top were not run with ``--release``: their whole runs read OPEN, on the
+lane's mutants and on the top's levels check that reads them, and a
+release run allows nothing open.
+
+Hand-off from the fresh build
+-----------------------------
+
+``make handoff-mcg_lane handoff-mcg_normgen handoff-mcg_top`` and then
+``make handoff-checks`` ran on the fresh clone's build after its sign-off,
+from 03:56 to 04:35. Every hand-off file but the GDS came out equal, byte
+for byte, to the one gathered from the build of the record runs (their
+manifests differ only in the GDS lines, whose merge writes its dates). The
+checks gave the same verdicts and figures as on that build: manifests,
+abstracts and netlists pass at every level; ``view-timing`` fails at SS
+with 12 of the lane's arcs over 5 ps (worst ``job_last`` setup fall,
++9.02 ps), 2 of the generator's (``cfg_valid``, +5.19 ps) and 2 of the
+top's (``s_axi_arvalid``, +6.28 ps); ``views-against-flat`` fails with the
+top's own setup paths up to 10.8 ps below the views (func FF into
+``u_axi.read_resp[1]``). Both stay open in ``signoff/pending`` with these
+figures.
+
 Further DRC draws
 -----------------
 
