@@ -175,7 +175,7 @@ What failed or went unchecked
   its commands, run by hand between the derivative's stages), and the two
   extra DRC draws of the generator, whose layout is 1.1's and was drawn
   at 1.0. Both ran afterwards, with the ECO top's release run on the
-  fresh clone's build; the record Fresh-clone sign-off, release run and
+  fresh clone's build; the record Fresh-clone sign-off, release runs and
   further DRC draws gives them.
 
 Further draws and release runs
@@ -202,4 +202,4 @@ check among them) and ``mcg_normgen`` (29). At the ECO top it failed on the
 record check alone (30 passed): its power read 170.76 mW against the
 175.11 mW that the first run had recorded, which led to the finding above.
 The ECO top's release run after the corrected record is in the record
-Fresh-clone sign-off, release run and further DRC draws.
+Fresh-clone sign-off, release runs and further DRC draws.

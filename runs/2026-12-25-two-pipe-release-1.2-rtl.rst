@@ -117,5 +117,5 @@ What failed or went unchecked
 * **Not run:** ``make signoff-p2`` as one command from a fresh clone, the
   two extra DRC draws of ``make drc-seeds VARIANT=p2`` and
   ``signoff run --release``. The DRC draws ran on these layouts
-  afterwards; the record Fresh-clone sign-off, release run and further
+  afterwards; the record Fresh-clone sign-off, release runs and further
   DRC draws gives them.

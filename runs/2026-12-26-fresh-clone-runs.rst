@@ -1,10 +1,12 @@
-Fresh-clone sign-off, release run and further DRC draws
-=======================================================
+Fresh-clone sign-off, release runs and further DRC draws
+========================================================
 
-This record covers three kinds of run: one ``make signoff`` in a fresh
-clone of ``e207e47``, a ``signoff run --release`` of the ECO top on that
-build, and the DRC draws that the records of release 1.2 and of the
-two-pipe derivative had left out. The design, constraints and flow at
+This record covers one ``make signoff`` in a fresh clone of ``e207e47``,
+a ``signoff run --release`` of the ECO top on that build, the same for
+the derivative (``make signoff-p2`` in a fresh clone, and the release run
+of its generator), the hand-off from the fresh build, and the DRC draws
+that the records of release 1.2 and of the two-pipe derivative had left
+out. The design, constraints and flow at
 ``e207e47`` are those of the record runs of release 1.2 (the layouts of
 ``42a8040`` and the hold ECO of ``d4093c5``), and the commits since then
 change records and documents only.
@@ -83,6 +85,59 @@ With the lane's and the generator's release runs of release 1.2 (the
 record Release 1.2: payoff record slots and job_ready, section Further
 draws and release runs), every level of 1.2 has now passed
 ``signoff run --release``.
+
+make signoff-p2 in a fresh clone
+--------------------------------
+
+A clone of ``40af214`` (whose design, constraints and flow are those of
+``e207e47``), with ``build/`` a link to an empty folder, ran
+``make signoff-p2`` as one command from 03:50 UTC, beside the 1.x hand-off
+and a CI run. It rebuilt the derivative's lane and top, the 1.x generator
+and the top's hold ECO, each DEF equal, byte for byte, to the one that the
+derivative's record runs read:
+
+===================  ==================  ===========
+Level                SHA-256 of the DEF  GDS written
+===================  ==================  ===========
+``mcg_lane_p2``      ``0b94f399...``     03:53
+``mcg_normgen``      ``c9525e73...``     03:55
+``mcg_top_p2``       ``8869dd71...``     03:59
+``mcg_top_p2_eco1``  ``8a95fda5...``     04:28
+===================  ==================  ===========
+
+===================  ==========  =================================  ========  =======  ========
+Configuration        Ended       Verdict                            Setup ps  Hold ps  Power mW
+===================  ==========  =================================  ========  =======  ========
+``mcg_lane_p2``      04:49       OPEN on mutants (28 passed)        +44.7     +8.9     32.3
+``mcg_normgen_p2``   05:04       PASS (29, 5 N/A)                   +62.4     +10.8    22.0
+``mcg_top_p2_eco1``  05:44       OPEN on levels (30 passed)         +121.4    +6.9     189.2
+===================  ==========  =================================  ========  =======  ========
+
+Each record check passed, every recorded figure equal to
+``runs/signoff.csv``. The lane's mutants are the same draw with the same
+five survivors (1, 6, 17, 26 and 29), 25 of 30 caught, and the own
+mutant proofs again prove mutants 1 and 29. The top's only open check is
+its levels check, which reads the lane's OPEN run.
+
+The own checks and the summary followed, and the command ended at 06:34
+(163 min 13 s), with exit status 0. Every own check passed but
+``boundary-cycles``, which fails as listed (154.2 idle cycles a boundary).
+The port budgets give a least outside hold of +12.0 ps at SS
+(``u_lane1/upd_data[59]``) and +10.4 ps at FF (``u_lane3/upd_data[37]``),
+and flat timing +44.7 ps of setup at SS and +4.5 ps of hold in shift at
+FF. The summary reads OPEN with the lane, the top and the job boundaries
+on the pending list (``runs/fresh-clone-summary-p2.rst``; apart from its
+first line it equals ``runs/signoff-summary-p2.rst``). The sign-off
+command's lines are ``runs/fresh-clone-mcg_lane_p2.txt``,
+``fresh-clone-mcg_normgen_p2.txt`` and ``fresh-clone-mcg_top_p2.txt``.
+
+The summary's first line says "with local changes". The own check
+``floorplan-routes-p2`` writes the route tables into
+``doc/floorplan_routes_p2.rst``, a committed file, and names the build's
+commit there. In the clone this changed only the commit it names, from
+``f88d616`` to ``40af214``; every table and figure came out the same. So a
+sign-off run leaves a tracked file changed, which is a weakness of that
+check.
 
 The derivative's release runs
 -----------------------------

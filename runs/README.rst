@@ -51,4 +51,7 @@ Date        Commit   Level           Stage          WNS ps  TNS ps  Hold ps  Ove
 2026-12-26  e207e47  mcg_lane        sign-off       46.8    0       9.2      0         0         24,377    fresh clone
 2026-12-26  e207e47  mcg_normgen     sign-off       62.4    0       10.8     0         0         10,940    fresh clone
 2026-12-26  e207e47  mcg_top         ECO sign-off   42.0    0       9.6      0         0         150,340   fresh clone
+2026-12-26  40af214  mcg_lane_p2     sign-off       44.7    0       8.9      0         0         26,501    fresh clone
+2026-12-26  40af214  mcg_normgen_p2  sign-off       62.4    0       10.8     0         0         10,940    fresh clone
+2026-12-26  40af214  mcg_top_p2      ECO sign-off   121.4   0       6.9      0         0         160,844   fresh clone
 ==========  =======  ==============  =============  ======  ======  =======  ========  ========  ========  ===========
